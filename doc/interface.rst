@@ -1,0 +1,231 @@
+Ennis-LDPC interface
+====================
+
+This page gives what is seen at the ports and registers of ``ldpc_top`` and
+``ldpc_core``, and the outcome wherever requests meet on one address or
+resource. All times are in cycles of the named clock.
+
+Top ports
+---------
+
+============== ===== ======= ========= ==========================================
+Port           Dir   Width   Clock     Use
+============== ===== ======= ========= ==========================================
+clk_dec        in    1                 Decoder clock, 1.0 GHz
+clk_tx         in    1                 Sample clock, 737.28 MHz
+clk_reg        in    1                 Register clock, 100 MHz
+rst_dec_n      in    1       async     Decoder reset, active low
+rst_tx_n       in    1       async     Sample reset, active low
+rst_reg_n      in    1       async     Register reset, active low
+llr_valid      in    1       clk_dec   Beat valid
+llr_ready      out   1       clk_dec   Beat accepted when valid and ready
+llr_first      in    1       clk_dec   First beat of a codeword
+llr_data       in    160     clk_dec   32 bit LLRs of 5 bits, LLR j at 5j+4:5j
+out_valid      out   1       clk_dec   Decoded word valid
+out_ready      in    1       clk_dec   Word taken when valid and ready
+out_data       out   64      clk_dec   Information bits
+out_last       out   1       clk_dec   Sixteenth word of a codeword
+out_fail       out   1       clk_dec   Codeword did not decode (on the last word)
+reg_req        in    1       clk_reg   Register request
+reg_we         in    1       clk_reg   Write when 1
+reg_addr       in    16      clk_reg   Word address
+reg_wdata      in    32      clk_reg   Write data
+reg_ack        out   1       clk_reg   Acknowledge
+reg_rdata      out   32      clk_reg   Read data, valid while reg_ack is 1
+tx_in          in    256     clk_tx    Sample bus in
+tx_out         out   256     clk_tx    Sample bus out, two cycles later
+scan_en        in    1       all       Scan shift enable
+scan_mode      in    1       all       Test mode, holds resets inactive
+scan_in        in    20      all       Chain inputs
+scan_out       out   20      all       Chain outputs
+============== ===== ======= ========= ==========================================
+
+LLR input
+~~~~~~~~~
+
+A beat transfers at a rising edge of ``clk_dec`` where ``llr_valid`` and
+``llr_ready`` are both 1. Beat ``b`` (0 to 63) of a codeword carries codeword
+bits ``32b`` to ``32b+31``; the first beat has ``llr_first`` set. A codeword
+is 64 beats. ``llr_ready`` depends only on the queue state, never on
+``llr_valid`` in the same cycle, and is 0 during a decoder reset.
+
+* After a decoder reset, and until the first beat with ``llr_first``, beats
+  are accepted and dropped.
+* A beat with ``llr_first`` in the middle of a codeword drops the partial
+  codeword and starts a new one in the same queue slot.
+* The queue holds eleven codewords. While eleven are held and no codeword is
+  being received, ``llr_ready`` is 0.
+
+Decoded output
+~~~~~~~~~~~~~~
+
+A word transfers at a rising edge where ``out_valid`` and ``out_ready`` are
+both 1. ``out_valid`` stays 1 and ``out_data`` stays unchanged until the word
+is taken. Codewords leave in the order their first beats arrived, 16 words
+each, with ``out_last`` on the sixteenth; ``out_fail`` is meaningful on that
+word only and is 0 on the others. Word ``w`` bit ``t`` is information bit
+``64w + t``, that is bit ``t % 4`` of information symbol ``16w + t / 4``.
+With ``out_ready`` held at 0 the block fills its sixteen reorder slots, then
+its cores and the queue, and then holds ``llr_ready`` at 0; nothing is lost.
+
+After a decoder reset the codeword that was leaving is cut short. A receiver
+frames on ``out_last``: the sixteen words ending with a word that has
+``out_last`` set form a codeword, and earlier words since the previous
+``out_last`` are discarded.
+
+Register port
+~~~~~~~~~~~~~
+
+The port is a four-phase handshake on ``clk_reg``. The master raises
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds
+them until ``reg_ack`` is 1. ``reg_rdata`` is valid while ``reg_ack`` is 1.
+The master then lowers ``reg_req`` and the block lowers ``reg_ack``. A new
+request may be raised once ``reg_ack`` is 0. An access takes about 10 cycles of
+``clk_reg`` for a top register and a few more for a core register.
+
+* During ``rst_reg_n`` the port holds ``reg_ack`` at 0. After it the port
+  takes a request only once the decoder side has dropped its acknowledge.
+  A request that is still high then is performed; a write that the decoder
+  side had already done before the reset is therefore done again with the same
+  data, and the target holds the new value.
+* During ``rst_dec_n`` a request waits. The decoder side performs it after the
+  reset ends; a write to a register that the reset cleared is then applied to
+  the cleared register.
+* An access is never torn: the address and data that the decoder side uses
+  are those the master held.
+
+Sample bus
+~~~~~~~~~~
+
+``tx_out`` equals ``tx_in`` delayed by two rising edges of ``clk_tx``. During
+``rst_tx_n`` both stages hold 0.
+
+Scan
+~~~~
+
+In ``shift`` mode (``scan_mode`` and ``scan_en`` at 1) each chain shifts one
+bit per rising edge of its clock from ``scan_in[i]`` to ``scan_out[i]``.
+ASAP7 scan flops have only an inverted output, so a chain inverts an odd or
+even number of times as the chain table in ``doc/integration.rst`` states.
+Chains 0 to 15 run through the cores (four each, core ``k`` holding chains
+``4k`` to ``4k+3``) and chains 16 to 19 through the top.
+
+Register map
+------------
+
+``reg_addr[15:12]`` selects the target: 0 for the top, 1 to 4 for cores 0 to
+3. Within a core, ``reg_addr[9:0]`` is the core's address and
+``reg_addr[11:10]`` must be 0. Reads of unmapped addresses return 0 and writes
+to them are ignored.
+
+Top registers
+~~~~~~~~~~~~~
+
+======== ============ ===== ===============================================
+Address  Name         Type  Fields
+======== ============ ===== ===============================================
+0x0000   ID           RO    0x4C445043
+0x0001   STATUS       RO    [3:0] queued codewords, [8:4] reorder slots in
+                            use
+0x0002   SCRATCH      RW    [31:0] free for software, resets to 0
+======== ============ ===== ===============================================
+
+Core registers
+~~~~~~~~~~~~~~
+
+======== ============ ===== ===============================================
+Address  Name         Type  Fields
+======== ============ ===== ===============================================
+0x000    ENABLE       RW    [0] enable, resets to 0
+0x001    MODE         RW*   [0] early stop, resets to 0; [7:4] maximum
+                            iterations, 1 to 15, resets to 8 (0 acts as 1);
+                            [11:8] group gap, resets to 5 (below 3 acts as 3)
+0x002    STATUS       RO    [0] idle, [1] refused, [2] enable
+0x003    CLEAR        WO    write [1] = 1 to clear the refused flag
+0x004    ITER_CYCLES  RO    [15:0] longest iteration since the last write to
+                            this address; a write clears it
+0x005    DECODED      RO    [15:0] codewords decoded, [31:16] of them failed;
+                            both wrap
+0x010 -  TABLE        RW*   Entry ``4r + slot``: [2:0] column, [8:3] shift,
+0x01F                       [12:9] coefficient, [13] ``q``
+======== ============ ===== ===============================================
+
+RW* marks configuration registers. A write to one of them while the core is
+enabled or not idle is refused: the register keeps its value and the refused
+flag is set. A write of 1 to ENABLE while the refused flag is set leaves the
+enable at 0. A core is idle when it holds no codeword, receives none and sends
+no decoded word. An iteration is counted from the first read of layer 0 to the
+first read of the next iteration's layer 0, or for the last iteration to the
+moment its last write passes.
+
+Requests that meet
+------------------
+
+================================================ ==================================
+Case                                             Outcome
+================================================ ==================================
+Table write to an enabled or busy core           Refused, flag set, decoding
+                                                 unaffected
+Enable write while the refused flag is set       Enable stays 0
+Enable cleared during a codeword                 Assigned codewords finish, then
+                                                 idle
+Register access while a core loads or decodes    Performed; only RW* writes refused
+Two cores finish in one cycle                    Both kept; order in the output is
+                                                 by slot, the writes into the
+                                                 reorder SRAM go in either order
+Codeword ready and several cores free            Lowest-numbered ready core
+No core enabled                                  Codewords wait in the queue
+Output held (``out_ready`` 0)                    Reorder slots, cores, queue fill;
+                                                 ``llr_ready`` 0; nothing lost
+Queue full                                       ``llr_ready`` 0
+``llr_first`` in mid-codeword                    Partial codeword dropped, new one
+                                                 starts in the same slot
+Decoder reset during output                      Codeword cut; framing on
+                                                 ``out_last``
+Register and decoder reset together              Port idle after both; no access
+                                                 performed unless re-requested
+================================================ ==================================
+
+Core ports
+----------
+
+All core ports are on the north edge of ``ldpc_core`` and are registered next
+to their pins, inputs and outputs alike.
+
+============== ===== ======= ==========================================
+Port           Dir   Width   Use
+============== ===== ======= ==========================================
+clk_dec        in    1       Clock
+rst_n          in    1       Synchronous reset, active low
+ch_valid       in    1       Channel message valid
+ch_ready       out   1       Room for two more messages
+ch_data        in    64      Channel message
+hd_valid       out   1       Decoded word valid
+hd_ready       in    1       Room for two more words
+hd_data        out   64      Decoded word
+hd_last        out   1       Sixteenth word
+hd_fail        out   1       Codeword failed (with hd_last)
+cfg_req        in    1       Configuration request (four-phase)
+cfg_we         in    1       Write when 1
+cfg_addr       in    10      Core register address
+cfg_wdata      in    32      Write data
+cfg_ack        out   1       Acknowledge
+cfg_rdata      out   32      Read data, valid while cfg_ack is 1
+scan_en        in    1       Scan shift enable
+scan_in        in    4       Chain inputs
+scan_out       out   4       Chain outputs
+eco_in         in    2       Reserved for revisions, unread
+eco_out        out   2       Reserved for revisions, driven 0
+============== ===== ======= ==========================================
+
+The ``ch`` and ``hd`` links use a registered ready. The receiver drives
+``ready`` from a register and keeps it at 1 only while it can take two more
+words. The sender registers ``ready`` and drives ``valid`` at 1 in a cycle
+only when its registered copy is 1; every cycle with ``valid`` at 1 transfers
+one word. A core holds ``ch_ready`` at 0 at a codeword boundary unless it is
+enabled and has a free region, so a 1 there means that a new codeword may
+start.
+
+The configuration port is a four-phase handshake on ``clk_dec``: the top raises
+``cfg_req`` with the other fields stable, the core answers with ``cfg_ack`` and
+``cfg_rdata``, the top lowers ``cfg_req``, the core lowers ``cfg_ack``.

@@ -1,0 +1,342 @@
+Ennis-LDPC specification
+========================
+
+Ennis-LDPC decodes a quasi-cyclic LDPC code over GF(16) for a microwave-backhaul
+modem. It takes bit LLRs from the demapper, decodes each 2,048-bit rate-1/2
+codeword in one of four decoder cores, and returns the 1,024 information bits
+of every codeword in arrival order. The block is built in ASAP7 for a 1.0 GHz
+decoder clock at SS, 0.63 V, 100 C, as two hardened levels: the core partition
+``ldpc_core``, instantiated four times as ``u_core0`` to ``u_core3``, and the
+shared top ``ldpc_top``.
+
+This document is the specification. The ports and registers, with what is seen
+at them, are in the interface description (``doc/interface.rst``). The
+reference model in ``model/`` computes exactly what this document describes,
+and the testbench compares the RTL with it word for word.
+
+Code
+----
+
+A codeword holds 512 GF(16) symbols in eight block columns of 64 symbols.
+Symbol ``n`` is column ``c = n / 64``, position ``v = n % 64``, and carries
+codeword bits ``4n`` to ``4n+3`` (bit ``t`` of the symbol value is codeword bit
+``4n+t``). The parity-check matrix has 256 checks in four layers of 64. It is
+built from a 4 x 8 base matrix of 64 x 64 circulant permutations, each with a
+nonzero GF(16) coefficient. Check ``k`` of layer ``r`` covers, for each of the
+four columns ``c`` of that layer, the symbol at position ``(k + s[r][c]) % 64``,
+and requires
+
+    sum over the layer's columns of h[r][c] * x(c, (k + s[r][c]) % 64) = 0
+
+GF(16) uses the polynomial x^4 + x + 1. The base matrix is fixed in hardware
+only through the bank layout, which needs every layer to hold two even and two
+odd columns. The default base matrix is
+
+======= ==================
+Layer   Columns
+======= ==================
+0       0, 1, 2, 3
+1       4, 5, 6, 7
+2       0, 1, 4, 5
+3       2, 3, 6, 7
+======= ==================
+
+Layers 0 and 1 share no column, nor do layers 2 and 3, so only two of the four
+layer changes of an iteration can wait for posteriors. The even columns 0, 2,
+4 and 6 carry the information symbols and the odd columns the parity. The
+shifts and coefficients are chosen offline so that the parity part of the
+matrix is invertible, and the encoder of the reference model is systematic on
+the even columns. The decoded output is the information symbols in the order
+column 0, 2, 4, 6, each from position 0 to 63.
+
+A code profile is the set of shifts, coefficients and schedule settings. It is
+loaded into every core through the register port. ``model/profiles.py`` holds
+two: ``default``, and ``stress``, whose short group gap (see below) makes
+writes meet reads in long runs and exercises the spill registers and the spill
+stall.
+
+Messages
+--------
+
+A message is a list of ``NM`` entries ``(symbol, llr)`` sorted by ascending
+LLR, with a 4-bit symbol and a 6-bit LLR (0 to 63, 0 the most likely). The
+symbols of one list are distinct and the first LLR is 0. Entry ``i`` occupies
+bits ``10i+3:10i`` (symbol) and ``10i+9:10i+4`` (LLR) of a 64-bit word, and the
+bits above ``10 NM`` are 0. ``NM`` is a parameter of ``ldpc_core`` from 4 to
+6, chosen after the first synthesis (see "Size").
+
+The lookup ``L(M, a)`` is the LLR of the first entry of ``M`` whose symbol is
+``a``, or the LLR of the last entry when ``a`` is not in the list. The zero
+message has every entry ``(0, 0)``, so every lookup gives 0.
+
+Channel messages
+----------------
+
+A bit LLR is a 5-bit two's-complement number ``x``, positive when the bit is
+more likely 0. Its hard bit is 1 when ``x`` is negative, and its magnitude is
+``min(|x|, 15)``. The cost of symbol value ``a`` is the sum of the magnitudes of
+the bits in which ``a`` differs from the hard bits (0 to 60). The channel
+message of a symbol is the ``NM`` symbol values with the lowest cost, in order
+of cost and, at equal cost, of symbol value, each with its cost as LLR.
+
+Decoding
+--------
+
+The cores run layered extended min-sum. Each symbol has a posterior message
+``P``, initialised to its channel message, and each edge (check, symbol) has a
+check-to-symbol message ``C``, which is the zero message at the start of a
+codeword. A layer processes its 64 checks. For a check with edges ``e = 0..3``
+in the order of the schedule table, coefficients ``h_e``, posteriors ``P_e``
+and check messages ``Cold_e``:
+
+1. Subtraction. For each entry ``i`` of ``P_e``, ``d_i = P_e.llr_i - L(Cold_e,
+   P_e.sym_i)``. With ``m = min d_i``, the entry becomes ``(P_e.sym_i,
+   min(63, d_i - m))``. The list ``V_e`` is these entries sorted by LLR, entries
+   of equal LLR keeping their order.
+2. Coefficient. ``U_e`` is ``V_e`` with every symbol multiplied by ``h_e``.
+3. Check node. With the elementary check node ``ECN`` below,
+   ``E01 = ECN(U0, U1)``, ``E23 = ECN(U2, U3)``, ``W0 = ECN(U1, E23)``,
+   ``W1 = ECN(U0, E23)``, ``W2 = ECN(E01, U3)`` and ``W3 = ECN(E01, U2)``.
+4. New check messages. ``Cnew_e`` is ``W_e`` with every symbol multiplied by
+   the inverse of ``h_e``.
+5. New posteriors. For each entry ``i`` of ``V_e``, ``p_i = min(63,
+   V_e.llr_i + L(Cnew_e, V_e.sym_i))``. With ``m = min p_i``, ``P_e`` becomes
+   the entries ``(V_e.sym_i, p_i - m)`` sorted by LLR, equal LLRs keeping their
+   order.
+
+``ECN(A, B)`` forms the candidates ``(i, j)`` with ``(i+1)(j+1) <= NM``,
+numbered in order of ``i`` and then ``j``, each with symbol ``A.sym_i xor
+B.sym_j`` and LLR ``min(63, A.llr_i + B.llr_j)``. Of the candidates that share
+a symbol only the one with the lowest LLR is kept, the lower number winning a
+tie. The kept candidates are sorted by LLR and then by number, and the first
+``NM`` form the result. The candidates with ``i = 0`` have distinct symbols,
+so there are always ``NM`` of them.
+
+The symbols of a posterior never change, since step 5 keeps the symbols of
+``V_e``, which are those of ``P_e``. This is the usual truncation of the
+extended min-sum algorithm, and the symbol decision can only move among the
+channel's ``NM`` best values.
+
+The syndrome of a check is the GF(16) sum of ``h_e`` times the hard decision
+(first symbol) of each ``P_e`` as read. A layer is clean when every check of it
+has a zero syndrome and no new posterior of it has a first symbol different
+from the posterior it replaced.
+
+Layers run in the order 0, 1, 2, 3, for at most ``max_iterations`` iterations.
+A count of consecutive clean layers is kept over the codeword. With early stop
+enabled, decoding ends after the first layer that brings the count to four.
+Otherwise it ends after the last iteration. The codeword succeeds when the
+count is at least four at the end, and ``fail`` is set otherwise. Four
+consecutive clean layers visit every check once on a word that no later write
+changes, so a successful word satisfies every check.
+
+This is also the answer to the case in which layer 0 accepts a symbol that
+layer 2 then changes: layer 2 is not clean, the count restarts, and the word is
+only accepted after four further clean layers.
+
+Core schedule
+-------------
+
+The four check-node lanes of a core take four adjacent checks ``4m`` to
+``4m+3`` of a layer, a group. Each group reads its four edges one per cycle,
+in the slot order of the schedule table, and every read cycle delivers to
+lane ``j`` the posterior at position ``(4m + s + j) % 64`` of the slot's column
+and the lane's stored check message of that edge. Groups run from 0 to 15 in
+every layer.
+
+After the fourth read of a group the sequencer leaves at least ``gap`` cycles
+without a read (``gap`` from 3 to 15, set per profile). A lane returns its four
+new posteriors and check messages on four consecutive cycles, a fixed time
+after the group's fourth read, so with the default gap of 5 (a 9-cycle group)
+the writes fall into the gap and one cycle of each group stays free for the
+loader. That is 576 cycles for an iteration without stalls, and 64 free bank
+cycles.
+
+The loop from a read to its write takes 23 cycles:
+
+======================= ====== ==========================================
+Stage                   Cycles Work
+======================= ====== ==========================================
+Read decision           1      The sequencer decides the next cycle's read
+SRAM read               1      Address, enable at the bank pins
+Read data               1      SRAM output or spill bypass, registered
+Read shifter            1      Banks rotated to lanes, registered
+Lane                    16     Slot 3 input to slot 0 output
+Write shifter           1      Lanes rotated to banks, registered
+Collision and write     1      Arbitration drives the bank pins
+======================= ====== ==========================================
+
+Counted from the fourth read of a group at the bank pins to the write of the
+result of slot ``e``, a write lands ``20 + e`` cycles later.
+
+Bank layout
+-----------
+
+Each core has eight banks (``u_bank0`` to ``u_bank7``) of 256 words of 64 bits.
+Banks 0 to 3 form half 0 and banks 4 to 7 half 1.
+
+============ ======================================================
+Words        Contents
+============ ======================================================
+0 - 63       Posteriors of region 0
+64 - 191     Check messages
+192 - 255    Posteriors of region 1
+============ ======================================================
+
+The posterior of column ``c``, position ``v`` lies in bank ``4 (c % 2) + (v %
+4)`` at word ``16 (c / 2) + v / 4`` of its region. The check message of edge
+(layer ``r``, column ``c``, check ``k``) lies in bank ``4 (1 - c % 2) + k % 4`` at
+word ``64 + 32 r + 16 q + k / 4``, where ``q`` is 0 for the first and 1 for the
+second column of that parity in the layer's slot order. In every read and
+write cycle the four posteriors use the four banks of one half and the four
+check messages the other half, so the eight accesses of a cycle always use
+eight different banks. The read shifter rotates the posterior half by ``(4m +
+s) % 4`` into lane order, and the write shifter rotates it back.
+
+The two posterior regions alternate between codewords: one holds the codeword
+being decoded, the other receives the next one from the loader or is read by
+the unloader.
+
+Spill registers and collisions
+------------------------------
+
+A bank port serves one access per cycle. Its candidates, in order of priority:
+
+1. The read that the sequencer decided in the previous cycle.
+2. The oldest spill register, when there is no read.
+3. The write arriving from the write shifter, when there is no read and no
+   spill register is full. A write that finds the port taken enters the next
+   free spill register.
+4. The unloader's read, then the loader's write, in a cycle in which no bank
+   has a read, an arriving write or a full spill register.
+
+Each bank has two spill registers, drained oldest first. A read of an address
+held in a spill register returns the spill register's data (bypass). The
+sequencer never lets a write find both registers full: in each cycle it
+computes, from the registered write-shifter stage, whether the write arriving
+in the next cycle would find its bank's spill registers full if that cycle
+held a read, and then withholds the next read (a spill stall). The decision is
+one cycle ahead because a read already decided cannot be withdrawn, and the
+lanes are never held.
+
+Posterior waits
+---------------
+
+A read of a column waits while writes of that column from an earlier layer are
+still pending, that is, not yet past the collision stage. Writes of the current
+layer to the same column never block it, since the groups of one layer touch
+disjoint positions. A write past the collision stage is either in the bank or
+in a spill register, where the bypass finds it. Every read therefore returns
+the latest write, and the core computes exactly the sequential layered
+schedule above.
+
+With early stop enabled and three clean layers counted, the sequencer waits at
+the layer boundary until every write of the layer just read has passed, then
+updates the count and stops or goes on. The pause happens only where the count
+can reach four, so the result does not depend on timing.
+
+Loading and unloading
+---------------------
+
+The top sends a codeword to a core as 512 channel messages in bank order:
+message ``i`` goes to bank ``i % 8``, word ``i / 8`` of the free region, and is
+the symbol of column ``2 (i / 128) + (i / 4) % 2``, position ``4 ((i / 8) %
+16) + i % 4``. The loader gathers eight messages and writes them to the eight
+banks in one free cycle.
+
+After decoding, the unloader reads the information posteriors of the region
+(banks 0 to 3, words 0 to 63), takes the first symbol of each, and sends 16
+words of 64 bits. Word ``w`` holds the information symbols ``16w`` to ``16w+15``
+in its 4-bit fields, lowest first, and the last word carries ``last`` and
+``fail``.
+
+Core control
+------------
+
+A core accepts a new codeword only while its enable bit is set and a region is
+free. Clearing the enable stops new codewords only: every codeword already
+assigned, including one in transfer, is decoded and returned, and the core then
+reports idle. Configuration writes (mode register and schedule table) are
+refused while the core is enabled or not idle. A refused write sets the
+core's refused flag, and the enable cannot be set while that flag is set. The
+order for a new table is: clear enable, wait for idle, clear the flag, write
+the table and mode, set enable.
+
+Top data flow
+-------------
+
+``llr_queue`` gathers three beats of 160 bits into a row and writes the row to
+its four 256 x 128 SRAMs at once, each SRAM holding one 40-bit quarter of each
+beat. A codeword starts on a row boundary and takes 22 rows, so the queue holds
+eleven codewords. Its last row, a single beat, is written as soon as the
+codeword ends. ``symbol_converter`` reads the rows of the oldest complete
+codeword in bank order and produces one channel message a cycle.
+``dispatcher`` gives each codeword to the lowest-numbered core that is ready
+for one, and allocates it the next of sixteen reorder slots in arrival order.
+``output_buffer`` writes the decoded words into its 256 x 64 SRAM at ``16 slot
++ word`` and sends the slots in order.
+
+Clocks, resets and modes
+------------------------
+
+========== =========== ==============================================
+Clock      Period      Domain
+========== =========== ==============================================
+clk_dec    1.000 ns    Cores, queue, converter, dispatcher, output,
+                       register file
+clk_tx     1.3563 ns   Sample pass-through (two stages)
+clk_reg    10.0 ns     Register port front end
+========== =========== ==============================================
+
+The clocks are asynchronous. The only crossing is the register port, a
+four-phase handshake whose request and acknowledge pass two-flop
+synchronizers, and whose address, write data and read data are held stable
+while they are sampled.
+
+Each clock has an active-low reset input, synchronized by two flops in its own
+domain and applied synchronously. The cores get their reset through two more
+stages. Every clock-gate enable is ORed with its domain's reset, so a reset
+clears the registers behind a closed gate. What each reset does alone:
+
+============ ==========================================================
+Reset        Effect
+============ ==========================================================
+rst_dec_n    Clears the cores, queue, converter, dispatcher, output
+             buffer and register file. Codewords in the block are lost,
+             core enables and refused flags clear, tables keep their
+             contents. After it, the LLR input drops beats until one with
+             ``llr_first``. A register request waits until it ends.
+rst_tx_n     Clears both sample stages to 0.
+rst_reg_n    Clears the register port front end. ``reg_ack`` falls and a
+             new request is taken only after the synchronized acknowledge
+             is low.
+============ ==========================================================
+
+Each reset must be held low for at least 8 cycles of its own clock. The
+longest path it must clear is the decoder reset: two synchronizer stages, two
+stages to the cores and one clock edge with reset active, which is five
+cycles. The register handshake needs no more, because its held registers have
+no reset and the acknowledge is re-synchronized after either reset.
+
+The modes are ``func`` and ``shift``. In ``shift`` all three clocks run at
+100 MHz, ``scan_en`` and ``scan_mode`` are 1, and the synchronized resets are
+held inactive. There are 20 chains: four in each core and four in the top
+(two ``clk_dec``, one ``clk_tx``, one ``clk_reg``), each of one domain.
+
+Size
+----
+
+The planned size is 27,000 cells a core and 12,000 in the top. ``NM`` is set
+after the first synthesis to bring the core nearest 27,000 cells; the run
+record of that synthesis gives the counts.
+
+Floorplan
+---------
+
+The floorplan follows the architecture: banks in two rows of four facing pairs
+along the north and south edges of each core, lanes in the middle band,
+sequencer and configuration at its west end, link registers along the north
+edge by the pins; at the top, the four cores in a 2 x 2 array with a 10 um
+vertical and a 12 um horizontal channel and a 90 um north band for the queue,
+port, converter, dispatcher and output buffer. The sizes are derived in
+``doc/floorplan.rst``.
