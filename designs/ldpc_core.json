@@ -1,0 +1,25 @@
+{
+  "top": "ldpc_core",
+  "files": ["rtl/common/*.v", "rtl/core/*.v"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_dec", "period_ns": 1.0, "target_ns": 1.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "ldpc_tb",
+    "files": ["rtl/top/*.v", "tb/ldpc_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "instance": "dut.u_core0",
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/ldpc_model.py",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/ldpc_core.sdc"]},
+  "goal": {"figure": "bench_iteration_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

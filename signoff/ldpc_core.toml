@@ -1,0 +1,36 @@
+include = "signoff/ldpc_core.limits.toml"
+design = "designs/ldpc_core.json"
+
+[files]
+synth = "build/ldpc_core/synth/ldpc_core.v"
+def = "build/ldpc_core/final/ldpc_core.def"
+gds = "build/ldpc_core/final/ldpc_core.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ldpc_core.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldpc_core_shift.sdc"]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["eco_in"]
+reason = "reserved for metal-only revisions"
+
+[[allow]]
+what = "constant_output"
+names = ["eco_out"]
+reason = "reserved for metal-only revisions, driven 0 until a revision uses them"
