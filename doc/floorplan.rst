@@ -1,0 +1,354 @@
+Ennis-LDPC floorplan
+====================
+
+Ennis-LDPC is laid out in two levels. The decoder core ``ldpc_core`` is
+hardened once and placed four times in the shared top ``ldpc_top``. This page
+derives the sizes and margins of both floorplans and tells you how the layout
+flow builds them through placement and how the placed design is checked. The
+flow scripts are in ``flow/``, and ``make place-core`` and ``make place-top``
+run them. The figures below come from the netlist of 41,284 cells and 9,615
+registers (``NM`` = 6). Every figure that depends on the netlist is recomputed
+when you run the flow, and ``outline.txt`` in the level's build folder lists
+the ones of your run.
+
+Core
+----
+
+Outline
+~~~~~~~
+
+The core is near-square and sized so that standard cells, taps and banks fill
+54% of it after the clock tree, repair and spare cells. The synthesized area
+counts every flop at the size of its scan twin, since the flops are swapped
+after the floorplan, and 15% is added for the tree, repair and spares.
+
+=============================================== ==============
+Quantity                                        Value
+=============================================== ==============
+Cell area, flops at scan size                   6,985 um2
+Planned cell area (plus 15%)                    8,033 um2
+Taps and end caps (estimate)                    145 um2
+Banks (8 x 16.72 x 42 um)                       5,618 um2
+Core area at 54%                                25,548 um2
+Core                                            159.840 x 159.840 um
+Die (0.54 um margin)                            160.920 x 160.920 um
+=============================================== ==============
+
+The width is rounded up to 8 sites and the height to 2 rows. The first
+estimate of 141 x 141 um was too small once the flops were counted at scan
+size.
+
+Banks and channels
+~~~~~~~~~~~~~~~~~~
+
+The eight ``fakeram_256x64`` banks stand in two rows against the north and
+south edges of the core, banks 0 to 3 (half 0) north and 4 to 7 (half 1)
+south. Each row holds two facing pairs, 0 and 1 and 2 and 3 in the north row,
+4 and 5 and 6 and 7 in the south. The west bank of a pair is in ``MY`` and the
+east bank in ``R0``, so both face their pins (all on the M4 west edge of the
+macro) across a channel of 14.0 um between them. The pairs are flush with the
+west and east edges of the core, which leaves a gap of 64.9 um between the two
+pairs of a row.
+
+================ ================ =============================
+Bank             Orientation      Lower left (um)
+================ ================ =============================
+0, 4             MY               (0.540, 118.368), (0.540, 0.576)
+1, 5             R0               (31.266, 118.368), (31.266, 0.576)
+2, 6             MY               (112.914, 118.368), (112.914, 0.576)
+3, 7             R0               (143.640, 118.368), (143.640, 0.576)
+================ ================ =============================
+
+The banks sit on the M4 track grid, so that their pins meet the routing
+tracks, and on the site grid. Rows are cut 1.08 um around every bank, which is
+the halo that keeps cells off the macro edges, and every remaining piece of row
+gets taps at both ends and every 25 um.
+
+The middle band between the bank rows runs from y = 43.7 to 117.3 um. The
+sequencer, schedule table, loader, unloader and configuration registers are
+fenced in its west 26 um, together with the logic that feeds only their
+registers, which fills 39% of that box. The link registers, those whose data
+pin meets a port directly or whose output reaches one through at most two
+inverters or buffers, are fenced in a strip 8 um deep along the north edge
+of the gap between the north pairs, under their pins (190 registers). The
+lanes, shifters and spill registers are placed by timing and congestion
+alone. The lanes then lie across the middle band and spill into the gaps
+between the pairs, and the spill and write registers lie between the lanes
+and the bank rows rather than in the channels. Fences for the lanes and for the
+spill and write registers in the bank channels were tried, and both raised global-route congestion far
+above that of free placement (the channel fences put 35% of the die over
+capacity), so they are not used. Note that a fence in this flow also keeps
+every other cell out of its box.
+
+Pins
+~~~~
+
+All 226 ports are on the north edge, on M5, in the gap between the two north
+pairs, grouped by interface from west to east: ``cfg_*`` (77), ``ch_*`` (66),
+``clk_dec`` and ``rst_n``, ``hd_*`` (68), and ``scan_*`` with ``eco_*`` (13).
+Bits of a bus are in ascending order from west to east. The flow takes the
+widest pitch of 4, 3 or 2 tracks that fits and leaves 1 um between groups, and
+no pin lies on a track under an M5 strap. In this run the pins take 4 tracks
+(0.192 um) and span x = 54.3 to 106.3 um. Signals route on M2 to M5 and clocks
+on M4 and M5.
+
+Power grid
+~~~~~~~~~~
+
+========= ============================ =========================================
+Layer     Shapes                       Purpose
+========= ============================ =========================================
+M1, M2    0.018 um rails on every row  Cell supplies
+M5        0.12 um, VDD and VSS every   Straps over the rows, through stacked
+          5.4 um (spacing 0.072)       vias to the rails
+M5        0.12 um every 2.16 um over   Bank grid across each bank's M4 supply
+          each bank                    stripes (0.768 um pitch)
+M6        0.288 um, VDD and VSS every  Straps to the die edge, which are the
+          5.4 um (spacing 0.096)       partition's supply pins
+========= ============================ =========================================
+
+The top lands its M7 straps on the M6 pins. The core's abstract blocks M1 to
+M5 over the whole partition but leaves M6 open, where only the straps lie, so
+that the top can route over the partition between them.
+
+Scan
+~~~~
+
+After the floorplan every ``DFFHQNx1``, ``x2`` and ``x3`` is swapped for
+``SDFHx1``, ``x2`` or ``x3`` of the same threshold voltage, keeping its name,
+nets and place, with ``SE`` on ``scan_en``. ASAP7 scan flops have only ``QN``,
+so every flop of a chain inverts. A flop without a scan twin stops the flow.
+
+After global placement the scan flops, spares included, are cut into four
+vertical strips of equal count, one chain each, ``scan_in[i]`` to
+``scan_out[i]``. A chain runs down the west half of its strip and back up the
+east half in bands of 2.7 um, so both its ends lie near the pins.
+``scan_out[i]`` is driven by a buffer beside the last flop, in place of the tie
+cell of the netlist. In this run the chains hold 2,461 and 2,462 flops, and
+``chains.txt`` lists each one's length, whether it inverts an odd number of
+times, and its first and last flop. Placement repair gives ``scan_en`` a buffer
+tree, here 569 buffers in 12 levels with a widest fanout of 46.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare groups hold 3% of the cell area, and no row of the core is more than
+25 um from the middle of a group. One group sits at the centre of each bank
+pair's channel, beside the bank pins that the spill registers drive, and a grid of 5 x 3 groups at
+32.0 x 24.5 um covers the middle band. Further groups are added where a row
+is still out of reach, measured with 4 um kept in hand. This run has 33
+groups of 47 cells, 222 um2 in all (3.2% of the cell area before placement),
+and every row lies within 21.9 um of a group.
+
+=========================== ===============================================
+Cell                        In each group
+=========================== ===============================================
+``SDFHx1``                  At least 4, and one more with every further set
+``NAND2x1``, ``NOR2x1``     1 a set
+``AOI22x1``, ``OAI22x1``    1 a set
+``XOR2x1``                  1 a set
+``AO22x1``                  1 a set, standing with an inverter for the MUX2
+                            that ASAP7 lacks
+``INVx2``, ``BUFx2``        2 a set
+``TIELOx1``                 1, driving every spare input
+=========================== ===============================================
+
+Sets are added until the group reaches its share of the area. Every spare
+input is tied to the group's own tie cell, so a metal-only change can cut it
+free. Spare flops are clocked from the ungated ``clk_dec``, take ``scan_en``,
+and are stitched into the chains like the others. The spares are placed and
+fixed before global placement and held with ``dont_touch``, which the
+stitching lifts from the flops again so that the clock tree can reach them.
+
+Placement results
+~~~~~~~~~~~~~~~~~
+
+Global placement is timing- and routability-driven at a target density of
+0.62. Detailed placement follows, then design repair and setup repair at the
+slow corner (SS libraries, the functional constraints with their derates and
+uncertainty, ideal clocks).
+
+================================== ==========================
+Figure                             Placed core
+================================== ==========================
+Utilization (cells, taps, banks)   51.7%
+Standard cells                     46,770
+Worst setup slack at SS            +43.8 ps
+Total negative slack               0
+Global-route usage, M2 to M5       26.3%, no overflow
+Die above routing capacity         2.6%, at most 125%
+================================== ==========================
+
+The worst paths run inside the lanes, from the edge record or check-node
+result registers through the posterior update. The hottest routing spot is at
+the mouth of a north pair's channel, where the bank pins meet the middle band.
+Runs on this netlist and the ones before it gave between +33 and +51 ps,
+because the multi-threaded placer and repair do not repeat exactly.
+
+Top
+---
+
+Arrangement
+~~~~~~~~~~~
+
+The four partitions are placed in ``R0`` as a 2 x 2 array, ``u_core0`` and
+``u_core1`` south, ``u_core2`` and ``u_core3`` north, the even one west. They
+are separated by a vertical channel of 10 um and a horizontal channel of 12 um.
+A band of 90 um across the north edge holds the register port, the LLR queue
+with its four ``fakeram_256x128`` SRAMs, the symbol converter, the dispatcher
+and the output buffer with its ``fakeram_256x64``. The band's height is set by
+the 84 um queue SRAMs and their halos, not by area, since the top's own cells,
+grown by 15%, fill only 5.6% of the rows that the macros leave.
+
+=============================================== ==============
+Quantity                                        Value
+=============================================== ==============
+Partition (from the core's abstract)            160.920 x 160.920 um
+Core width, 2 x 160.920 + 10                    332.208 um
+Core height, 2 x 160.920 + 12 + 90              423.900 um
+Die (0.54 um margin)                            333.288 x 424.980 um
+=============================================== ==============
+
+The first estimate was 296 x 386 um, for partitions of 141 um.
+
+The band above each north partition's pins stays free for the links to it.
+The queue SRAMs therefore form one facing pair (``MY`` then ``R0``, 14 um
+channel) at the west end and one between the two pin stretches, all against
+the north edge. The output buffer SRAM stands at the east end in ``MY``, its
+pins facing west.
+
+Pins
+~~~~
+
+=============================================== ========= =====================
+Ports                                           Edge      Layers
+=============================================== ========= =====================
+``llr_*``, ``clk_dec``, ``rst_dec_n``           North     M5
+``reg_*``, ``clk_reg``, ``rst_reg_n``           North     M5
+``out_*``, ``scan_*``                           South     M5 and M7
+``tx_in``, ``clk_tx``, ``rst_tx_n``             West      M4 and M6
+``tx_out``                                      East      M4 and M6
+=============================================== ========= =====================
+
+The LLR and register groups take one band stretch each. The south pins lie in
+the mouth of the vertical channel and alternate between M5 and M7. The sample
+bus lies in the mouths of the horizontal channel at one-track pitch, the bits
+alternating between M4 and M6. No pin is on a track under a strap. The top
+routes signals on M2 to M7.
+
+Power grid
+~~~~~~~~~~
+
+The top's own rows get the core's M1 and M2 rails and M5 and M6 straps, which
+stop at the partitions. M7 straps of 0.544 um, VDD and VSS every 10.8 um, run
+over the whole die and land on each partition's M6 straps. An M8 and M9 mesh of
+1.6 um straps carries each rail every 50 um, and the M9 straps are the top's
+supply pins. The via arrays from M6 to M7 and from M7 to M8 use a cut pitch of
+0.078 um, and those from M8 to M9 0.114 um, because the default arrays break
+the via spacing rules above M6. Each SRAM gets the core's bank grid.
+
+Scan and spares
+~~~~~~~~~~~~~~~
+
+Chains 16 and 17 hold the ``clk_dec`` flops of the top, cut into two strips by
+location, chain 18 the ``clk_tx`` flops and chain 19 the ``clk_reg`` flops.
+Each flop's domain is found by following its clock back to a port. The first
+stage of every synchronizer (``sync_cell`` and ``reset_sync``) is stitched
+directly ahead of its second stage, so no chain ends on one. In this run the
+chains hold 1,294, 1,294, 514 and 87 flops.
+
+The spare groups follow the core's rules, but at the top the reach sets the
+count. The band and the two thin channels need 66 groups to keep every row
+within 25 um, and the smallest allowed group (four scan flops and one set) is
+2.5 um2. The spares then come to 167 um2, 11.1% of the top's own cell area of
+1,513 um2 before placement, against the 3% asked for.
+
+Placement results
+~~~~~~~~~~~~~~~~~
+
+================================== ==========================
+Figure                             Placed top
+================================== ==========================
+Top's cells over the free rows     7.5%
+Standard cells                     13,453
+Worst setup slack at SS            +29.9 ps
+Total negative slack               0
+Global-route usage, M2 to M7       6.6%, no overflow
+Die above routing capacity         1.0%, at most 116%
+================================== ==========================
+
+The partitions are timed by the core's timing view, written from the placed
+core with ideal clocks.
+
+Running the flow
+----------------
+
+``make place-core`` runs the core's stages, and ``make place-top`` the top's,
+after writing the core's views with ``make abstract-core``. ``make gpl-core``
+stops after global placement and scan stitching, and ``make picture-core`` and
+``make picture-top`` draw the placed layout. Each stage reads the database of
+the stage before it and saves its own database and DEF in
+``build/ldpc_core/place`` or ``build/ldpc_top/place``, so you can restart the
+flow from any stage.
+
+===================== ===========================================================
+Stage                 Work
+===================== ===========================================================
+``1_floorplan``       Outline from the netlist, rows and tracks
+``2_macros``          Banks, partitions and SRAMs, halos, taps
+``3_pins``            Pins by interface
+``4_power``           Power grid
+``5_scan_swap``       Flops swapped for scan flops
+``6_spares``          Spare groups, placed and fixed
+``7_global_place``    Control and link fences (core), global placement
+``8_scan_stitch``     Chains stitched by location
+``9_place_repair``    Detailed placement, repair at SS, reports, a trial route
+``10_abstract``       The core's abstract LEF and SS timing view
+===================== ===========================================================
+
+A stage reruns only when the content of one of its inputs changes: its
+script, the level's ``settings.tcl``, the shared procedures in
+``flow/common``, the constraints or the previous stage's database. Each stage
+keeps the md5 sums of its inputs in a stamp file beside its database. The
+placed stage also writes ``ldpc_core.v`` (or ``ldpc_top.v``), the netlist with
+the chains stitched, ``ldpc_core.def``, and ``9_place_repair.rpt`` with the
+worst paths and any slew, load or fanout violations.
+
+Checking the floorplan
+----------------------
+
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed
+core's DEF. It prints one line for each item and exits with 1 if any fails. Set
+``CHECK_LEVEL=top`` to check the top and ``CHECK_DEF`` to check another DEF.
+The script runs in the place-and-route tool or in OpenROAD.
+
+================= ===============================================================
+Item              Passes when
+================= ===============================================================
+utilization       The core is 47% to 54% full, banks included, and the top's own
+                  cells fill at most 54% of the rows its macros leave
+halos             Macros lie in the core, apart, with no cell in their halos
+pin_sides         Every signal pin is on the edge of its interface
+macros            Banks 0 to 3 north and 4 to 7 south as facing pairs ``MY`` then
+                  ``R0``, 13 to 15 um apart, or at the top, partitions in ``R0``
+                  with 10 and 12 um channels and the queue SRAMs as facing pairs
+chains            Each chain runs from its ``scan_in`` to its ``scan_out`` without
+                  a branch, the core's four hold 1,500 to 2,500 flops within 2%
+                  of each other, every flop is a scan flop in one chain, and no
+                  chain ends on a synchronizer's first stage
+spares            Groups hold 2.5% to 3.5% of the cell area, each with the cells
+                  above, inputs on tie cells and flops on the ungated clock, and
+                  every row lies within 25 um of a group
+supply_pins       VDD and VSS pins are on M6 (core) or M9 (top)
+routing_layers    The flow's signal and clock layers end at the level's top layer
+                  in its limits, and no pin lies above it
+================= ===============================================================
+
+The placed core passes every item. The placed top fails ``spares`` on its
+share, for the reason given above. A DEF of the core with ``ch_valid`` moved
+to the south edge fails ``pin_sides``:
+
+.. code-block:: text
+
+   check pin_sides: FAIL, ch_valid on south, wanted north
+   floorplan: 7 passed, 1 failed

@@ -1,0 +1,75 @@
+# Decoder core layout settings
+
+set design ldpc_core
+set macro_masters {fakeram_256x64}
+
+# Cells and layers
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set signal_layers M2-M5
+set clock_layers M4-M5
+set max_signal_layer M5
+
+# Floorplan
+set target_utilization 0.54
+set growth_margin 0.15
+set core_margin 0.54
+set tap_distance 25.0
+
+# Banks
+set bank_master fakeram_256x64
+set bank_rows {north {0 1 2 3} south {4 5 6 7}}
+set bank_orient_west MY
+set bank_orient_east R0
+set bank_channel 14.0
+set bank_halo 1.08
+
+# Pins, west to east
+set pin_layer M5
+set pin_pitch_tracks {4 3 2}
+set pin_group_gap 1.0
+set pin_groups {
+  cfg   {cfg_req cfg_we cfg_addr cfg_wdata cfg_ack cfg_rdata}
+  ch    {ch_valid ch_ready ch_data}
+  clock {clk_dec rst_n}
+  hd    {hd_valid hd_ready hd_last hd_fail hd_data}
+  test  {scan_en scan_in scan_out eco_in eco_out}
+}
+
+# Power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set bank_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.54}
+
+# Scan
+set scan_clock_port clk_dec
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains {0 1 2 3}
+set scan_band 2.7
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set sync_first_stage {}
+
+# Spare cells
+# ASAP7 has no MUX2, so each set holds an AO22x1, which makes a mux with one of its inverters.
+set spare_share 0.03
+set spare_reach 25.0
+set spare_grid_pitch 35.0
+set spare_flops 4
+set spare_set {NAND2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1 AO22x1 INVx2 INVx2 BUFx2 BUFx2}
+set spare_flop SDFHx1
+set spare_tie TIELOx1
+set spare_flavour R
+
+# Global placement
+set place_density 0.62
+set place_padding 1
+set control_modules {u_sequencer u_regs u_loader u_unloader}
+set control_width 26.0
+set link_depth 8.0
+
+# Abstract for the top
+set open_layers {M6}

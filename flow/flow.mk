@@ -1,0 +1,103 @@
+# Layout through placement
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+STAGE_THREADS := 4
+PLACE_THREADS := 8
+
+CORE_DIR := $(BUILD)/ldpc_core/place
+TOP_DIR := $(BUILD)/ldpc_top/place
+CORE_NETLIST := $(BUILD)/ldpc_core/synth/ldpc_core.v
+TOP_NETLIST := $(BUILD)/ldpc_top/synth/ldpc_top.v
+CORE_SDC := constraints/ldpc_core.sdc
+TOP_SDC := constraints/ldpc_top.sdc
+CORE_SDC_FILES := $(filter-out %_shift.sdc,$(wildcard constraints/ldpc_core*.sdc constraints/ldpc_core*.tcl constraints/port_budget.tcl))
+TOP_SDC_FILES := $(filter-out %_shift.sdc,$(wildcard constraints/ldpc_top*.sdc constraints/ldpc_top*.tcl constraints/port_budget.tcl))
+COMMON_TCL := $(filter-out flow/common/picture.tcl,$(wildcard flow/common/*.tcl))
+
+# Stage order
+STAGE_CHAIN := 1_floorplan:2_macros 2_macros:3_pins 3_pins:4_power 4_power:5_scan_swap \
+  5_scan_swap:6_spares 6_spares:7_global_place 7_global_place:8_scan_stitch 8_scan_stitch:9_place_repair
+PLACE_STAGES := 7_global_place 9_place_repair
+previous_of = $(word 1,$(subst :, ,$(1)))
+stage_of = $(word 2,$(subst :, ,$(1)))
+threads_for = $(if $(filter $(1),$(PLACE_STAGES)),$(PLACE_THREADS),$(STAGE_THREADS))
+
+.PHONY: FORCE floorplan-core gpl-core place-core abstract-core picture-core clean-core
+.PHONY: floorplan-top gpl-top place-top picture-top clean-top
+FORCE:
+
+# Stamp a stage's inputs
+# The stamp holds the md5 sums of the inputs and is rewritten only when a sum changes. A stage's database
+# depends on its stamp alone, so the stage reruns on changed content and never on a new date.
+define write_stamp
+	@mkdir -p $(dir $@)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $(basename $(notdir $@)) changed"; fi
+endef
+
+# Run a stage: script, threads, environment
+define run_stage
+	@echo "layout $(dir $@) $(basename $(notdir $(1)))"
+	@PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(dir $@) THREADS=$(2) $(3) \
+	  $(PNR_BATCH) $(1) > $(dir $@)$(basename $(notdir $(1))).log 2>&1 \
+	  || { tail -30 $(dir $@)$(basename $(notdir $(1))).log; exit 1; }
+endef
+
+# Rules of a stage: folder, scripts, stage, first input, constraints, environment
+define stage_rules
+$(1)/$(3).md5: $(4) $(2)/$(3).tcl $(2)/settings.tcl $(COMMON_TCL) $(5) FORCE
+	$$(write_stamp)
+$(1)/$(3).odb: $(1)/$(3).md5
+	$$(call run_stage,$(2)/$(3).tcl,$(call threads_for,$(3)),$(6))
+endef
+
+# Rules of a level: folder, scripts, netlist and views, constraints, environment
+level_rules = $(eval $(call stage_rules,$(1),$(2),1_floorplan,$(3),$(4),$(5)))$(foreach link,$(STAGE_CHAIN),\
+  $(eval $(call stage_rules,$(1),$(2),$(call stage_of,$(link)),$(1)/$(call previous_of,$(link)).odb,$(4),$(5))))
+
+# Core
+CORE_ENV := NETLIST=$(CORE_NETLIST) SDC=$(CORE_SDC)
+$(call level_rules,$(CORE_DIR),flow/core,$(CORE_NETLIST),$(CORE_SDC_FILES),$(CORE_ENV))
+$(eval $(call stage_rules,$(CORE_DIR),flow/core,10_abstract,$(CORE_DIR)/9_place_repair.odb,$(CORE_SDC_FILES),$(CORE_ENV)))
+
+$(CORE_DIR)/ldpc_core.def $(CORE_DIR)/ldpc_core.v: $(CORE_DIR)/9_place_repair.odb
+	@test -f $@
+$(CORE_DIR)/ldpc_core.lef $(CORE_DIR)/ldpc_core.lib: $(CORE_DIR)/10_abstract.odb
+	@test -f $@
+
+$(CORE_DIR)/ldpc_core.png: $(CORE_DIR)/ldpc_core.def flow/common/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x64.lef" PICTURE_DEF=$< PICTURE=$@ \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(STAGE_THREADS) flow/common/picture.tcl \
+	  > $(CORE_DIR)/picture.log 2>&1
+
+floorplan-core: $(CORE_DIR)/4_power.odb
+gpl-core: $(CORE_DIR)/8_scan_stitch.odb
+place-core: $(CORE_DIR)/ldpc_core.def $(CORE_DIR)/ldpc_core.v
+abstract-core: $(CORE_DIR)/ldpc_core.lef $(CORE_DIR)/ldpc_core.lib
+picture-core: $(CORE_DIR)/ldpc_core.png
+
+clean-core:
+	rm -rf $(CORE_DIR)
+
+# Top
+CORE_VIEWS := $(CORE_DIR)/ldpc_core.lef $(CORE_DIR)/ldpc_core.lib
+TOP_ENV := NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) CORE_LEF=$(CORE_DIR)/ldpc_core.lef CORE_LIB=$(CORE_DIR)/ldpc_core.lib
+$(call level_rules,$(TOP_DIR),flow/top,$(TOP_NETLIST) $(CORE_VIEWS),$(TOP_SDC_FILES),$(TOP_ENV))
+
+$(TOP_DIR)/ldpc_top.def $(TOP_DIR)/ldpc_top.v: $(TOP_DIR)/9_place_repair.odb
+	@test -f $@
+
+$(TOP_DIR)/ldpc_top.png: $(TOP_DIR)/ldpc_top.def $(CORE_DIR)/ldpc_core.lef flow/common/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE=$@ \
+	  MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(CORE_DIR)/ldpc_core.lef" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(STAGE_THREADS) flow/common/picture.tcl \
+	  > $(TOP_DIR)/picture.log 2>&1
+
+floorplan-top: $(TOP_DIR)/4_power.odb
+gpl-top: $(TOP_DIR)/8_scan_stitch.odb
+place-top: $(TOP_DIR)/ldpc_top.def $(TOP_DIR)/ldpc_top.v
+picture-top: $(TOP_DIR)/ldpc_top.png
+
+clean-top:
+	rm -rf $(TOP_DIR)
