@@ -50,7 +50,8 @@ is 64 beats. ``llr_ready`` depends only on the queue state, never on
 ``llr_valid`` in the same cycle, and is 0 during a decoder reset.
 
 * After a decoder reset, and until the first beat with ``llr_first``, beats
-  are accepted and dropped.
+  are accepted and dropped. So are beats without ``llr_first`` between two
+  codewords.
 * A beat with ``llr_first`` in the middle of a codeword drops the partial
   codeword and starts a new one in the same queue slot.
 * The queue holds eleven codewords. While eleven are held and no codeword is
@@ -61,7 +62,8 @@ Decoded output
 
 A word transfers at a rising edge where ``out_valid`` and ``out_ready`` are
 both 1. ``out_valid`` stays 1 and ``out_data`` stays unchanged until the word
-is taken. Codewords leave in the order their first beats arrived, 16 words
+is taken. The buffer sends at most one word every three cycles, far above the
+decoded rate of one word every 80 cycles. Codewords leave in the order their first beats arrived, 16 words
 each, with ``out_last`` on the sixteenth; ``out_fail`` is meaningful on that
 word only and is 0 on the others. Word ``w`` bit ``t`` is information bit
 ``64w + t``, that is bit ``t % 4`` of information symbol ``16w + t / 4``.
@@ -83,16 +85,27 @@ The master then lowers ``reg_req`` and the block lowers ``reg_ack``. A new
 request may be raised once ``reg_ack`` is 0. An access takes about 10 cycles of
 ``clk_reg`` for a top register and a few more for a core register.
 
-* During ``rst_reg_n`` the port holds ``reg_ack`` at 0. After it the port
-  takes a request only once the decoder side has dropped its acknowledge.
-  A request that is still high then is performed; a write that the decoder
-  side had already done before the reset is therefore done again with the same
-  data, and the target holds the new value.
+* ``reg_ack`` falls within three cycles of ``clk_reg`` after ``rst_reg_n``
+  falls, because the reset passes its synchronizer first. A master must hold
+  its own request low until its reset ends. After the reset the port takes a
+  request only once the decoder side has dropped its acknowledge. A request
+  that is still high then is performed; a write that the decoder side had
+  already done before the reset is therefore done again with the same data,
+  and the target holds the new value.
 * During ``rst_dec_n`` a request waits. The decoder side performs it after the
   reset ends; a write to a register that the reset cleared is then applied to
   the cleared register.
+* The decoder side keeps its acknowledge at 1 through its own reset for as
+  long as the synchronized request is still 1. Without that exception a
+  decoder reset in the acknowledge phase would make the decoder side repeat
+  the request, and the register side could take the second acknowledge as the
+  answer to its next request.
+* With both resets asserted, no access is performed when the decoder reset
+  lasts until at least three cycles of ``clk_reg`` after ``rst_reg_n`` falls.
+  A shorter decoder reset can let a request that was pending complete once.
 * An access is never torn: the address and data that the decoder side uses
   are those the master held.
+* Writes return ``reg_rdata`` = 0.
 
 Sample bus
 ~~~~~~~~~~
@@ -125,7 +138,7 @@ Top registers
 Address  Name         Type  Fields
 ======== ============ ===== ===============================================
 0x0000   ID           RO    0x4C445043
-0x0001   STATUS       RO    [3:0] queued codewords, [8:4] reorder slots in
+0x0001   STATUS       RO    [3:0] queued codewords, the one being converted included, [8:4] reorder slots in
                             use
 0x0002   SCRATCH      RW    [31:0] free for software, resets to 0
 ======== ============ ===== ===============================================
@@ -182,8 +195,8 @@ Queue full                                       ``llr_ready`` 0
                                                  starts in the same slot
 Decoder reset during output                      Codeword cut; framing on
                                                  ``out_last``
-Register and decoder reset together              Port idle after both; no access
-                                                 performed unless re-requested
+Register and decoder reset together              Port idle after both; a pending
+                                                 access completes at most once
 ================================================ ==================================
 
 Core ports

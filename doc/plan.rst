@@ -24,7 +24,7 @@ codeword bits ``4n`` to ``4n+3`` (bit ``t`` of the symbol value is codeword bit
 built from a 4 x 8 base matrix of 64 x 64 circulant permutations, each with a
 nonzero GF(16) coefficient. Check ``k`` of layer ``r`` covers, for each of the
 four columns ``c`` of that layer, the symbol at position ``(k + s[r][c]) % 64``,
-and requires
+and requires::
 
     sum over the layer's columns of h[r][c] * x(c, (k + s[r][c]) % 64) = 0
 
@@ -99,10 +99,14 @@ and check messages ``Cold_e``:
    ``W1 = ECN(U0, E23)``, ``W2 = ECN(E01, U3)`` and ``W3 = ECN(E01, U2)``.
 4. New check messages. ``Cnew_e`` is ``W_e`` with every symbol multiplied by
    the inverse of ``h_e``.
-5. New posteriors. For each entry ``i`` of ``V_e``, ``p_i = min(63,
-   V_e.llr_i + L(Cnew_e, V_e.sym_i))``. With ``m = min p_i``, ``P_e`` becomes
-   the entries ``(V_e.sym_i, p_i - m)`` sorted by LLR, equal LLRs keeping their
-   order.
+5. New posteriors. The candidates are, for each entry ``i`` of ``V_e``, the
+   symbol ``V_e.sym_i`` with LLR ``min(63, V_e.llr_i + L(Cnew_e, V_e.sym_i))``,
+   numbered ``i``, and for each entry ``j`` of ``Cnew_e`` the symbol
+   ``Cnew_e.sym_j`` with LLR ``min(63, L(V_e, Cnew_e.sym_j) + Cnew_e.llr_j)``,
+   numbered ``NM + j``. Of the candidates that share a symbol only the one with
+   the lowest LLR is kept, the lower number winning a tie. The kept candidates
+   are sorted by LLR and then by number, the first ``NM`` are taken, and the
+   first one's LLR is subtracted from every LLR to give the new ``P_e``.
 
 ``ECN(A, B)`` forms the candidates ``(i, j)`` with ``(i+1)(j+1) <= NM``,
 numbered in order of ``i`` and then ``j``, each with symbol ``A.sym_i xor
@@ -112,10 +116,12 @@ tie. The kept candidates are sorted by LLR and then by number, and the first
 ``NM`` form the result. The candidates with ``i = 0`` have distinct symbols,
 so there are always ``NM`` of them.
 
-The symbols of a posterior never change, since step 5 keeps the symbols of
-``V_e``, which are those of ``P_e``. This is the usual truncation of the
-extended min-sum algorithm, and the symbol decision can only move among the
-channel's ``NM`` best values.
+Step 5 lets a symbol that the channel ranked below the first ``NM`` enter the
+posterior once the checks support it. Keeping only the symbols of ``V_e`` there
+fixes every posterior to the channel's list, and a codeword then fails whenever
+one transmitted symbol lies outside its channel list. With the reference model
+at 6 dB that rule failed 4 of 30 codewords and the merged rule none, and at
+5 dB 13 of 30 against none (``NM`` = 6, early stop, eight iterations).
 
 The syndrome of a check is the GF(16) sum of ``h_e`` times the hard decision
 (first symbol) of each ``P_e`` as read. A layer is clean when every check of it
@@ -326,9 +332,15 @@ held inactive. There are 20 chains: four in each core and four in the top
 Size
 ----
 
-The planned size is 27,000 cells a core and 12,000 in the top. ``NM`` is set
-after the first synthesis to bring the core nearest 27,000 cells; the run
-record of that synthesis gives the counts.
+The planned size is 27,000 cells a core and 12,000 in the top. ``NM`` is the
+parameter that moves the core's size most, and it is 5. The first synthesis
+at ``NM`` = 6 gave 37,807 cells a core, of which the four lanes took about
+26,800; a lane alone takes 6,697 cells at 6, 4,692 at 5 and 3,390 at 4. A list
+of four comes nearest 27,000 cells, but the reference model loses 14 of 60
+codewords with it at 4.5 dB (eight iterations, early stop), against none with
+five or six. Five is therefore the shortest list that keeps the decoding of
+six at the noise level of the test sets, and saves about 8,000 cells a core
+against six. The run record of the first synthesis gives the counts.
 
 Floorplan
 ---------

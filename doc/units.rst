@@ -5,7 +5,7 @@ This page fixes the modules, their ports and their cycle timing, so that every
 unit can be built and tested on its own. Cycle ``x`` is the clock period
 between two rising edges; a register's output "in cycle ``x``" is the value it
 took at the edge that starts cycle ``x``. Widths are in bits. ``NM`` is the
-message list length (parameter, 4 to 6, default 6).
+message list length (parameter, 4 to 6, default 5).
 
 Files
 -----
