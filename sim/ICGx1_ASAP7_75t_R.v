@@ -1,0 +1,23 @@
+// Behavioural model of the ASAP7 clock-gate cell
+module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+
+    output GCLK;
+    input  ENA;
+    input  SE;
+    input  CLK;
+
+    reg open;
+
+    // Sample the enables while the clock is low
+    /* verilator lint_off LATCH */
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            open = ENA | SE;
+        end
+    end
+
+    /* verilator lint_on LATCH */
+
+    assign GCLK = CLK & open;
+
+endmodule
