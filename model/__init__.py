@@ -1,0 +1,1 @@
+"""Ennis-LDPC reference model"""

@@ -1,0 +1,216 @@
+#!/usr/bin/env python3
+"""Test vector generator"""
+
+import argparse
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model import ldpc_model as model  # noqa: E402
+from model.messages import LLR_MAX, check_lane, pack, zero_message  # noqa: E402
+from model.profiles import PROFILES  # noqa: E402
+
+# Codeword sets
+
+# Each run is (codewords, Eb/N0 in dB, seed). The noise levels were picked
+# with the model: at 4.5 dB most words decode in two to four iterations,
+# and at 2.0 dB no word decodes.
+SETS = (
+    ("default_es", "default", True, 8, ((16, 4.5, 101),)),
+    ("default_noes", "default", False, 8, ((16, 4.5, 202),)),
+    ("default_fail", "default", True, 8, ((2, 2.0, 303), (1, 6.0, 304))),
+    ("stress_es", "stress", True, 8, ((8, 4.5, 404),)),
+)
+
+LANE_SEED = 505
+LANE_FIRST_REAL = 70
+LANE_LATER_REAL = 150
+LANE_RANDOM = 80
+
+
+def write_lines(path, header, lines):
+    with open(path, "w") as handle:
+        handle.write(header + "\n")
+        for line in lines:
+            handle.write(line + "\n")
+
+
+def hex64(value):
+    return "%016x" % value
+
+
+# Tables
+
+def table_lines(profile):
+    lines = ["%04x" % value for value in profile.table_values()]
+    lines.append("%x" % profile.gap)
+    return lines
+
+
+# Codeword sets
+
+def run_set(name, profile, early_stop, max_iterations, runs, nm, trace_factory=None):
+    records = []
+    for count, ebn0_db, seed in runs:
+        rng = random.Random(seed)
+        for _ in range(count):
+            information = [rng.randrange(16) for _ in range(model.INFORMATION_SYMBOLS)]
+            codeword = model.encode(information, profile)
+            llrs = model.transmit(codeword, ebn0_db, rng)
+            channel = model.channel_messages(llrs, nm)
+            trace = None
+            if trace_factory:
+                trace = trace_factory(records[-1]["result"] if records else None)
+            result = model.decode(profile, channel, nm, early_stop, max_iterations, trace)
+            decoded = result.information()
+            errors = sum(bin(a ^ b).count("1") for a, b in zip(decoded, information))
+            records.append({
+                "ebn0_db": ebn0_db,
+                "llrs": llrs,
+                "channel": channel,
+                "result": result,
+                "bit_errors": errors,
+            })
+            print("  %s %2d: %4.1f dB, %2d layers, %s, %d bit errors" % (
+                name, len(records) - 1, ebn0_db, result.layers_run,
+                "ok" if result.success else "FAIL", errors))
+    return records
+
+
+def write_set(directory, header, name, records):
+    llr_lines = []
+    out_lines = []
+    channel_lines = []
+    info_lines = ["# codeword ebn0_db layers_run success bit_errors"]
+    for index, record in enumerate(records):
+        result = record["result"]
+        llr_lines += ["%040x" % beat for beat in model.beats(record["llrs"])]
+        out_lines += [hex64(word) for word in result.output_words()]
+        out_lines.append(hex64(0 if result.success else 1))
+        channel_lines += [hex64(word) for word in model.bank_order_words(record["channel"])]
+        info_lines.append("%d %.1f %d %d %d" % (
+            index, record["ebn0_db"], result.layers_run, int(result.success), record["bit_errors"]))
+
+    write_lines(os.path.join(directory, name + "_llr.hex"), header, llr_lines)
+    write_lines(os.path.join(directory, name + "_out.hex"), header, out_lines)
+    write_lines(os.path.join(directory, name + "_ch.hex"), header, channel_lines)
+    write_lines(os.path.join(directory, name + "_info.txt"), header.replace("//", "#", 1), info_lines)
+
+
+# Lane vectors
+
+def lane_case_lines(first, coefficients, posteriors, checks, nm):
+    new_posteriors, new_checks, changed, syndrome_ok = check_lane(first, coefficients, posteriors, checks, nm)
+    flags = sum(1 << e for e in range(4) if changed[e]) | int(syndrome_ok) << 4
+    lines = [hex64(int(first))]
+    lines += [hex64(h) for h in coefficients]
+    lines += [hex64(pack(m)) for m in posteriors + checks + new_posteriors + new_checks]
+    lines.append(hex64(flags))
+    return lines
+
+
+def random_message(rng, nm):
+    symbols = rng.sample(range(16), nm)
+    style = rng.randrange(3)
+    if style == 0:
+        llrs = sorted(rng.randrange(LLR_MAX + 1) for _ in range(nm - 1))
+    elif style == 1:
+        # draw from few values to get long runs of equal LLRs
+        llrs = sorted(rng.choice((1, 2, 5, 9)) for _ in range(nm - 1))
+    else:
+        llrs = sorted(rng.randrange(40, LLR_MAX + 1) for _ in range(nm - 1))
+    return list(zip(symbols, [0] + llrs))
+
+
+def lane_vectors(pools, nm):
+    rng = random.Random(LANE_SEED)
+    cases = []
+
+    # draw real checks, half of them with a syndrome or a change
+    for (busy, quiet), total in ((pools[True], LANE_FIRST_REAL), (pools[False], LANE_LATER_REAL)):
+        take_busy = min(len(busy), total // 2)
+        chosen = rng.sample(busy, take_busy) + rng.sample(quiet, min(len(quiet), total - take_busy))
+        cases += chosen
+
+    # add random valid lists
+    while len(cases) < LANE_FIRST_REAL + LANE_LATER_REAL + LANE_RANDOM:
+        first = len(cases) % 2 == 0
+        coefficients = [rng.randrange(1, 16) for _ in range(4)]
+        posteriors = [random_message(rng, nm) for _ in range(4)]
+        checks = [random_message(rng, nm) for _ in range(4)]
+        cases.append((first, coefficients, posteriors, checks))
+
+    rng.shuffle(cases)
+    lines = []
+    for case in cases:
+        lines += lane_case_lines(*case, nm)
+    return cases, lines
+
+
+def collect_lane_pools(nm):
+    """Trace factory that sorts the checks of each codeword into pools.
+
+    Iteration 0 reads the check messages left by the previous codeword. The
+    lane must ignore them, so they are kept in the vectors as read.
+    """
+    pools = {True: ([], []), False: ([], [])}
+
+    def factory(previous):
+        stale = previous.checks if previous else None
+
+        def trace(iteration, layer, check, first, coefficients, posteriors, checks, result):
+            if first:
+                checks = [stale[layer][slot][check] if stale else zero_message(nm) for slot in range(4)]
+            busy = not result[3] or any(result[2])
+            pools[first][0 if busy else 1].append((first, coefficients, posteriors, checks))
+
+        return trace
+
+    return pools, factory
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--nm", type=int, default=5, choices=(4, 5, 6))
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    arguments = parser.parse_args()
+    nm = arguments.nm
+    os.makedirs(arguments.out, exist_ok=True)
+    header = "// generated by scripts/gen_cases.py --nm %d" % nm
+
+    print("writing tables")
+    for name in ("default", "stress"):
+        write_lines(os.path.join(arguments.out, "table_%s.hex" % name), header, table_lines(PROFILES[name]))
+
+    problems = []
+    for name, profile_name, early_stop, max_iterations, runs in SETS:
+        print("decoding %s" % name)
+        factory = None
+        if name == "default_es":
+            pools, factory = collect_lane_pools(nm)
+        records = run_set(name, PROFILES[profile_name], early_stop, max_iterations, runs, nm, factory)
+        write_set(arguments.out, header, name, records)
+
+        if name == "default_es":
+            cases, lines = lane_vectors(pools, nm)
+            write_lines(os.path.join(arguments.out, "lane_vectors.hex"), header, lines)
+            print("wrote %d lane cases, %d with in_first, from pools of %s checks" % (
+                len(cases), sum(1 for case in cases if case[0]),
+                ", ".join(str(len(pool)) for key in (True, False) for pool in pools[key])))
+
+        if name == "default_fail":
+            outcomes = [record["result"].success for record in records]
+            if outcomes != [False, False, True]:
+                problems.append("default_fail outcomes %s, expected fail, fail, success" % outcomes)
+
+    for problem in problems:
+        print("ERROR: " + problem)
+    print("done" if not problems else "done with %d errors" % len(problems))
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
