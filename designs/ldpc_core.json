@@ -1,25 +1,68 @@
 {
   "top": "ldpc_core",
-  "files": ["rtl/common/*.v", "rtl/core/*.v"],
+  "files": [
+    "rtl/common/*.v",
+    "rtl/core/*.v"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk_dec", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk_dec",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "ldpc_tb",
-    "files": ["rtl/top/*.v", "tb/ldpc_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "rtl/top/*.v",
+      "tb/ldpc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_core0",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=early_stop",
+      "+test=registers",
+      "+test=backpressure",
+      "+test=fail",
+      "+test=stress",
+      "+test=reset_dec",
+      "+test=reset_reg",
+      "+test=reset_tx",
+      "+test=reset_all",
+      "+test=framing"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/ldpc_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/ldpc_core.sdc"]},
-  "goal": {"figure": "bench_iteration_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ldpc_core.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_iteration_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -34,3 +34,20 @@ reason = "reserved for metal-only revisions"
 what = "constant_output"
 names = ["eco_out"]
 reason = "reserved for metal-only revisions, driven 0 until a revision uses them"
+
+# Partition ports: registered at the pins, 60% of the period left to the top
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

@@ -14,6 +14,10 @@ model = ["sim/fakeram_256x64.v"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
+[[macro]]
+name = "ldpc_core"
+lef = "build/ldpc_core/place/ldpc_core.lef"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ldpc_top.sdc"]
@@ -28,3 +32,22 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# Scan ports in functional mode, and every port in shift mode
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# Every input driven by BUFx2, every output loaded with 5 fF
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
