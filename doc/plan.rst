@@ -352,3 +352,73 @@ edge by the pins; at the top, the four cores in a 2 x 2 array with a 10 um
 vertical and a 12 um horizontal channel and a 90 um north band for the queue,
 port, converter, dispatcher and output buffer. The sizes are derived in
 ``doc/floorplan.rst``.
+
+Protocol models
+---------------
+
+Two Murphi models check the places where requests meet in time: the bank port
+of a core, and the register port between ``clk_reg`` and ``clk_dec``. You run
+them with ``make model`` (``model/murphi/run.sh``, Rumur, about a minute on two
+threads). Each configuration passes when it gives its expected result, either
+no error or one named failure.
+
+The bank-port model follows one bank cycle by cycle, since every bank sees the
+same reads and writes in a cycle. It holds the read decision one cycle ahead,
+the SRAM read and the read data register with bypass, the lanes as a fixed
+delay, the write-shifter register and the collision stage with the port
+priority above, two spill registers, ``spill_block``, the per-column pending
+counts with their layer tag, the gap and a loader. Each word carries a version
+number, and a read must return the version of the latest write before it in
+the sequential layered schedule. The sizes are cut to the smallest at which
+writes meet reads and both spill registers fill:
+
+=========================== ============ ======
+Quantity                    Core         Model
+=========================== ============ ======
+Slots a group               4            2
+Groups a layer              16           2
+Layers                      4            4
+Columns                     8            4
+Gap                         3 to 15      1 or more
+Last read to first write    20           4
+=========================== ============ ======
+
+It checks that every read returns the latest write, that no write finds both
+spill registers full, that writes reach the bank in order, that the bank port
+serves one access a cycle, and that reads keep being issued and the loader is
+served. Cover points show that the bypass, both registers full, the spill
+stall, a posterior wait, a loader write and the age stall are reached. A
+pending count falls in the cycle in which the write-shifter register holds the
+write. The bypass may compare in the read cycle or the cycle after, but not
+in the read cycle together with a count that falls a cycle earlier: that pair
+gives a stale read. The model leaves out data values, the check-message words
+(read again at least 448 cycles after their write), the unloader, region
+changes and reset. The layer tag holds only the layer number, which is safe
+because three layers pass between two layers of the same number.
+
+A configuration with the stall decided from the write of the current cycle,
+instead of the next, loses a write: in the model's trace the read of cycle 28
+is already decided when the write of that cycle finds both registers full.
+This is review case R-1, and the bench run ``stress`` is its test. A third
+configuration adds the revision-B0 age stall, in which an entry that has
+waited a full layer first withholds the next read and then drains in that
+cycle; every check passes.
+
+The register-port model holds a four-phase master that may drop its request
+during a port reset, ``register_port`` and ``register_file`` as explicit
+states, a two-flop synchronizer each way whose first flop may miss a change,
+the held registers without reset, and one target register that the decoder
+reset clears. A reset starts at any edge and lasts at least 8 cycles of its
+clock. It checks that the port never sees an acknowledge that its state does
+not expect, one access per request phase, no access after its acknowledge,
+held values never torn, the read data of the request itself, and that
+requests complete after the last reset. With a register file whose
+acknowledge the decoder reset clears, the model fails: the access is repeated
+in the same request phase, and the port can see the acknowledge fall while
+its request is up. The acknowledge is therefore kept through a decoder reset
+while the synchronized request is high (see the interface description), and
+with that rule every check passes; the bench run ``reset_reg`` is the test. A
+port reset of only 4 cycles lets a stale acknowledge reach the idle port,
+which the 8-cycle minimum excludes. The model leaves out the configuration
+handshake to the cores and the power-up values of the registers without
+reset.

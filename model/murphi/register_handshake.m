@@ -8,7 +8,7 @@ const
   DEC_EDGES : 1;
 
   -- variants
-  RESET_CLEARS_ACK : true;
+  RESET_CLEARS_ACK : false;
 
 type
   Value : 0..VALUES-1;
@@ -44,7 +44,7 @@ type
   PortState : enum { PORT_IDLE, PORT_WAIT, PORT_ACKED, PORT_RELEASE, PORT_FLUSH };
 
 var
-  -- master (clk_reg)
+  -- master (clk_reg), with what became of its latest request
   master : MasterState;
   reg_req : boolean;
   command : Command;

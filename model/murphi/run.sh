@@ -25,8 +25,8 @@ configs=(
     "spill_pipeline|late_stall|LATE_STALL=true|write finds a free spill register"
     "spill_pipeline|age_priority|AGE_PRIORITY=true|pass"
     "register_handshake|specified||pass"
-    "register_handshake|acknowledge_kept|RESET_CLEARS_ACK=false|pass"
-    "register_handshake|acknowledge_kept_short_reset|RESET_CLEARS_ACK=false RESET_CYCLES=4|port sees no acknowledge while idle"
+    "register_handshake|acknowledge_cleared|RESET_CLEARS_ACK=true|acknowledge stays up until the request falls"
+    "register_handshake|short_reset|RESET_CYCLES=4|port sees no acknowledge while idle"
 )
 
 passed=0

@@ -12,8 +12,10 @@ const
   COLUMNS : 4;
   GAP : 1;
   LATENCY : 4;
-  VERSIONS : 3;
   PENDING_MAX : 4;
+
+  -- three versions tell a stale read and a write out of order
+  VERSIONS : 3;
 
   -- a read waits at most for the last write of its column to pass
   STALL_LIMIT : LATENCY + SLOTS;
@@ -21,6 +23,9 @@ const
   -- variants
   LATE_STALL : false;
   AGE_PRIORITY : false;
+
+  -- No entry waits longer than 3 cycles at this size, so 2 stands in for a
+  -- full layer.
   AGE_LIMIT : 2;
 
 type
