@@ -47,20 +47,25 @@ module check_lane #(
     reg  [1:0]      syndrome_ok;
     wire [8*RW-1:0] record;
 
+    wire            element_load;
+    wire            element_clock;
     reg  [MW-1:0]   node_a;
     reg  [MW-1:0]   node_b;
     wire [MW-1:0]   node_next;
+    wire            node_load;
     wire            node_clock;
     reg  [MW-1:0]   node_result;
     wire            held_clock;
     reg  [MW-1:0]   held_result;
 
     reg  [RW-1:0]   read_record;
+    wire            edge_clock;
     reg             edge_valid;
     reg  [1:0]      edge_slot;
     reg             edge_syndrome_ok;
     reg  [RW-1:0]   edge_record;
     wire [4*NM-1:0] check_symbol;
+    wire            update_clock;
     reg             update_valid;
     reg  [1:0]      update_slot;
     reg             update_syndrome_ok;
@@ -70,6 +75,7 @@ module check_lane #(
     wire [6*NM-1:6] new_llr;
     wire            new_changed;
 
+    wire            out_clock;
     reg  [4*NM-1:0] out_symbol;
     reg  [6*NM-1:6] out_llr;
     reg  [4*NM-1:0] out_check_symbol;
@@ -84,6 +90,7 @@ module check_lane #(
     ) u_subtract (
         .clk            (clk),
         .reset          (reset),
+        .scan_en        (scan_en),
         .in_valid       (in_valid),
         .in_slot        (in_slot),
         .in_first       (in_first),
@@ -192,10 +199,20 @@ module check_lane #(
         node_b = node_b | ({MW{node_step[2] | node_step[3]}} & node_result);
     end
 
+    // Every register of the element belongs to the node stage, so its clock runs only with a step.
+    assign element_load = |node_step;
+
+    clock_gate u_element_gate (
+        .clk         (clk),
+        .enable      (element_load | reset),
+        .test_enable (scan_en),
+        .gated_clk   (element_clock)
+    );
+
     check_node_element #(
         .NM (NM)
     ) u_node (
-        .clk           (clk),
+        .clk           (element_clock),
         .a_symbol      (node_a[4*NM-1:0]),
         .a_llr         (node_a[MW-1:4*NM]),
         .b_symbol      (node_b[4*NM-1:0]),
@@ -204,10 +221,13 @@ module check_lane #(
         .result_llr    (node_next[MW-1:4*NM])
     );
 
-    // keep E23 for W1, and set E01 aside for W2 and W3
+    // Keep E23 for W1, and set E01 aside for W2 and W3. A step's result leaves the element one
+    // cycle after the step, so the loads follow the schedule one bit later.
+    assign node_load = schedule[11] | (|schedule[16:13]);
+
     clock_gate u_node_gate (
         .clk         (clk),
-        .enable      (~node_step[2] | reset),
+        .enable      (node_load | reset),
         .test_enable (scan_en),
         .gated_clk   (node_clock)
     );
@@ -254,17 +274,36 @@ module check_lane #(
     always @(posedge clk) begin
         edge_slot <= {read_step[2] | read_step[3], read_step[1] | read_step[3]};
         edge_syndrome_ok <= syndrome_ok[read_bank];
-        edge_record <= read_record;
         update_slot <= edge_slot;
         update_syndrome_ok <= edge_syndrome_ok;
         out_slot <= update_slot;
         out_syndrome_ok <= update_syndrome_ok;
     end
 
+    // gate the message stages on their valid
+    clock_gate u_edge_gate (
+        .clk         (clk),
+        .enable      ((|read_step) | reset),
+        .test_enable (scan_en),
+        .gated_clk   (edge_clock)
+    );
+
+    always @(posedge edge_clock) begin
+        edge_record <= read_record;
+    end
+
+    clock_gate u_update_gate (
+        .clk         (clk),
+        .enable      (edge_valid | reset),
+        .test_enable (scan_en),
+        .gated_clk   (update_clock)
+    );
+
+    // The posterior update holds only registers of this stage and runs on its clock.
     posterior_update #(
         .NM (NM)
     ) u_update (
-        .clk               (clk),
+        .clk               (update_clock),
         .symbol            (edge_record[4*NM-1:0]),
         .llr               (edge_record[MW-1:4*NM]),
         .inverse           (edge_record[MW+3:MW]),
@@ -290,14 +329,21 @@ module check_lane #(
 
     // Hold the check message inverted for a cycle, for the output and the posterior update.
     // The flip-flops have only an inverted output, so this spares an inverter on every bit.
-    always @(posedge clk) begin
+    always @(posedge update_clock) begin
         update_check_symbol_n <= ~check_symbol;
         update_check_llr_n <= ~node_result[MW-1:4*NM];
     end
 
     // Output registers
 
-    always @(posedge clk) begin
+    clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (update_valid | reset),
+        .test_enable (scan_en),
+        .gated_clk   (out_clock)
+    );
+
+    always @(posedge out_clock) begin
         out_symbol <= new_symbol;
         out_llr <= new_llr;
         out_changed <= new_changed;

@@ -100,6 +100,26 @@ module check_node_element #(
 
     localparam integer NC = candidate_count(NM);
 
+    // Bit NM*c+k is set when candidate c can land at place k. The mask is a constant, so that
+    // simulators do not call the place functions on every evaluation of the output mux.
+    function [NM*NC-1:0] reach_mask;
+        input integer nm;
+        integer c;
+        integer k;
+        begin
+            reach_mask = {NM*NC{1'b0}};
+            for (c = 0; c < NC; c = c + 1) begin
+                for (k = 0; k < nm; k = k + 1) begin
+                    if (earliest_place(nm, c) <= k) begin
+                        reach_mask[NM*c+k] = 1'b1;
+                    end
+                end
+            end
+        end
+    endfunction
+
+    localparam [NM*NC-1:0] REACH = reach_mask(NM);
+
     genvar c;
     genvar d;
 
@@ -213,7 +233,7 @@ module check_node_element #(
         result_symbol[3:0] = symbol[3:0];
         for (k = 1; k < NM; k = k + 1) begin
             for (n = 1; n < NC; n = n + 1) begin
-                if (earliest_place(NM, n) <= k && kept[n] && place[4*n +: 4] == k[3:0]) begin
+                if (REACH[NM*n+k] && kept[n] && place[4*n +: 4] == k[3:0]) begin
                     result_symbol[4*k +: 4] = result_symbol[4*k +: 4] | symbol[4*n +: 4];
                     result_llr[6*k +: 6] = result_llr[6*k +: 6] | held_llr[6*n +: 6];
                 end

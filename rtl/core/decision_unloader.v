@@ -110,9 +110,10 @@ module decision_unloader (
         end
     end
 
+    // Shift each read in from the top, so the first read ends in the low bits
     always @(posedge clk) begin
         if (grant_2) begin
-            assembly[16 * arrived +: 16] <= read_symbols;
+            assembly <= {read_symbols, assembly[63:16]};
         end
     end
 

@@ -5,6 +5,7 @@ module message_subtract #(
 ) (
     input  wire            clk,
     input  wire            reset,
+    input  wire            scan_en,
     input  wire            in_valid,
     input  wire [1:0]      in_slot,
     input  wire            in_first,
@@ -31,6 +32,7 @@ module message_subtract #(
     wire [6*NM-1:0]        check_llr;
     wire [7*NM-1:0]        difference;
 
+    wire                   a_clock;
     reg                    a_valid;
     reg  [1:0]             a_slot;
     reg  [7*NM-1:0]        a_difference;
@@ -46,6 +48,7 @@ module message_subtract #(
     wire [4*NM-1:0]        product;
     wire [3:0]             inverse;
 
+    wire                   b_clock;
     reg  [6*NM-1:0]        b_llr;
     reg  [NM-1:1]          b_big;
     reg  [4*NM-1:0]        b_symbol;
@@ -97,6 +100,17 @@ module message_subtract #(
 
     always @(posedge clk) begin
         a_slot <= in_slot;
+    end
+
+    // load the stage only with an input
+    clock_gate u_a_gate (
+        .clk         (clk),
+        .enable      (in_valid | reset),
+        .test_enable (scan_en),
+        .gated_clk   (a_clock)
+    );
+
+    always @(posedge a_clock) begin
         a_difference <= difference;
         a_symbol <= posterior_symbol;
         a_coefficient <= in_coefficient;
@@ -158,6 +172,17 @@ module message_subtract #(
 
     always @(posedge clk) begin
         result_slot <= a_slot;
+    end
+
+    // load the stage only while stage A holds an input
+    clock_gate u_b_gate (
+        .clk         (clk),
+        .enable      (a_valid | reset),
+        .test_enable (scan_en),
+        .gated_clk   (b_clock)
+    );
+
+    always @(posedge b_clock) begin
         b_llr <= saturated;
         b_big <= big;
         b_lower <= lower;
