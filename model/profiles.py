@@ -56,7 +56,7 @@ def has_four_cycle(shifts):
     return False
 
 
-def search_code(seed, tie=None):
+def search_code(seed, tie=None, four_cycles=False):
     """tie, if given, adjusts the drawn shifts in place before the tests."""
     rng = random.Random(seed)
     while True:
@@ -64,7 +64,7 @@ def search_code(seed, tie=None):
         coefficients = [[rng.randrange(1, 16) for _ in columns] for columns in LAYER_COLUMNS]
         if tie:
             tie(shifts)
-        if has_four_cycle(shifts):
+        if has_four_cycle(shifts) and not four_cycles:
             continue
         if invert(parity_matrix(shifts, coefficients)) is None:
             continue
@@ -122,23 +122,24 @@ DEFAULT = make_profile("default", ((0, 1, 2, 3), (4, 5, 6, 7), (0, 1, 4, 5), (2,
 
 # Stress code
 
-# The second code profile has its own lift. Layer 2 reads column 5 at the
-# layer-1 shift minus 4, so its first group reads the positions that layer 1
-# wrote in its last group. With the slot orders below column 5 is the first
-# write of a layer-1 group and the first read of a layer-2 group, so the read
-# meets writes still held in the spill registers and is served by the bypass.
-# Tying column 4 as well would close a 4-cycle through layers 1 and 2. With gap 3 a
+# The second code profile has its own lift. Layer 2 reads columns 4 and 5 at
+# the layer-1 shift minus 4, so its first group reads the positions that
+# layer 1 wrote in its last group, while those writes are still in the spill
+# registers: the reads are served by the bypass. Tying both shared columns
+# closes a 4-cycle through layers 1 and 2, which costs decoding strength; the
+# profile exists to load the bank ports, not to be used on air. With gap 3 a
 # group takes 7 cycles, its four writes cannot fit in the gap, and writes
 # meet reads in long runs and spill.
-# Found by search_code(STRESS_SEED, tie_stress).
+# Found by search_code(STRESS_SEED, tie_stress, four_cycles=True).
 STRESS_SEED = 2
 
 
 def tie_stress(shifts):
-    shifts[2][LAYER_COLUMNS[2].index(5)] = (shifts[1][LAYER_COLUMNS[1].index(5)] - 4) % CIRCULANT
+    for column in (4, 5):
+        shifts[2][LAYER_COLUMNS[2].index(column)] = (shifts[1][LAYER_COLUMNS[1].index(column)] - 4) % CIRCULANT
 
 
-STRESS_SHIFTS = ((7, 11, 10, 46), (21, 39, 32, 27), (4, 20, 55, 35), (47, 56, 34, 4))
+STRESS_SHIFTS = ((7, 11, 10, 46), (21, 39, 32, 27), (4, 20, 17, 35), (47, 56, 34, 4))
 STRESS_COEFFICIENTS = ((14, 1, 6, 8), (15, 6, 15, 7), (7, 15, 15, 9), (3, 9, 3, 4))
 STRESS = make_profile("stress", ((3, 2, 1, 0), (5, 7, 4, 6), (5, 1, 4, 0), (7, 6, 3, 2)), 3,
                       STRESS_SHIFTS, STRESS_COEFFICIENTS)
