@@ -48,7 +48,8 @@
   "spec": "doc/plan.rst",
   "model": "model/ldpc_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fakeram_256x128"
   ],
   "platform": "asap7",
   "flow": {

@@ -10,6 +10,11 @@ gds = "build/ldpc_core/final/ldpc_core.gds"
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
+# The top's queue SRAMs, for the bench that tests the core where it stands
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ldpc_core.sdc"]

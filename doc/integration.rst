@@ -1,0 +1,93 @@
+Integration notes
+=================
+
+``ldpc_top`` is one hardened block with four identical ``ldpc_core``
+partitions inside. You connect it as described here; its ports and registers
+are in the interface description.
+
+Clocks
+------
+
+============ =========== ============================================
+Clock        Period      Notes
+============ =========== ============================================
+clk_dec      1.000 ns    Decoder; drives the four partitions
+clk_tx       1.3563 ns   Sample pass-through only
+clk_reg      10.0 ns     Register port front end
+============ =========== ============================================
+
+The clocks are asynchronous to each other. In ``shift`` mode each runs at
+100 MHz. Port budgets count from the mean clock arrival at the block's
+registers, so the chip's tree is balanced to the block's insertion delay. The
+insertion delay is published here once the clock trees are built; it is not
+yet measured.
+
+============ ================= =========== ==========================
+Interface    Ports             Clock       Budget each way
+============ ================= =========== ==========================
+LLR input    ``llr_*``         clk_dec     400 ps
+Output       ``out_*``         clk_dec     500 ps
+Sample bus   ``tx_in``,        clk_tx      600 ps
+             ``tx_out``
+Registers    ``reg_*``         clk_reg     4.5 ns
+============ ================= =========== ==========================
+
+Every input is timed as driven by ``BUFx2_ASAP7_75t_R`` and every output as
+loading 5 fF.
+
+Resets
+------
+
+Each clock has its own active-low reset, which the block synchronizes. Hold
+each reset low for at least 8 cycles of its own clock. The resets may be
+asserted in any order and at any time; what each does alone is in the
+specification. Hold the register master's own request low until its reset
+ends.
+
+Bring-up
+--------
+
+1. Release the three resets.
+2. For each core you use, write its schedule table (core addresses 0x010 to
+   0x01F) and its MODE register, then write 1 to its ENABLE register.
+3. Send codewords on the LLR input; decoded words come back in order.
+
+To change a table later: write 0 to ENABLE, wait until STATUS shows idle,
+clear the refused flag through CLEAR, write the table and MODE, and write 1 to
+ENABLE. The values of the default and stress profiles are in
+``tests/cases/table_default.hex`` and ``tests/cases/table_stress.hex``
+(``scripts/gen_cases.py`` writes them from ``model/profiles.py``).
+
+Scan
+----
+
+There are 20 chains, each of one clock domain. ASAP7 scan flops have only an
+inverted output.
+
+========= =================== ========== ==============================
+Chains    Scan ports          Clock      Where
+========= =================== ========== ==============================
+0 - 15    scan_in/out[15:0]   clk_dec    Core ``k`` holds chains 4k to 4k+3
+16, 17    scan_in/out[17:16]  clk_dec    Top
+18        scan_in/out[18]     clk_tx     Top
+19        scan_in/out[19]     clk_reg    Top
+========= =================== ========== ==============================
+
+Set ``scan_mode`` and ``scan_en`` to 1 to shift; ``scan_mode`` also holds the
+synchronized resets inactive.
+
+Power
+-----
+
+The block's supply pins are its straps on the top metal of the grid. The
+static drop limit of 3% per rail is shared as 1.0% in each partition and 2.0%
+at the top, with the SRAMs taken at 3 mW (256 x 64) and 5 mW (256 x 128). The
+chip supplies power through bumps at 50 um per rail over the block.
+
+Views
+-----
+
+``make`` builds the hand-off views of each level: GDS, LEF, Liberty for the
+slow, typical and fast corners, the netlist, SPEF and SDC. In this state of the
+design the levels are placed but not yet routed, so only the placed netlist,
+DEF and the partition's abstract LEF exist; see the README for what is open.
