@@ -21,7 +21,7 @@ from model.profiles import PROFILES  # noqa: E402
 SETS = (
     ("default_es", "default", True, 8, ((16, 4.5, 101),)),
     ("default_noes", "default", False, 8, ((16, 4.5, 202),)),
-    ("default_fail", "default", True, 8, ((2, 2.0, 303), (1, 6.0, 304))),
+    ("default_fail", "default", True, 8, ((2, 2.0, 303), (1, 6.0, 304), (2, 2.0, 305))),
     ("stress_es", "stress", True, 8, ((8, 4.5, 404),)),
 )
 
@@ -203,8 +203,8 @@ def main():
 
         if name == "default_fail":
             outcomes = [record["result"].success for record in records]
-            if outcomes != [False, False, True]:
-                problems.append("default_fail outcomes %s, expected fail, fail, success" % outcomes)
+            if outcomes != [False, False, True, False, False]:
+                problems.append("default_fail outcomes %s, expected fail, fail, success, fail, fail" % outcomes)
 
     for problem in problems:
         print("ERROR: " + problem)

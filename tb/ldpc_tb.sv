@@ -775,8 +775,10 @@ module ldpc_tb;
       rate = 4 * 1024.0 / ((done_time[n - 1] - done_time[n - 5]) / 1000.0);
       note($sformatf("steady window: codewords %0d to %0d, %0.1f ns", n - 5, n - 1, done_time[n - 1] - done_time[n - 5]));
       $display("FIGURE info_mbps %0.1f", rate);
+      if (rate < 800.0) fail($sformatf("information rate %0.1f Mb/s, the specification asks for 800", rate));
     end
     $display("FIGURE iteration_cycles %0d", iteration_max);
+    if (iteration_max > 640) fail($sformatf("longest iteration %0d cycles, the specification allows 640", iteration_max));
   endtask
 
   task automatic test_early_stop();
@@ -802,27 +804,26 @@ module ldpc_tb;
 
   task automatic test_fail();
     int base;
-    note("default_fail: two failing codewords on cores 0 and 1, then a good one");
+    int order[4] = '{0, 1, 3, 4};
+    note("default_fail: a failing codeword on each core, then a good one");
     ready_mode = READY_RANDOM;
     ready_percent = 70;
-    setup_cores(4'b0011, TABLE_DEFAULT, 1'b1, 1'b1, 1'b0);
+    setup_cores(4'b1111, TABLE_DEFAULT, 1'b1, 1'b1, 1'b0);
 
-    // Steer the first codeword to core 0 and the second to core 1
-    enable_core(0);
+    // Steer failing codeword order[k] to core k, one core enabled at a time
     base = beats_taken;
-    send(SET_FAIL * 16 + 0);
-    wait (beats_taken >= base + BEATS);
-    wait_dec(100);
-    disable_core(0);
-    enable_core(1);
-    send(SET_FAIL * 16 + 1);
-    wait (beats_taken >= base + 2 * BEATS);
-    wait_dec(600);
+    for (int k = 0; k < 4; k++) begin
+      enable_core(k);
+      send(SET_FAIL * 16 + order[k]);
+      wait (beats_taken >= base + (k + 1) * BEATS);
+      wait_dec(600);
+      disable_core(k);
+    end
     enable_core(0);
     send(SET_FAIL * 16 + 2);
     wait_drain("fail");
-    if (failed_since_reset != 2) fail($sformatf("%0d failed codewords seen, expected 2", failed_since_reset));
-    audit(4'b0011, "fail");
+    if (failed_since_reset != 4) fail($sformatf("%0d failed codewords seen, expected 4", failed_since_reset));
+    audit(4'b1111, "fail");
   endtask
 
   task automatic test_stress();
