@@ -1053,10 +1053,11 @@ module ldpc_tb;
     bit acked;
     int span;
 
-    // Give the register a known value, since a table has none after power-up
+    // Give the register a known value, since a table has none after power-up;
+    // an enabled core refuses the write and keeps the value it already has
     old_value = (address[15:12] == 4'h0) ? $urandom : {18'h0, 14'($urandom)};
     reg_write(address, old_value);
-    reg_expect(address, old_value, "register before the sweep");
+    reg_read(address, old_value);
     case (kind)
       0: span = transfer_dec_cycles + 4;
       2: span = int'(transfer_dec_cycles * dec_period / tx_period) + 3;
