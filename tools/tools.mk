@@ -63,3 +63,15 @@ eqcheck-core-place: $(BUILD)/ldpc_core/place/ldpc_core.v $(CORE_SYNTH)/ldpc_core
 
 eqcheck-top: $(TOP_SYNTH)/ldpc_top.v
 	$(call prove,synth,ldpc_top,$<,$(BUILD)/ldpc_top/eqcheck/synth)
+
+# Every bench run in the four-state simulator, outside CI
+BENCH_FILES := $(wildcard rtl/common/*.v rtl/core/*.v rtl/top/*.v) sim/fakeram_256x64.v sim/fakeram_256x128.v sim/ICGx1_ASAP7_75t_R.v tb/ldpc_tb.sv
+
+bench-four-state:
+	@mkdir -p $(BUILD)/bench_four_state
+	@failed=0; for run in $$(cat tb/bench_runs.txt); do \
+	  name=$${run#+test=}; echo "four-state bench: $$name"; \
+	  if $(SIM) sim $(BENCH_FILES) --top ldpc_tb --timescale 1ns/1ps --seed 1 $$run +period_ns=1.0 \
+	       > $(BUILD)/bench_four_state/$$name.log 2>&1 && tail -1 $(BUILD)/bench_four_state/$$name.log | grep -qx "BENCH PASS"; \
+	  then echo "  pass"; else echo "  FAIL, see $(BUILD)/bench_four_state/$$name.log"; failed=$$((failed + 1)); fi; \
+	done; echo "four-state bench: $$failed failed"; test $$failed = 0
