@@ -638,6 +638,9 @@ module ldpc_tb;
       if (cores[k]) begin
         if (tables) write_table(k, table_set);
         write_mode(k, table_set, early_stop);
+        reg_expect(core_address(k, CORE_MODE), mode_value(table_set, early_stop), "MODE after set-up");
+        if (tables)
+          reg_expect(core_address(k, CORE_TABLE + 10'd15), table_all[table_set * 17 + 15], "last TABLE entry after set-up");
         if (enable) enable_core(k);
       end
     note($sformatf("cores %b %s, %s table, early stop %0d", cores, enable ? "enabled" : "programmed",
