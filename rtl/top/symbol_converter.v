@@ -1,7 +1,7 @@
 // Symbol converter
 
 module symbol_converter #(
-    parameter NM = 6
+    parameter NM = 5
 ) (
     input  wire         clk,
     input  wire         reset,
