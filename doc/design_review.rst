@@ -18,7 +18,7 @@ Case  Failing case                                     Severity Fix             
 DR-1  A loader writing one message per free cycle      high     At least 64 free bank cycles an iteration,   Bench ``workload``: ``info_mbps`` at least
       loads a codeword in about four iterations, so             eight words (one per bank) per free cycle    800 and ``iteration_cycles`` at most 640
       four cores reach about 400 Mb/s
-DR-2  Without a bit mask, a 40-bit quarter write       medium   Three beats gathered, whole rows written,    Bench ``single`` (one codeword, then idle);
+DR-2  Without a bit mask, a 40-bit quarter write       medium   Three beats gathered, whole rows written,    Bench ``early_stop`` (one codeword, then idle);
       overwrites a row's other beats, and a lone last           codeword on a row boundary, 22 rows, last    ``backpressure`` (eleven codewords queued)
       beat never completes if the demapper pauses               row written when the codeword ends
 DR-3  A B0 takeover of one bank by an aged spill       high     The takeover holds the read issue of all     Spill model, B0 configuration; B0 bench

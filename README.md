@@ -15,7 +15,8 @@ with 37 SRAMs.
 The design is at full size and placed at both levels; it is **not routed and
 not signed off**. The RTL, the reference model, the testbench and the
 constraints are complete for revision A0, and the sign-off command passes
-lock, design and bench on both levels. Clock trees, routing, GDS, the full
+lock, design, bench and mutants on both levels, and its early run (constraints
+and taps) on both placed layouts. Clock trees, routing, GDS, the full
 sign-off and revision B0 are open. Every miss stands in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
@@ -31,7 +32,7 @@ sign-off and revision B0 are open. Every miss stands in `signoff/pending`.
 | SLVT share | <= 32% per level | core 2.3%, top 0.2%, synthesized | R01 |
 | Spare cells | 3%, every point within 25 um | core 3.01%, 22.3 um; top 66 groups, 8.5-11% (open) | R02 |
 | Static IR drop | 1.0% core, 2.0% top | not measured | |
-| Sign-off | SIGNOFF PASS at both levels | lock, design, bench pass; the rest not run | |
+| Sign-off | SIGNOFF PASS at both levels | lock, design, bench, mutants and the early run pass; the rest not run | CI |
 
 The figures come from commit `HEAD` of this file's revision; the run records
 in `runs/` say which build made each one.
