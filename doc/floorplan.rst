@@ -9,7 +9,9 @@ flow scripts are in ``flow/``, and ``make place-core`` and ``make place-top``
 run them. The figures below come from the netlist of 41,284 cells and 9,615
 registers (``NM`` = 6). Every figure that depends on the netlist is recomputed
 when you run the flow, and ``outline.txt`` in the level's build folder lists
-the ones of your run.
+the ones of your run. With the list length at 5 (32,939 cells, 8,538
+registers) the same scripts give a core of 151.6 x 151.7 um, four chains of
+2,187 flops, 42 spare groups and a top of 315.8 x 407.7 um (run R02).
 
 Core
 ----
