@@ -830,14 +830,14 @@ module ldpc_tb;
   endtask
 
   task automatic test_stress();
-    note("stress table on core 3, stress_es, random out_ready");
+    note("stress table on cores 2 and 3, stress_es, random out_ready");
     valid_percent = 80;
     ready_mode = READY_RANDOM;
     ready_percent = 60;
-    send_set(SET_STRESS, 4);
-    setup_cores(4'b1000, TABLE_STRESS, 1'b1);
+    send_set(SET_STRESS, 8);
+    setup_cores(4'b1100, TABLE_STRESS, 1'b1);
     wait_drain("stress");
-    audit(4'b1000, "stress");
+    audit(4'b1100, "stress");
   endtask
 
   task automatic test_backpressure();
@@ -918,6 +918,13 @@ module ldpc_tb;
       reg_expect(core_address(k, CORE_STATUS), STATUS_IDLE, $sformatf("core %0d STATUS reset value", k));
     end
     reg_expect(core_address(0, CORE_MODE), MODE_RESET, "core 0 MODE reset value");
+
+    // Every MODE field of every core takes a value other than its reset value
+    for (int k = 0; k < 4; k++) begin
+      reg_write(core_address(k, CORE_MODE), 32'h0000_0F31);
+      reg_expect(core_address(k, CORE_MODE), 32'h0000_0F31, $sformatf("core %0d MODE fields", k));
+      reg_write(core_address(k, CORE_MODE), MODE_RESET);
+    end
     reg_expect(core_address(0, CORE_DECODED), 32'h0, "core 0 DECODED reset value");
     reg_expect(core_address(0, CORE_ITER_CYCLES), 32'h0, "core 0 ITER_CYCLES reset value");
     reg_expect(TOP_STATUS, 32'd1, "top STATUS with one codeword queued");
