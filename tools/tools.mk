@@ -75,3 +75,7 @@ bench-four-state:
 	       > $(BUILD)/bench_four_state/$$name.log 2>&1 && tail -1 $(BUILD)/bench_four_state/$$name.log | grep -qx "BENCH PASS"; \
 	  then echo "  pass"; else echo "  FAIL, see $(BUILD)/bench_four_state/$$name.log"; failed=$$((failed + 1)); fi; \
 	done; echo "four-state bench: $$failed failed"; test $$failed = 0
+
+# Tool-neutral names for the rest of the build
+equiv-core-place: eqcheck-core-place
+bench-all-states: bench-four-state
