@@ -39,5 +39,5 @@ check-floorplan: place-core
 	$(PNR_BATCH) scripts/check_floorplan.tcl
 
 # Everything CI runs, in order
-test: model-test signoff-sources place-core eqcheck-core-place early check-floorplan
+test: model-test signoff-sources place-core equiv-core-place early check-floorplan
 	@echo "make test: every step passed"

@@ -1,4 +1,4 @@
-# Port budget helper
+# Port budgets
 
 # Give inputs and outputs their outside delay against the words of at_mean_arrival, with no minimum delay
 proc port_budget {outside budget inputs outputs} {

@@ -24,5 +24,5 @@ clock gates          80         104
 ==================== ========== ==========
 
 The lane clocks fewer flops per check, which also saves power. Every lane,
-core and top bench run still passes bit for bit, and eqcheck proves the new
+core and top bench run still passes bit for bit, and the equivalence check proves the new
 core netlist equal to its RTL.
