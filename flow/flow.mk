@@ -4,6 +4,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 STAGE_THREADS := 4
 PLACE_THREADS := 8
+ROUTE_THREADS := 8
 
 CORE_DIR := $(BUILD)/ldpc_core/place
 TOP_DIR := $(BUILD)/ldpc_top/place
@@ -21,9 +22,10 @@ STAGE_CHAIN := 1_floorplan:2_macros 2_macros:3_pins 3_pins:4_power 4_power:5_sca
 PLACE_STAGES := 7_global_place 9_place_repair
 previous_of = $(word 1,$(subst :, ,$(1)))
 stage_of = $(word 2,$(subst :, ,$(1)))
-threads_for = $(if $(filter $(1),$(PLACE_STAGES)),$(PLACE_THREADS),$(STAGE_THREADS))
+threads_for = $(if $(filter $(1),$(PLACE_STAGES)),$(PLACE_THREADS),$(if $(filter $(1),$(ROUTE_STAGES)),$(ROUTE_THREADS),$(STAGE_THREADS)))
 
 .PHONY: FORCE floorplan-core gpl-core place-core abstract-core picture-core clean-core
+.PHONY: cts-core route-core final-core picture-final-core clean-route-core
 .PHONY: floorplan-top gpl-top place-top picture-top clean-top
 FORCE:
 
@@ -79,6 +81,42 @@ picture-core: $(CORE_DIR)/ldpc_core.png
 
 clean-core:
 	rm -rf $(CORE_DIR)
+
+# Core clock tree, routing and streaming
+ROUTE_DIR := $(BUILD)/ldpc_core/route
+FINAL_DIR := $(BUILD)/ldpc_core/final
+ROUTE_CHAIN := 11_clock_tree:12_repair 12_repair:13_global_route 13_global_route:14_detail_route 14_detail_route:15_fill
+ROUTE_STAGES := 11_clock_tree 12_repair 13_global_route 14_detail_route 15_fill
+ROUTE_INPUTS := $(CORE_SDC_FILES) flow/core/corners.tcl
+ROUTE_ENV := $(CORE_ENV) PLACE_DIR=$(CORE_DIR) FINAL_DIR=$(FINAL_DIR)
+KLAYOUT ?= klayout
+
+$(eval $(call stage_rules,$(ROUTE_DIR),flow/core,11_clock_tree,$(CORE_DIR)/9_place_repair.odb,$(ROUTE_INPUTS),$(ROUTE_ENV)))
+$(foreach link,$(ROUTE_CHAIN),$(eval $(call stage_rules,$(ROUTE_DIR),flow/core,$(call stage_of,$(link)),\
+  $(ROUTE_DIR)/$(call previous_of,$(link)).odb,$(ROUTE_INPUTS),$(ROUTE_ENV))))
+
+$(FINAL_DIR)/ldpc_core.def $(FINAL_DIR)/ldpc_core.v: $(ROUTE_DIR)/15_fill.odb
+	@test -f $@
+
+# Stream the routed core with the cells' GDS
+$(FINAL_DIR)/ldpc_core.gds: $(FINAL_DIR)/ldpc_core.def flow/core/16_stream.py
+	@echo "layout $(FINAL_DIR)/ 16_stream"
+	@$(KLAYOUT) -zz -r flow/core/16_stream.py -rd platform_dir=$(PLATFORM_DIR) -rd design=ldpc_core \
+	  -rd def_file=$< -rd gds_file=$@ -rd macro_lefs="$(PLATFORM_DIR)/lef/fakeram_256x64.lef" \
+	  > $(FINAL_DIR)/16_stream.log 2>&1 || { tail -30 $(FINAL_DIR)/16_stream.log; rm -f $@; exit 1; }
+
+$(FINAL_DIR)/ldpc_core.png: $(FINAL_DIR)/ldpc_core.def flow/common/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x64.lef" PICTURE_DEF=$< PICTURE=$@ \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(STAGE_THREADS) flow/common/picture.tcl \
+	  > $(FINAL_DIR)/picture.log 2>&1
+
+cts-core: $(ROUTE_DIR)/12_repair.odb
+route-core: $(ROUTE_DIR)/14_detail_route.odb
+final-core: $(FINAL_DIR)/ldpc_core.def $(FINAL_DIR)/ldpc_core.v $(FINAL_DIR)/ldpc_core.gds
+picture-final-core: $(FINAL_DIR)/ldpc_core.png
+
+clean-route-core:
+	rm -rf $(ROUTE_DIR) $(FINAL_DIR)
 
 # Top
 CORE_VIEWS := $(CORE_DIR)/ldpc_core.lef $(CORE_DIR)/ldpc_core.lib

@@ -15,8 +15,11 @@ R02    ldpc_top   placed, NM 6    +29.9    0       \-     1.0%       \-    \-   
 R02    ldpc_core  placed, NM 5    +41.8    0       \-     \-         \-    11,846       ``r02_placement.rst``
 R02    ldpc_top   placed, NM 5    +75.6    0       \-     \-         \-    101,961      ``r02_placement.rst``
 R03    bench      RTL simulation  \-       \-      \-     \-         \-    \-           ``r03_bench_speed.rst``
+R04    ldpc_core  detailed route  +12.9    0       +13.6  0          237   \-           ``r04_core_route.rst``
 ====== ========== =============== ======== ======= ====== ========== ===== ============ ================================
 
 Synthesis slacks are with ideal clocks and fan-out wires before repair; placed
 slacks with ideal clocks after repair. The top's area is its core area with the
-four partitions. Hold, routing and DRC are not reached yet.
+four partitions. R04's slacks are on global-route estimates after the
+clock tree, since extraction refuses a layout with shorts; its DRC count is
+the router's.

@@ -73,3 +73,21 @@ set link_depth 8.0
 
 # Abstract for the top
 set open_layers {M6}
+
+# Clock tree
+# Skew and the hold margin are in ps, the unit of the libraries.
+set clock_port clk_dec
+set clock_wire_layer M5
+set clock_max_skew 60
+set bank_clock_pin clk
+set bank_clock_lead 2
+
+# Timing repair after the tree
+set corners {ss SS ff FF}
+set setup_margin 5
+set hold_margin 20
+
+# Routing
+set route_setup_floor -25
+set route_time_limit 2400
+set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
