@@ -66,10 +66,23 @@ tracks, and on the site grid. Rows are cut 1.08 um around every bank, which is
 the halo that keeps cells off the macro edges, and every remaining piece of row
 gets taps at both ends and every 25 um.
 
+The north banks end 0.55 um below the die edge, in the margin where no row
+lies. M2 to M4 are blocked in that strip over each north pair, from the west
+bank's west edge to the east bank's east edge, because wires from the top of
+the bank pin columns that escaped through it broke the spacing rules in
+detailed routing (run R04). Over the channel rows the blockage starts 0.096 um
+above the core edge and reaches 0.096 um past the row ends, clear of the top
+rail and its vias to M5, because the router counts an overlap or a spacing
+fault between a supply shape and a blockage as a violation (run R05).
+
 The middle band between the bank rows runs from y = 43.7 to 117.3 um. The
 sequencer, schedule table, loader, unloader and configuration registers are
 fenced in its west 26 um, together with the logic that feeds only their
-registers, which fills 39% of that box. The link registers, those whose data
+registers. The fence runs from the south edge of the band to 10 um below its
+north edge (y = 107.3 um), which keeps it out of the mouth of the channel
+between banks 0 and 1, and its cells fill 45% of it. A fence up to the band's
+north edge lay under the bank pins at that mouth, and detailed routing left
+153 violations there (run R04). The link registers, those whose data
 pin meets a port directly or whose output reaches one through at most two
 inverters or buffers, are fenced in a strip 8 um deep along the north edge
 of the gap between the north pairs, under their pins (190 registers). The
@@ -299,7 +312,7 @@ Stage                 Work
 ``1_floorplan``       Outline from the netlist, rows and tracks
 ``2_macros``          Banks, partitions and SRAMs, halos, taps
 ``3_pins``            Pins by interface
-``4_power``           Power grid
+``4_power``           Power grid, routing blockage above the north pairs
 ``5_scan_swap``       Flops swapped for scan flops
 ``6_spares``          Spare groups, placed and fixed
 ``7_global_place``    Control and link fences (core), global placement

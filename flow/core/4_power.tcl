@@ -29,4 +29,38 @@ add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
 
+# Close the strip above the north pairs
+# Over the channel rows the blockage keeps two M4 pitches from the top rail and its vias to M5, both above
+# them and past the ends of the rows. The router counts a short or a spacing fault between them as a violation.
+set die_uy [[[block] getDieArea] yMax]
+set core_uy [[[block] getCoreArea] yMax]
+set halo [to_dbu $bank_halo]
+set rail_clearance [to_dbu 0.096]
+set rail_top [expr {$core_uy + $rail_clearance}]
+set north_numbers [dict get $bank_rows north]
+set pairs [dict create]
+foreach inst [insts_of_master "^${bank_master}$"] {
+  regexp {bank\D{0,3}(\d+)} [$inst getName] -> number
+  set position [lsearch -exact $north_numbers $number]
+  if {$position >= 0} {
+    dict lappend pairs [expr {$position / 2}] [$inst getBBox]
+  }
+}
+foreach pair [lsort -integer [dict keys $pairs]] {
+  lassign [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} [dict get $pairs $pair]] west east
+  set bank_top [expr {min([$west yMax], [$east yMax])}]
+  set channel_lx [expr {[$west xMax] + $halo - $rail_clearance}]
+  set channel_ux [expr {[$east xMin] - $halo + $rail_clearance}]
+  set strips [list [list [$west xMin] $bank_top $channel_lx $die_uy] \
+                [list $channel_lx $rail_top $channel_ux $die_uy] \
+                [list $channel_ux $bank_top [$east xMax] $die_uy]]
+  foreach strip $strips {
+    foreach layer $bank_top_block_layers {
+      odb::dbObstruction_create [block] [[[ord::get_db] getTech] findLayer $layer] {*}$strip
+    }
+    puts [format "strip blocked on %s over (%.3f %.3f) to (%.3f %.3f)" [join $bank_top_block_layers ","] \
+            {*}[lmap value $strip {to_microns $value}]]
+  }
+}
+
 save_stage 4_power

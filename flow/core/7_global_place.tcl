@@ -134,7 +134,8 @@ while {$changed} {
 # Fence the control at the west end
 set region [odb::dbRegion_create [block] control]
 set control_ux [expr {$band_lx + $control_width}]
-odb::dbBox_create $region [to_dbu $band_lx] [to_dbu $band_ly] [to_dbu $control_ux] [to_dbu $band_uy]
+set control_uy [expr {$band_uy - $control_clearance}]
+odb::dbBox_create $region [to_dbu $band_lx] [to_dbu $band_ly] [to_dbu $control_ux] [to_dbu $control_uy]
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region control]
 set area 0.0
@@ -143,8 +144,8 @@ foreach inst [dict keys $members] {
   set area [expr {$area + [master_area [$inst getMaster]]}]
 }
 puts [format "control: %d cells, %.1f um2 in (%.1f %.1f) (%.1f %.1f), %.0f %% of the box" [dict size $members] \
-        $area $band_lx $band_ly $control_ux $band_uy \
-        [expr {100 * $area / (($control_ux - $band_lx) * ($band_uy - $band_ly))}]]
+        $area $band_lx $band_ly $control_ux $control_uy \
+        [expr {100 * $area / (($control_ux - $band_lx) * ($control_uy - $band_ly))}]]
 
 # Place for timing and routes
 global_placement -timing_driven -routability_driven \

@@ -24,6 +24,8 @@ set bank_orient_west MY
 set bank_orient_east R0
 set bank_channel 14.0
 set bank_halo 1.08
+# Nothing is routed on these layers between the north pairs' tops and the die edge, where no row lies.
+set bank_top_block_layers {M2 M3 M4}
 
 # Pins, west to east
 set pin_layer M5
@@ -69,6 +71,8 @@ set place_density 0.62
 set place_padding 1
 set control_modules {u_sequencer u_regs u_loader u_unloader}
 set control_width 26.0
+# The control fence ends this far below the north banks' halo, so the mouth of the bank 0 and 1 channel stays open.
+set control_clearance 10.0
 set link_depth 8.0
 
 # Abstract for the top
