@@ -13,6 +13,7 @@ all: place-core
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/scan.mk
 
 # Test vectors from the reference model
 cases:
@@ -39,5 +40,5 @@ check-floorplan: place-core
 	$(PNR_BATCH) scripts/check_floorplan.tcl
 
 # Everything CI runs, in order
-test: model-test signoff-sources place-core equiv-core-place early check-floorplan
+test: model-test signoff-sources place-core equiv-core-place early check-floorplan scan-shift-core
 	@echo "make test: every step passed"

@@ -16,10 +16,12 @@ R02    ldpc_core  placed, NM 5    +41.8    0       \-     \-         \-    11,84
 R02    ldpc_top   placed, NM 5    +75.6    0       \-     \-         \-    101,961      ``r02_placement.rst``
 R03    bench      RTL simulation  \-       \-      \-     \-         \-    \-           ``r03_bench_speed.rst``
 R04    ldpc_core  detailed route  +12.9    0       +13.6  0          237   \-           ``r04_core_route.rst``
+R05    ldpc_core  routed, filled  +29.0    0       +8.5   0          0     \-           ``r05_core_route_fix.rst``
+R06    ldpc_core  scan shift      \-       \-      \-     \-         \-    \-           ``r06_scan_shift.rst``
 ====== ========== =============== ======== ======= ====== ========== ===== ============ ================================
 
 Synthesis slacks are with ideal clocks and fan-out wires before repair; placed
 slacks with ideal clocks after repair. The top's area is its core area with the
 four partitions. R04's slacks are on global-route estimates after the
-clock tree, since extraction refuses a layout with shorts; its DRC count is
-the router's.
+clock tree, since extraction refuses a layout with shorts; R05's are
+extracted. DRC counts are the router's.
