@@ -64,14 +64,18 @@ Scan
 There are 20 chains, each of one clock domain. ASAP7 scan flops have only an
 inverted output.
 
-========= =================== ========== ==============================
-Chains    Scan ports          Clock      Where
-========= =================== ========== ==============================
-0 - 15    scan_in/out[15:0]   clk_dec    Core ``k`` holds chains 4k to 4k+3
-16, 17    scan_in/out[17:16]  clk_dec    Top
-18        scan_in/out[18]     clk_tx     Top
-19        scan_in/out[19]     clk_reg    Top
-========= =================== ========== ==============================
+========= =================== ========== ======== =========== ======================
+Chains    Scan ports          Clock      Flops    Output      Where
+========= =================== ========== ======== =========== ======================
+0 - 15    scan_in/out[15:0]   clk_dec    2,187    inverted    Core ``k``: 4k to 4k+3
+16        scan_in/out[16]     clk_dec    1,317    inverted    Top
+17        scan_in/out[17]     clk_dec    1,318    true        Top
+18        scan_in/out[18]     clk_tx     514      true        Top
+19        scan_in/out[19]     clk_reg    87       inverted    Top
+========= =================== ========== ======== =========== ======================
+
+The lengths and polarities are those of the placed layouts of run R02 at list
+length 5; the flow writes them to ``chains.txt`` beside each placed layout.
 
 Set ``scan_mode`` and ``scan_en`` to 1 to shift; ``scan_mode`` also holds the
 synchronized resets inactive.
