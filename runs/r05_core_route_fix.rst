@@ -104,3 +104,26 @@ several ps from one placement to the next. The routed netlist was not proved
 equal to the RTL. The control fence was not tried at other heights, so 10 um
 is known to be enough but not to be needed. The figures of the floorplan
 description at ``NM`` = 6 were not rerun.
+
+Partial sign-off of the routed core
+-----------------------------------
+
+The sign-off command was run on this layout (``make final-core``, copied to
+the paths that ``signoff/ldpc_core.toml`` names) for placement, macros, grid,
+routing, antenna, slack, clocks, electrical, corners, parasitics, DRC and LVS.
+Placement, macros, grid, routing, antenna, slack, clocks, corners and LVS pass
+(the kit has no antenna rules, and its LVS traces metal to the cells' pins
+without extracting devices). Two checks stay open:
+
+.. code-block:: text
+
+   fail slew/func/SS: 18 pins over; worst u_lane2.node_result[43]$_DFF_P_/SE 0.3352 ns (at most 0.32)
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: cfg_req
+   fail SS: 8 of 43429 loaded nets have no or partial parasitics (unrouted or open?): bank_clock_0, bank_clock_1, ...
+
+The slew misses are on the scan-enable pins of one lane's registers, which
+the flow's repair after the tree does not yet cover, and ``cfg_req`` needs
+its input buffer back after the tree. The eight bank clock nets, hung on the
+register tree after clock tree synthesis, lack parasitics although the router
+reports them routed; their cause is not found yet. Both stay in the pending
+list.

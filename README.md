@@ -12,19 +12,18 @@ with 37 SRAMs.
 
 ## State
 
-The design is at full size and placed at both levels, and the core has a
-first clock tree and route; it is **not signed off**. Detailed routing of the
-core still leaves 237 violations in one bank channel (R04), and the top is
-placed only. The RTL, the reference model, the testbench and the
+The design is at full size and placed at both levels, and the core is
+clock-tree built, routed with no router violation, filled and streamed to
+GDS (R05); it is **not signed off**. The top is placed only. The RTL, the reference model, the testbench and the
 constraints are complete for revision A0, and the sign-off command passes
 lock, design, bench and mutants on both levels, and its early run (constraints
-and taps) on both placed layouts. Clean routing, the top's tree and route, GDS
-sign-off and revision B0 are open. Every miss stands in `signoff/pending`.
+and taps) on both placed layouts. The top's tree and route, a whole sign-off
+of either level and revision B0 are open. Every miss stands in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Decoder clock, setup at SS | 1.0 GHz, slack >= 0 | core +12.9 ps after the tree at global route; top +75.6 ps placed, ideal clocks | R04, R02 |
-| Hold at FF | slack >= 0 | core +13.6 ps after the tree at global route; top not measured | R04 |
+| Decoder clock, setup at SS | 1.0 GHz, slack >= 0 | core +29.0 ps routed, extracted; top +75.6 ps placed, ideal clocks | R05, R02 |
+| Hold at FF | slack >= 0 | core +8.5 ps routed, extracted; top not measured | R05 |
 | Throughput, 8 iterations | >= 800 Mb/s | 914 Mb/s | bench `workload` |
 | Longest iteration | <= 640 cycles | 623 cycles | bench `workload` |
 | Core size | 27,000 cells planned | 32,939 cells synthesized (list length 5) | R01 |
@@ -34,7 +33,7 @@ sign-off and revision B0 are open. Every miss stands in `signoff/pending`.
 | SLVT share | <= 32% per level | core 2.3%, top 0.2%, synthesized | R01 |
 | Spare cells | 3%, every point within 25 um | core 3.01%, 22.3 um; top 66 groups, 8.5-11% (open) | R02 |
 | Static IR drop | 1.0% core, 2.0% top | not measured | |
-| Sign-off | SIGNOFF PASS at both levels | lock, design, bench, mutants and the early run pass on both levels; on the routed core trial slack (setup +38.7 ps SS, hold +14.8 ps FF), clocks and placement pass, electrical and routing fail; the rest not run | CI, R04 |
+| Sign-off | SIGNOFF PASS at both levels | lock, design, bench, mutants and the early run pass on both levels; on the routed core placement, macros, grid, routing, slack, clocks, corners and LVS pass, electrical and parasitics open; the rest not run | CI, R05 |
 
 The figures come from commit `HEAD` of this file's revision; the run records
 in `runs/` say which build made each one.
