@@ -95,9 +95,8 @@ written.
 Not run or not checked
 ----------------------
 
-Sign-off was not run on this layout, so DRC and LVS of the GDS, antenna,
-electrical limits, IR drop and power are unchecked, and the slew misses of R04
-may remain. The hold slack at FF fell from +14.2 to +8.5 ps between the
+IR drop, power, gate simulation and the equivalence of the routed netlist
+were not run; the partial sign-off below covers the rest. The hold slack at FF fell from +14.2 to +8.5 ps between the
 second and third runs, whose floorplans differ only in the blockage over the
 channel rows, so the margin that the repair leaves after routing varies by
 several ps from one placement to the next. The routed netlist was not proved
@@ -111,7 +110,7 @@ Partial sign-off of the routed core
 The sign-off command was run on this layout (``make final-core``, copied to
 the paths that ``signoff/ldpc_core.toml`` names) for placement, macros, grid,
 routing, antenna, slack, clocks, electrical, corners, parasitics, DRC and LVS.
-Placement, macros, grid, routing, antenna, slack, clocks, corners and LVS pass
+Placement, macros, grid, routing, antenna, slack, clocks, corners, DRC and LVS pass
 (the kit has no antenna rules, and its LVS traces metal to the cells' pins
 without extracting devices). Two checks stay open:
 

@@ -33,10 +33,12 @@ of either level and revision B0 are open. Every miss stands in `signoff/pending`
 | SLVT share | <= 32% per level | core 2.3%, top 0.2%, synthesized | R01 |
 | Spare cells | 3%, every point within 25 um | core 3.01%, 22.3 um; top 66 groups, 8.5-11% (open) | R02 |
 | Static IR drop | 1.0% core, 2.0% top | not measured | |
-| Sign-off | SIGNOFF PASS at both levels | lock, design, bench, mutants and the early run pass on both levels; on the routed core placement, macros, grid, routing, slack, clocks, corners and LVS pass, electrical and parasitics open; the rest not run | CI, R05 |
+| Sign-off | SIGNOFF PASS at both levels | lock, design, bench, mutants and the early run pass on both levels; on the routed core placement, macros, grid, routing, slack, clocks, corners, DRC and LVS pass, electrical and parasitics open; the rest not run | CI, R05 |
 
-The figures come from commit `HEAD` of this file's revision; the run records
-in `runs/` say which build made each one.
+The figures were measured on commit `e207546`, whose clean clone also passed
+`make test` end to end in 25 minutes; R01 and R03 come from earlier commits of
+the same RTL at list length 5 or 6, as their records say. The run records in
+`runs/` give the build of each figure.
 
 ## Using it
 
