@@ -47,7 +47,12 @@ ends.
 Bring-up
 --------
 
-1. Release the three resets.
+1. Release the three resets. At power-up, release ``rst_dec_n`` no earlier
+   than three cycles of ``clk_reg`` after ``rst_reg_n`` was first asserted
+   (31 cycles of ``clk_dec`` from power-up if both start low). The register
+   side's request is undefined until its own reset has acted, and with a
+   shorter decoder reset a four-state netlist simulation keeps ``reg_ack``
+   unknown, although the logic itself settles.
 2. For each core you use, write its schedule table (core addresses 0x010 to
    0x01F) and its MODE register, then write 1 to its ENABLE register.
 3. Send codewords on the LLR input; decoded words come back in order.
