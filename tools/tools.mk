@@ -79,3 +79,52 @@ bench-four-state:
 # Tool-neutral names for the rest of the build
 equiv-core-place: eqcheck-core-place
 bench-all-states: bench-four-state
+
+# Four-state reset check: every control output of ldpc_top and ldpc_core known after reset
+FOUR_STATE_OUT ?= $(BUILD)/fourstate
+FOUR_STATE_ARGS ?=
+FOUR_STATE_OPTIONS := --timescale 1ns/1fs --seed 1 --threads 2 --build-threads 2
+FOUR_STATE_MACROS := sim/fakeram_256x64.v sim/fakeram_256x128.v
+FOUR_STATE_TOP_RTL := $(RTL_COMMON) $(RTL_CORE) $(RTL_TOP) $(FOUR_STATE_MACROS) sim/ICGx1_ASAP7_75t_R.v
+FOUR_STATE_CORE_RTL := $(RTL_COMMON) $(RTL_CORE) $(FOUR_STATE_MACROS) sim/ICGx1_ASAP7_75t_R.v
+GATE_CORE_NETLIST ?= $(BUILD)/ldpc_core/final/ldpc_core.v
+GATE_TOP_NETLIST ?= $(BUILD)/ldpc_top/place/ldpc_top.v
+CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) $(wildcard $(PLATFORM_DIR)/verilog/stdcell/empty.v)
+
+.PHONY: four-state-check four-state-check-gates
+
+# Run one testbench and pass it only on exit 0 with its PASS line: $(1) run name, $(2) top, $(3) files, $(4) more options
+define four_state_run
+{ echo "four-state $(1):"; \
+  $(SIM) sim $(3) --top $(2) $(FOUR_STATE_OPTIONS) $(4) $(FOUR_STATE_ARGS) 2>&1 | tee $(FOUR_STATE_OUT)/$(1).log \
+    | { grep --line-buffered -E '^(\[|  unknown|FOUR-STATE)' || true; }; \
+  status=$${PIPESTATUS[0]}; \
+  if [ $$status = 0 ] && grep -q '^FOUR-STATE PASS' $(FOUR_STATE_OUT)/$(1).log \
+       && ! grep -q '^FOUR-STATE FAIL' $(FOUR_STATE_OUT)/$(1).log; \
+  then echo "  pass"; else echo "  FAIL (exit $$status), see $(FOUR_STATE_OUT)/$(1).log"; false; fi; }
+endef
+
+four-state-check:
+	@mkdir -p $(FOUR_STATE_OUT)
+	@failed=0; \
+	$(call four_state_run,rtl_top,four_state_tb,$(FOUR_STATE_TOP_RTL) tests/four_state/four_state_tb.sv) || failed=$$((failed + 1)); \
+	$(call four_state_run,rtl_core,four_state_core_tb,$(FOUR_STATE_CORE_RTL) tests/four_state/four_state_core_tb.sv) || failed=$$((failed + 1)); \
+	echo "four-state check: $$failed of 2 runs failed"; test $$failed = 0
+
+# The kit has behavioural models of its RVT cells only. The LVT and SLVT cells have the same functions,
+# so a copy of each netlist names the RVT cell instead. The kit's clock-gate model replaces sim/'s.
+# The netlists are not built here, to avoid starting the layout flow from this target.
+four-state-check-gates:
+	@mkdir -p $(FOUR_STATE_OUT)/gates
+	@for pair in $(GATE_CORE_NETLIST):ldpc_core $(GATE_TOP_NETLIST):ldpc_top; do \
+	  netlist=$${pair%:*}; \
+	  test -f $$netlist || { echo "four-state: no netlist $$netlist"; exit 1; }; \
+	  echo "four-state: $$netlist with its cells mapped to RVT"; \
+	  sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $$netlist > $(FOUR_STATE_OUT)/gates/$${pair#*:}.v; \
+	done
+	@test -n "$(filter %SEQ_RVT_TT_220101.v,$(CELL_MODELS))" || { echo "four-state: no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@failed=0; \
+	$(call four_state_run,gates_top,four_state_tb,$(FOUR_STATE_OUT)/gates/ldpc_top.v $(FOUR_STATE_OUT)/gates/ldpc_core.v $(CELL_MODELS) $(FOUR_STATE_MACROS) tests/four_state/four_state_tb.sv,-nospecify) || failed=$$((failed + 1)); \
+	$(call four_state_run,gates_core,four_state_core_tb,$(FOUR_STATE_OUT)/gates/ldpc_core.v $(CELL_MODELS) $(FOUR_STATE_MACROS) tests/four_state/four_state_core_tb.sv,-nospecify) || failed=$$((failed + 1)); \
+	$(call four_state_run,gates_top_short_reset,four_state_tb,$(FOUR_STATE_OUT)/gates/ldpc_top.v $(FOUR_STATE_OUT)/gates/ldpc_core.v $(CELL_MODELS) $(FOUR_STATE_MACROS) tests/four_state/four_state_tb.sv,-nospecify +dec_reset_cycles=8) || failed=$$((failed + 1)); \
+	echo "four-state check on gates: $$failed of 3 runs failed"; test $$failed = 0
