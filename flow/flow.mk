@@ -25,7 +25,7 @@ stage_of = $(word 2,$(subst :, ,$(1)))
 threads_for = $(if $(filter $(1),$(PLACE_STAGES)),$(PLACE_THREADS),$(if $(filter $(1),$(ROUTE_STAGES)),$(ROUTE_THREADS),$(STAGE_THREADS)))
 
 .PHONY: FORCE floorplan-core gpl-core place-core abstract-core picture-core clean-core
-.PHONY: cts-core route-core final-core picture-final-core clean-route-core
+.PHONY: cts-core route-core final-core views-core picture-final-core clean-route-core
 .PHONY: floorplan-top gpl-top place-top picture-top clean-top
 FORCE:
 
@@ -110,32 +110,33 @@ $(FINAL_DIR)/ldpc_core.png: $(FINAL_DIR)/ldpc_core.def flow/common/picture.tcl
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(STAGE_THREADS) flow/common/picture.tcl \
 	  > $(FINAL_DIR)/picture.log 2>&1
 
+# Views of the routed core, one session a corner
+VIEW_CORNERS := ss ff tt
+VIEW_ENV := $(CORE_ENV) ROUTED_DB=$(ROUTE_DIR)/15_fill.odb ROUTED_SPEF=$(ROUTE_DIR)/14_detail_route.spef
+
+$(FINAL_DIR)/views_%.md5: $(ROUTE_DIR)/15_fill.odb flow/core/17_views.tcl flow/core/settings.tcl $(COMMON_TCL) \
+  $(CORE_SDC_FILES) FORCE
+	$(write_stamp)
+
+$(FINAL_DIR)/ldpc_core_%.lib: $(FINAL_DIR)/views_%.md5
+	@echo "layout $(FINAL_DIR)/ 17_views $*"
+	@PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FINAL_DIR)/ THREADS=$(STAGE_THREADS) VIEW_CORNER=$* $(VIEW_ENV) \
+	  $(PNR_BATCH) flow/core/17_views.tcl > $(FINAL_DIR)/17_views_$*.log 2>&1 \
+	  || { tail -30 $(FINAL_DIR)/17_views_$*.log; rm -f $@; exit 1; }
+	@test -f $@
+
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/views_$(corner).md5)
+
+$(FINAL_DIR)/ldpc_core.lef: $(FINAL_DIR)/ldpc_core_ss.lib
+	@test -f $@
+
 cts-core: $(ROUTE_DIR)/12_repair.odb
 route-core: $(ROUTE_DIR)/14_detail_route.odb
 final-core: $(FINAL_DIR)/ldpc_core.def $(FINAL_DIR)/ldpc_core.v $(FINAL_DIR)/ldpc_core.gds
+views-core: $(FINAL_DIR)/ldpc_core.lef $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/ldpc_core_$(corner).lib)
 picture-final-core: $(FINAL_DIR)/ldpc_core.png
 
 clean-route-core:
 	rm -rf $(ROUTE_DIR) $(FINAL_DIR)
 
-# Top
-CORE_VIEWS := $(CORE_DIR)/ldpc_core.lef $(CORE_DIR)/ldpc_core.lib
-TOP_ENV := NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) CORE_LEF=$(CORE_DIR)/ldpc_core.lef CORE_LIB=$(CORE_DIR)/ldpc_core.lib
-$(call level_rules,$(TOP_DIR),flow/top,$(TOP_NETLIST) $(CORE_VIEWS),$(TOP_SDC_FILES),$(TOP_ENV))
-
-$(TOP_DIR)/ldpc_top.def $(TOP_DIR)/ldpc_top.v: $(TOP_DIR)/9_place_repair.odb
-	@test -f $@
-
-$(TOP_DIR)/ldpc_top.png: $(TOP_DIR)/ldpc_top.def $(CORE_DIR)/ldpc_core.lef flow/common/picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE=$@ \
-	  MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(CORE_DIR)/ldpc_core.lef" \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(STAGE_THREADS) flow/common/picture.tcl \
-	  > $(TOP_DIR)/picture.log 2>&1
-
-floorplan-top: $(TOP_DIR)/4_power.odb
-gpl-top: $(TOP_DIR)/8_scan_stitch.odb
-place-top: $(TOP_DIR)/ldpc_top.def $(TOP_DIR)/ldpc_top.v
-picture-top: $(TOP_DIR)/ldpc_top.png
-
-clean-top:
-	rm -rf $(TOP_DIR)
+include flow/top.mk

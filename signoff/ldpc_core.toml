@@ -36,6 +36,13 @@ names = ["eco_in"]
 reason = "reserved for metal-only revisions"
 
 [[allow]]
+what = "unread_input"
+names = ["cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]",
+         "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]",
+         "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the register port carries the top's 32-bit word; the widest core register field holds 14 bits"
+
+[[allow]]
 what = "constant_output"
 names = ["eco_out"]
 reason = "reserved for metal-only revisions, driven 0 until a revision uses them"
@@ -56,3 +63,4 @@ input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+

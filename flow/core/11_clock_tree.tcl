@@ -113,7 +113,8 @@ foreach bank $banks {
   }
   set feed [input_net $model]
   regexp {bank\D{0,3}(\d+)} [$bank getName] -> number
-  set buffer [odb::dbInst_create [block] [$model getMaster] bank_clock_$number]
+  # The buffer's name differs from its net's, since parasitics name both in one name space.
+  set buffer [odb::dbInst_create [block] [$model getMaster] bank_clock_buffer_$number]
   set net [odb::dbNet_create [block] bank_clock_$number]
   $net setSigType CLOCK
   foreach iterm [$buffer getITerms] {

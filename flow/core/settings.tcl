@@ -90,6 +90,8 @@ set bank_clock_lead 2
 set corners {ss SS ff FF}
 set setup_margin 5
 set hold_margin 20
+set port_buffer BUFx2_ASAP7_75t_R
+set slew_margin 10
 
 # Routing
 set route_setup_floor -25
