@@ -1,7 +1,9 @@
 # Top partition and SRAM placement and taps
 
 source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/../common/scan.tcl
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/rows.tcl
 
 open_stage 1_floorplan
 
@@ -86,11 +88,13 @@ foreach {west east} {0 1 2 3} x $pair_x {
 }
 
 # Turn the output SRAM's pins west
+# The SRAM's pins are on the west edge of its own outline, so R0 keeps them west. MY put them against the
+# core's east edge, out of reach of the rows.
 set output [lindex [insts_of_master "^${output_master}$"] 0]
 set output_master_cell [$db findMaster $output_master]
 set output_x [snap_down [expr {$core_ux - [to_microns [$output_master_cell getWidth]]}] $site_width]
 set output_y [snap_down [expr {$core_uy - [to_microns [$output_master_cell getHeight]]}] $m4_pitch]
-place_macro -macro_name [$output getName] -location [list $output_x $output_y] -orientation MY
+place_macro -macro_name [$output getName] -location [list $output_x $output_y] -orientation R0
 
 # Fix and list the macros
 foreach inst [[block] getInsts] {
@@ -102,12 +106,65 @@ foreach inst [[block] getInsts] {
   }
 }
 
+# Trim the rows to what the top's logic needs
+# The top's own cells fill a few percent of the rows that the macros leave, and every row must lie within reach of
+# a spare group, so rows stay only where the logic goes: along the foot of the band, in the queue channels, in the
+# horizontal channel and in the vertical channel south of it, which carries the south ports' paths. The vertical
+# channel north of it keeps no rows, since links between the band and the horizontal channel cross the north
+# partitions on M6 and M7.
+set kept_spans {}
+foreach {west east} {0 1 2 3} {
+  set west_box [[dict get $queue $west] getBBox]
+  set east_box [[dict get $queue $east] getBBox]
+  lappend kept_spans [list [to_microns [$west_box xMax]] [to_microns [$east_box xMin]]]
+}
+set kept_spans [lsort -real -index 0 $kept_spans]
+set cut_lx $core_lx
+set band_cut_ly [expr {$band_ly + $band_row_depth}]
+foreach span [concat $kept_spans [list [list $core_ux $core_ux]]] {
+  lassign $span span_lx span_ux
+  if {$span_lx > $cut_lx} {
+    cut_rows_in $cut_lx $band_cut_ly $span_lx $core_uy
+  }
+  set cut_lx $span_ux
+}
+cut_rows_in $core_lx [lindex $rows 1] $core_ux $band_ly
+
 # Cut halos and place taps
 tapcell -distance $tap_distance \
   -tapcell_master $tap_master \
   -endcap_master $tap_master \
   -halo_width_x $partition_halo \
   -halo_width_y $partition_halo
+
+# Check the kept rows hold the cells
+set cell_area 0.0
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [is_tap $master]} {
+    continue
+  }
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set master [$db findMaster $twin]
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+}
+set kept_area [row_area]
+set planned_share [expr {$cell_area * (1.0 + $growth_margin) / $kept_area}]
+set summary [open $results_dir/rows.txt w]
+foreach {label value} [list \
+    "band rows up to y (um)" [format %.3f $band_cut_ly] \
+    "rows kept in the band above that (x spans, um)" $kept_spans \
+    "row area kept, halos cut (um2)" [format %.1f $kept_area] \
+    "planned cells over the kept rows" [format "%.1f %%" [expr {100 * $planned_share}]]] {
+  puts $summary "$label\t$value"
+  puts "$label: $value"
+}
+close $summary
+if {$planned_share > $target_utilization} {
+  error "the kept rows are too few for the top's cells"
+}
 
 report_utilization
 save_stage 2_macros

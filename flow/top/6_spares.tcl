@@ -3,6 +3,7 @@
 source [file dirname [info script]]/../common/setup.tcl
 source [file dirname [info script]]/../common/spares.tcl
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/rows.tcl
 
 open_stage 5_scan_swap
 
@@ -11,7 +12,7 @@ open_stage 5_scan_swap
 # group's cells about its point are kept in hand.
 set sample_step 2.0
 set spread 2.0
-lassign [cover_rows {} [expr {$spare_reach - $sample_step - $spread}] $sample_step] groups furthest
+lassign [cover_rows_by_count [expr {$spare_reach - $sample_step - $spread}] $sample_step] groups furthest
 puts [format "%d spare groups, furthest row point %.1f um from a group" [llength $groups] $furthest]
 
 # Size the groups

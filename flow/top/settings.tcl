@@ -30,6 +30,8 @@ set queue_channel 14.0
 set bank_halo 1.08
 set partition_halo 1.08
 set tap_distance 25.0
+# Rows kept along the band's foot, up to this depth
+set band_row_depth 16.0
 set growth_margin 0.15
 set target_utilization 0.54
 

@@ -1,0 +1,30 @@
+# Top fill and final views
+
+source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/route_settings.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/ports.tcl
+
+open_clocked_stage 13_detail_route
+
+# Fill the rows
+# Fill cells alone, without decaps, because decap metal added after routing can break spacing to the wires.
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+puts "placement is legal"
+check_port_buffers
+
+# Report and save
+report_design_area
+report_utilization
+save_stage 14_fill
+
+# Write the final views
+set final_dir $::env(FINAL_DIR)
+file mkdir $final_dir
+write_db $final_dir/$design.odb
+write_def $final_dir/$design.def
+write_verilog $final_dir/$design.v
+puts "wrote $final_dir/$design.odb, $design.def and $design.v"
