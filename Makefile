@@ -8,12 +8,15 @@ BUILD := build
 export THREADS
 
 .PHONY: all cases model units test ci lock bench early check-floorplan signoff clean-core clean-top
+.PHONY: signoff-core signoff-top scan-shift-final four-state-final
 
 all: place-core
 
 include tools/tools.mk
 include flow/flow.mk
 include scripts/scan.mk
+include scripts/checks/checks.mk
+include scripts/flat_timing.mk
 
 # Test vectors from the reference model
 cases:
@@ -38,6 +41,31 @@ early: place-core abstract-core place-top
 
 check-floorplan: place-core
 	$(PNR_BATCH) scripts/check_floorplan.tcl
+
+# Every level to GDS, the sign-off command on each, and the project's own checks
+# Each step runs even after another failed; the list of failed steps is the next work.
+SIGNOFF_STEPS := signoff-core signoff-top flat-timing own-checks scan-shift-final four-state-check four-state-final
+
+signoff: final-core views-core
+	$(MAKE) --no-print-directory final-top PARTITION_VIEW_DIR=$(BUILD)/ldpc_core/final
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "make signoff: $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
+
+signoff-core:
+	signoff run signoff/ldpc_core.toml -j $(THREADS)
+
+signoff-top:
+	signoff run signoff/ldpc_top.toml -j $(THREADS)
+
+scan-shift-final:
+	$(MAKE) --no-print-directory scan-shift-core SCAN_CORE_NETLIST=$(BUILD)/ldpc_core/final/ldpc_core.v \
+	  SCAN_CORE_CHAINS=$(BUILD)/ldpc_core/place/chains.txt SCAN_CORE_WORK=$(BUILD)/scanshift/ldpc_core_final
+
+four-state-final:
+	$(MAKE) --no-print-directory four-state-check-gates GATE_CORE_NETLIST=$(BUILD)/ldpc_core/final/ldpc_core.v \
+	  GATE_TOP_NETLIST=$(BUILD)/ldpc_top/final/ldpc_top.v
 
 # Everything CI runs, in order
 test: model-test signoff-sources place-core equiv-core-place early check-floorplan scan-shift-core
