@@ -29,10 +29,10 @@ model-test:
 model:
 	bash model/murphi/run.sh
 
-# Sign-off of sources: lock, design, bench and mutants on both levels
+# Sign-off of sources: lock, design, bench, mutants and coverage on both levels
 signoff-sources:
-	signoff run signoff/ldpc_core.toml --only lock,design,bench,mutants -j $(THREADS)
-	signoff run signoff/ldpc_top.toml --only lock,design,bench,mutants -j $(THREADS)
+	signoff run signoff/ldpc_core.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
+	signoff run signoff/ldpc_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 
 # Constraints and taps before routing, on the placed layouts
 early: place-core abstract-core place-top

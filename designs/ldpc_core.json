@@ -42,7 +42,8 @@
       "+test=reset_reg",
       "+test=reset_tx",
       "+test=reset_all",
-      "+test=framing"
+      "+test=framing",
+      "+test=chain"
     ]
   },
   "spec": "doc/plan.rst",

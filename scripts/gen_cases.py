@@ -11,19 +11,65 @@ sys.path.insert(0, ROOT)
 
 from model import ldpc_model as model  # noqa: E402
 from model.messages import LLR_MAX, check_lane, pack, zero_message  # noqa: E402
-from model.profiles import PROFILES  # noqa: E402
+from model.profiles import (  # noqa: E402
+    CIRCULANT, LAYER_COLUMNS, PROFILES, Profile, make_profile, search_code,
+)
+
+# Chain profile
+
+# In the default order only layers 1 and 2, and 3 and 0, share columns, so
+# the reads of columns 0, 1, 6 and 7 never wait for posteriors. This profile
+# has its own lift and runs its layers in the order 0, 2, 1, 3, so that every
+# layer change passes two columns on, and each layer first reads a column that
+# the layer before writes in one of its last two slots. Layer 3 (the last in
+# that order) reads column 6 at the layer-1 shift minus 4: its first group
+# reads the positions that the last group of layer 1 has just written. The
+# gap of 2 must act as 3.
+CHAIN_SEED = 3
+CHAIN_SLOTS = ((3, 2, 1, 0), (5, 4, 7, 6), (1, 0, 5, 4), (6, 7, 3, 2))
+CHAIN_ORDER = (0, 2, 1, 3)
+CHAIN_GAP = 2
+
+
+def tie_chain(shifts):
+    tied = LAYER_COLUMNS[3].index(6)
+    shifts[3][tied] = (shifts[1][LAYER_COLUMNS[1].index(6)] - 4) % CIRCULANT
+
+
+def chain_profile():
+    shifts, coefficients = search_code(CHAIN_SEED, tie_chain)
+    lift = make_profile("chain", CHAIN_SLOTS, CHAIN_GAP, shifts, coefficients)
+    layers = tuple(lift.layers[layer] for layer in CHAIN_ORDER)
+    return Profile(lift.name, layers, lift.gap, lift.shifts, lift.coefficients)
+
 
 # Codeword sets
 
-# Each run is (codewords, Eb/N0 in dB, seed). The noise levels were picked
-# with the model: at 4.5 dB most words decode in two to four iterations,
-# and at 2.0 dB no word decodes.
+# Each run is (codewords, Eb/N0 in dB, seed, LLR gain). The noise levels were
+# picked with the model: at 4.5 dB most words decode in two to four
+# iterations, and at 2.0 dB no word decodes. A gain of 3 stands for a
+# demapper that scales its LLRs three times higher, so that most of them clip
+# at 15 and the messages grow until their sums saturate at 63.
+#
+# The margin words sit at the decoding threshold. The first four were picked
+# from single-word seeds because a layer of them has a zero syndrome on every
+# check and still changes a symbol, so the changed-symbol part of the clean
+# rule decides when they stop or whether they fail. The last four fail with
+# strong LLRs, and their output after eight iterations follows small changes
+# in any message.
 SETS = (
-    ("default_es", "default", True, 8, ((16, 4.5, 101),)),
-    ("default_noes", "default", False, 8, ((16, 4.5, 202),)),
-    ("default_fail", "default", True, 8, ((2, 2.0, 303), (1, 6.0, 304), (2, 2.0, 305))),
-    ("stress_es", "stress", True, 8, ((8, 4.5, 404),)),
+    ("default_es", "default", True, 8, ((16, 4.5, 101, 1),)),
+    ("default_noes", "default", False, 8, ((16, 4.5, 202, 1),)),
+    ("default_fail", "default", True, 8, ((2, 2.0, 303, 1), (1, 6.0, 304, 1), (2, 2.0, 305, 1))),
+    ("stress_es", "stress", True, 8, ((8, 4.5, 404, 1),)),
+    ("margin_es", "default", True, 8, ((1, 3.5, 1010, 1), (1, 3.5, 1014, 1), (1, 3.0, 3014, 1),
+                                        (1, 3.5, 1056, 1), (1, 2.0, 4004, 3), (1, 2.0, 4009, 3),
+                                        (1, 2.0, 4008, 3), (1, 2.0, 4011, 3))),
+    ("strong_noes", "default", False, 8, ((1, 4.0, 4301, 3), (1, 4.0, 4305, 3))),
+    ("chain_es", "chain", True, 8, ((2, 4.5, 606, 1), (1, 2.0, 607, 1))),
 )
+
+MARGIN_THRESHOLD_WORDS = 4
 
 LANE_SEED = 505
 LANE_FIRST_REAL = 70
@@ -54,12 +100,12 @@ def table_lines(profile):
 
 def run_set(name, profile, early_stop, max_iterations, runs, nm, trace_factory=None):
     records = []
-    for count, ebn0_db, seed in runs:
+    for count, ebn0_db, seed, gain in runs:
         rng = random.Random(seed)
         for _ in range(count):
             information = [rng.randrange(16) for _ in range(model.INFORMATION_SYMBOLS)]
             codeword = model.encode(information, profile)
-            llrs = model.transmit(codeword, ebn0_db, rng)
+            llrs = [max(-16, min(15, gain * llr)) for llr in model.transmit(codeword, ebn0_db, rng)]
             channel = model.channel_messages(llrs, nm)
             trace = None
             if trace_factory:
@@ -172,6 +218,27 @@ def collect_lane_pools(nm):
     return pools, factory
 
 
+def collect_silent_changes():
+    """Trace factory that counts, for each codeword, the layers with a zero
+    syndrome on every check and at least one changed symbol."""
+    counts = []
+
+    def factory(previous):
+        layers = {}
+        counts.append(layers)
+
+        def trace(iteration, layer, check, first, coefficients, posteriors, checks, result):
+            syndromes_zero, changed = layers.get((iteration, layer), (True, False))
+            layers[(iteration, layer)] = (syndromes_zero and result[3], changed or any(result[2]))
+
+        return trace
+
+    def silent(index):
+        return sum(1 for zero, changed in counts[index].values() if zero and changed)
+
+    return silent, factory
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--nm", type=int, default=5, choices=(4, 5, 6))
@@ -182,8 +249,9 @@ def main():
     header = "// generated by scripts/gen_cases.py --nm %d" % nm
 
     print("writing tables")
-    for name in ("default", "stress"):
-        write_lines(os.path.join(arguments.out, "table_%s.hex" % name), header, table_lines(PROFILES[name]))
+    profiles = dict(PROFILES, chain=chain_profile())
+    for name in ("default", "stress", "chain"):
+        write_lines(os.path.join(arguments.out, "table_%s.hex" % name), header, table_lines(profiles[name]))
 
     problems = []
     for name, profile_name, early_stop, max_iterations, runs in SETS:
@@ -191,7 +259,9 @@ def main():
         factory = None
         if name == "default_es":
             pools, factory = collect_lane_pools(nm)
-        records = run_set(name, PROFILES[profile_name], early_stop, max_iterations, runs, nm, factory)
+        if name == "margin_es":
+            silent, factory = collect_silent_changes()
+        records = run_set(name, profiles[profile_name], early_stop, max_iterations, runs, nm, factory)
         write_set(arguments.out, header, name, records)
 
         if name == "default_es":
@@ -205,6 +275,15 @@ def main():
             outcomes = [record["result"].success for record in records]
             if outcomes != [False, False, True, False, False]:
                 problems.append("default_fail outcomes %s, expected fail, fail, success, fail, fail" % outcomes)
+
+        if name == "margin_es":
+            for index in range(len(records)):
+                threshold = index < MARGIN_THRESHOLD_WORDS
+                print("  margin_es %d: %d layers with zero syndromes and a changed symbol" % (index, silent(index)))
+                if threshold and silent(index) == 0:
+                    problems.append("margin_es %d has no layer with zero syndromes and a changed symbol" % index)
+                if not threshold and records[index]["result"].success:
+                    problems.append("margin_es %d decodes, expected a failure" % index)
 
     for problem in problems:
         print("ERROR: " + problem)

@@ -9,8 +9,14 @@ module ldpc_tb;
   localparam int SET_NOES = 1;
   localparam int SET_FAIL = 2;
   localparam int SET_STRESS = 3;
+  localparam int SET_MARGIN = 4;
+  localparam int SET_STRONG = 5;
+  localparam int SET_CHAIN = 6;
+  localparam int SETS = 7;
   localparam int TABLE_DEFAULT = 0;
   localparam int TABLE_STRESS = 1;
+  localparam int TABLE_CHAIN = 2;
+  localparam int TABLES = 3;
   localparam int BEATS = 64;
   localparam int WORDS = 16;
   localparam int OUT_LINES = 17;
@@ -121,9 +127,9 @@ module ldpc_tb;
   real reg_skew = 2.0;
 
   // Vectors
-  logic [159:0] llr_all [0:4095];
-  logic [63:0] out_all [0:1087];
-  logic [31:0] table_all [0:33];
+  logic [159:0] llr_all [0:SETS * 16 * BEATS - 1];
+  logic [63:0] out_all [0:SETS * 16 * OUT_LINES - 1];
+  logic [31:0] table_all [0:TABLES * 17 - 1];
 
   // Receiver
   int expected [$];
@@ -212,9 +218,21 @@ module ldpc_tb;
       SET_ES: set = "default_es";
       SET_NOES: set = "default_noes";
       SET_FAIL: set = "default_fail";
-      default: set = "stress_es";
+      SET_STRESS: set = "stress_es";
+      SET_MARGIN: set = "margin_es";
+      SET_STRONG: set = "strong_noes";
+      default: set = "chain_es";
     endcase
     return $sformatf("%s#%0d", set, id % 16);
+  endfunction
+
+  function automatic int set_size(input int set);
+    case (set)
+      SET_FAIL, SET_CHAIN: return 3;
+      SET_STRESS, SET_MARGIN: return 8;
+      SET_STRONG: return 2;
+      default: return 16;
+    endcase
   endfunction
 
   function automatic logic [159:0] random_beat();
@@ -444,7 +462,7 @@ module ldpc_tb;
   endtask
 
   task automatic send_set(input int set, input int count, input int start = 0);
-    for (int i = 0; i < count; i++) send(set * 16 + (start + i) % (set == SET_FAIL ? 3 : set == SET_STRESS ? 8 : 16));
+    for (int i = 0; i < count; i++) send(set * 16 + (start + i) % set_size(set));
   endtask
 
   // Drive beats a fifth of a cycle after the edge at which the previous one was taken
@@ -631,6 +649,17 @@ module ldpc_tb;
     core_enabled[core] = 1'b0;
   endtask
 
+  // Give one codeword to one core, enabled alone until the codeword is in transfer
+  task automatic steer(input int core, input int id);
+    int base;
+    base = beats_taken;
+    enable_core(core);
+    send(id);
+    wait (beats_taken >= base + BEATS);
+    wait_dec(600);
+    disable_core(core);
+  endtask
+
   // Program each core, then enable it, so the first can start while the others are set up
   task automatic setup_cores(input logic [3:0] cores, input int table_set, input bit early_stop,
                              input bit tables = 1'b1, input bit enable = 1'b1);
@@ -644,7 +673,7 @@ module ldpc_tb;
         if (enable) enable_core(k);
       end
     note($sformatf("cores %b %s, %s table, early stop %0d", cores, enable ? "enabled" : "programmed",
-                   table_set == TABLE_STRESS ? "stress" : "default", early_stop));
+                   table_set == TABLE_CHAIN ? "chain" : table_set == TABLE_STRESS ? "stress" : "default", early_stop));
   endtask
 
   // ---------------------------------------------------------------------
@@ -806,27 +835,52 @@ module ldpc_tb;
   endtask
 
   task automatic test_fail();
-    int base;
     int order[4] = '{0, 1, 3, 4};
+    int failing;
     note("default_fail: a failing codeword on each core, then a good one");
     ready_mode = READY_RANDOM;
     ready_percent = 70;
     setup_cores(4'b1111, TABLE_DEFAULT, 1'b1, 1'b1, 1'b0);
 
-    // Steer failing codeword order[k] to core k, one core enabled at a time
-    base = beats_taken;
-    for (int k = 0; k < 4; k++) begin
-      enable_core(k);
-      send(SET_FAIL * 16 + order[k]);
-      wait (beats_taken >= base + (k + 1) * BEATS);
-      wait_dec(600);
-      disable_core(k);
-    end
+    // Steer failing codeword order[k] to core k
+    for (int k = 0; k < 4; k++) steer(k, SET_FAIL * 16 + order[k]);
     enable_core(0);
     send(SET_FAIL * 16 + 2);
     wait_drain("fail");
     if (failed_since_reset != 4) fail($sformatf("%0d failed codewords seen, expected 4", failed_since_reset));
     audit(4'b1111, "fail");
+
+    // Give each core a word at the threshold and a word that fails with strong LLRs
+    note("margin_es: a threshold word and a strong failing word on each core");
+    disable_core(0);
+    failing = failed_since_reset;
+    for (int k = 0; k < 4; k++) begin
+      steer(k, SET_MARGIN * 16 + k);
+      steer(k, SET_MARGIN * 16 + 4 + k);
+      failing += int'(expected_fail(SET_MARGIN * 16 + k)) + int'(expected_fail(SET_MARGIN * 16 + 4 + k));
+    end
+    wait_drain("margin");
+    if (failed_since_reset != failing)
+      fail($sformatf("%0d failed codewords seen, expected %0d", failed_since_reset, failing));
+    audit(4'b1111, "margin");
+  endtask
+
+  task automatic test_chain();
+    note("strong_noes on core 3 without early stop, then the chain table on core 2");
+    valid_percent = 100;
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+
+    // Saturate the message sums on core 3
+    setup_cores(4'b1000, TABLE_DEFAULT, 1'b0, 1'b1, 1'b0);
+    steer(3, SET_STRONG * 16 + 0);
+    steer(3, SET_STRONG * 16 + 1);
+
+    // Wait for posteriors at every layer change, with the gap written below 3
+    setup_cores(4'b0100, TABLE_CHAIN, 1'b1);
+    send_set(SET_CHAIN, 3);
+    wait_drain("chain");
+    audit(4'b1100, "chain");
   endtask
 
   task automatic test_stress();
@@ -1321,14 +1375,21 @@ module ldpc_tb;
   task automatic load_vectors();
     $readmemh("tests/cases/table_default.hex", table_all, 0);
     $readmemh("tests/cases/table_stress.hex", table_all, 17);
+    $readmemh("tests/cases/table_chain.hex", table_all, 34);
     $readmemh("tests/cases/default_es_llr.hex", llr_all, SET_ES * 16 * BEATS);
     $readmemh("tests/cases/default_noes_llr.hex", llr_all, SET_NOES * 16 * BEATS);
     $readmemh("tests/cases/default_fail_llr.hex", llr_all, SET_FAIL * 16 * BEATS);
     $readmemh("tests/cases/stress_es_llr.hex", llr_all, SET_STRESS * 16 * BEATS);
+    $readmemh("tests/cases/margin_es_llr.hex", llr_all, SET_MARGIN * 16 * BEATS);
+    $readmemh("tests/cases/strong_noes_llr.hex", llr_all, SET_STRONG * 16 * BEATS);
+    $readmemh("tests/cases/chain_es_llr.hex", llr_all, SET_CHAIN * 16 * BEATS);
     $readmemh("tests/cases/default_es_out.hex", out_all, SET_ES * 16 * OUT_LINES);
     $readmemh("tests/cases/default_noes_out.hex", out_all, SET_NOES * 16 * OUT_LINES);
     $readmemh("tests/cases/default_fail_out.hex", out_all, SET_FAIL * 16 * OUT_LINES);
     $readmemh("tests/cases/stress_es_out.hex", out_all, SET_STRESS * 16 * OUT_LINES);
+    $readmemh("tests/cases/margin_es_out.hex", out_all, SET_MARGIN * 16 * OUT_LINES);
+    $readmemh("tests/cases/strong_noes_out.hex", out_all, SET_STRONG * 16 * OUT_LINES);
+    $readmemh("tests/cases/chain_es_out.hex", out_all, SET_CHAIN * 16 * OUT_LINES);
   endtask
 
   initial begin : watchdog
@@ -1430,8 +1491,16 @@ module ldpc_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "chain") begin
+      test_chain();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (!(test_name inside {"workload", "early_stop", "registers", "backpressure", "fail", "stress",
-                            "reset_dec", "reset_reg", "reset_tx", "reset_all", "framing"})) begin
+                            "reset_dec", "reset_reg", "reset_tx", "reset_all", "framing", "chain"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
     end
@@ -1441,7 +1510,8 @@ module ldpc_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     case (test_name)
       "workload": watchdog_us = 45.0;
-      "framing": watchdog_us = 60.0;
+      "framing", "fail": watchdog_us = 60.0;
+      "chain": watchdog_us = 45.0;
       "registers", "backpressure", "reset_dec": watchdog_us = 45.0;
       default: watchdog_us = 30.0;
     endcase
