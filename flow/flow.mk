@@ -85,8 +85,9 @@ clean-core:
 # Core clock tree, routing and streaming
 ROUTE_DIR := $(BUILD)/ldpc_core/route
 FINAL_DIR := $(BUILD)/ldpc_core/final
-ROUTE_CHAIN := 11_clock_tree:12_repair 12_repair:13_global_route 13_global_route:14_detail_route 14_detail_route:15_fill
-ROUTE_STAGES := 11_clock_tree 12_repair 13_global_route 14_detail_route 15_fill
+ROUTE_CHAIN := 11_clock_tree:12_repair 12_repair:13_global_route 13_global_route:14_detail_route \
+  14_detail_route:15_route_repair 15_route_repair:16_fill
+ROUTE_STAGES := 11_clock_tree 12_repair 13_global_route 14_detail_route 15_route_repair 16_fill
 ROUTE_INPUTS := $(CORE_SDC_FILES) flow/core/corners.tcl
 ROUTE_ENV := $(CORE_ENV) PLACE_DIR=$(CORE_DIR) FINAL_DIR=$(FINAL_DIR)
 KLAYOUT ?= klayout
@@ -95,15 +96,15 @@ $(eval $(call stage_rules,$(ROUTE_DIR),flow/core,11_clock_tree,$(CORE_DIR)/9_pla
 $(foreach link,$(ROUTE_CHAIN),$(eval $(call stage_rules,$(ROUTE_DIR),flow/core,$(call stage_of,$(link)),\
   $(ROUTE_DIR)/$(call previous_of,$(link)).odb,$(ROUTE_INPUTS),$(ROUTE_ENV))))
 
-$(FINAL_DIR)/ldpc_core.def $(FINAL_DIR)/ldpc_core.v: $(ROUTE_DIR)/15_fill.odb
+$(FINAL_DIR)/ldpc_core.def $(FINAL_DIR)/ldpc_core.v: $(ROUTE_DIR)/16_fill.odb
 	@test -f $@
 
 # Stream the routed core with the cells' GDS
-$(FINAL_DIR)/ldpc_core.gds: $(FINAL_DIR)/ldpc_core.def flow/core/16_stream.py
-	@echo "layout $(FINAL_DIR)/ 16_stream"
-	@$(KLAYOUT) -zz -r flow/core/16_stream.py -rd platform_dir=$(PLATFORM_DIR) -rd design=ldpc_core \
+$(FINAL_DIR)/ldpc_core.gds: $(FINAL_DIR)/ldpc_core.def flow/core/17_stream.py
+	@echo "layout $(FINAL_DIR)/ 17_stream"
+	@$(KLAYOUT) -zz -r flow/core/17_stream.py -rd platform_dir=$(PLATFORM_DIR) -rd design=ldpc_core \
 	  -rd def_file=$< -rd gds_file=$@ -rd macro_lefs="$(PLATFORM_DIR)/lef/fakeram_256x64.lef" \
-	  > $(FINAL_DIR)/16_stream.log 2>&1 || { tail -30 $(FINAL_DIR)/16_stream.log; rm -f $@; exit 1; }
+	  > $(FINAL_DIR)/17_stream.log 2>&1 || { tail -30 $(FINAL_DIR)/17_stream.log; rm -f $@; exit 1; }
 
 $(FINAL_DIR)/ldpc_core.png: $(FINAL_DIR)/ldpc_core.def flow/common/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x64.lef" PICTURE_DEF=$< PICTURE=$@ \
@@ -112,17 +113,17 @@ $(FINAL_DIR)/ldpc_core.png: $(FINAL_DIR)/ldpc_core.def flow/common/picture.tcl
 
 # Views of the routed core, one session a corner
 VIEW_CORNERS := ss ff tt
-VIEW_ENV := $(CORE_ENV) ROUTED_DB=$(ROUTE_DIR)/15_fill.odb ROUTED_SPEF=$(ROUTE_DIR)/14_detail_route.spef
+VIEW_ENV := $(CORE_ENV) ROUTED_DB=$(ROUTE_DIR)/16_fill.odb ROUTED_SPEF=$(ROUTE_DIR)/15_route_repair.spef
 
-$(FINAL_DIR)/views_%.md5: $(ROUTE_DIR)/15_fill.odb flow/core/17_views.tcl flow/core/settings.tcl $(COMMON_TCL) \
+$(FINAL_DIR)/views_%.md5: $(ROUTE_DIR)/16_fill.odb flow/core/18_views.tcl flow/core/settings.tcl $(COMMON_TCL) \
   $(CORE_SDC_FILES) FORCE
 	$(write_stamp)
 
 $(FINAL_DIR)/ldpc_core_%.lib: $(FINAL_DIR)/views_%.md5
-	@echo "layout $(FINAL_DIR)/ 17_views $*"
+	@echo "layout $(FINAL_DIR)/ 18_views $*"
 	@PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FINAL_DIR)/ THREADS=$(STAGE_THREADS) VIEW_CORNER=$* $(VIEW_ENV) \
-	  $(PNR_BATCH) flow/core/17_views.tcl > $(FINAL_DIR)/17_views_$*.log 2>&1 \
-	  || { tail -30 $(FINAL_DIR)/17_views_$*.log; rm -f $@; exit 1; }
+	  $(PNR_BATCH) flow/core/18_views.tcl > $(FINAL_DIR)/18_views_$*.log 2>&1 \
+	  || { tail -30 $(FINAL_DIR)/18_views_$*.log; rm -f $@; exit 1; }
 	@test -f $@
 
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/views_$(corner).md5)
@@ -131,7 +132,7 @@ $(FINAL_DIR)/ldpc_core.lef: $(FINAL_DIR)/ldpc_core_ss.lib
 	@test -f $@
 
 cts-core: $(ROUTE_DIR)/12_repair.odb
-route-core: $(ROUTE_DIR)/14_detail_route.odb
+route-core: $(ROUTE_DIR)/15_route_repair.odb
 final-core: $(FINAL_DIR)/ldpc_core.def $(FINAL_DIR)/ldpc_core.v $(FINAL_DIR)/ldpc_core.gds
 views-core: $(FINAL_DIR)/ldpc_core.lef $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/ldpc_core_$(corner).lib)
 picture-final-core: $(FINAL_DIR)/ldpc_core.png

@@ -4,7 +4,7 @@ source [file dirname [info script]]/../common/setup.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/corners.tcl
 
-open_clocked_stage 14_detail_route
+open_clocked_stage 15_route_repair
 
 # Fill the rows
 # Fill cells alone, without decaps, because decap metal added after routing can break spacing to the wires. Each
@@ -17,7 +17,7 @@ puts "placement is legal"
 # Report and save
 report_design_area
 report_utilization
-save_stage 15_fill
+save_stage 16_fill
 
 # Write the final views
 set final_dir $::env(FINAL_DIR)
