@@ -30,6 +30,7 @@ clock_tree_synthesis -max_skew $clock_max_skew
 
 # Walk the tree
 # Each net of the tree is tagged with whether a clock gate lies above it. A leaf is a net that drives registers.
+# The tree builder may also use the CKINVDC clock inverters, which the walk must pass.
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -53,7 +54,7 @@ while {[llength $level] > 0} {
       }
       set inst [$iterm getInst]
       set name [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|HB|ICG)} $name] && [[output_iterm $inst] getNet] ne "NULL"} {
+      if {[regexp {^(BUF|INV|CKINV|HB|ICG)} $name] && [[output_iterm $inst] getNet] ne "NULL"} {
         set below [expr {$gated || [string match ICG* $name]}]
         lappend next [list [[output_iterm $inst] getNet] $below]
         if {![string match ICG* $name]} {

@@ -41,6 +41,8 @@ clock_tree_synthesis -max_skew $clock_max_skew
 
 # Walk the decoder clock's tree
 # Each net of the tree is tagged with whether a clock gate lies above it. A leaf is a net that drives registers.
+# The tree builder also uses the CKINVDC clock inverters; a walk that stopped at one found 21 of the 63 leaves, and
+# the SRAMs were then hung on buffers 140 to 280 um away and clocked 390 ps early.
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -73,7 +75,7 @@ while {[llength $level] > 0} {
       }
       set inst [$iterm getInst]
       set name [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|HB|ICG)} $name] && [[output_iterm $inst] getNet] ne "NULL"} {
+      if {[regexp {^(BUF|INV|CKINV|HB|ICG)} $name] && [[output_iterm $inst] getNet] ne "NULL"} {
         lappend next [list [[output_iterm $inst] getNet] [expr {$gated || [string match ICG* $name]}]]
         if {![string match ICG* $name]} {
           incr tree_cells
