@@ -1,10 +1,14 @@
 include = "signoff/ldpc_core.limits.toml"
 design = "designs/ldpc_core.json"
 
+# Build tree, so that a trial layout can be judged from its own folder
+[vars]
+build = "build"
+
 [files]
-synth = "build/ldpc_core/synth/ldpc_core.v"
-def = "build/ldpc_core/final/ldpc_core.def"
-gds = "build/ldpc_core/final/ldpc_core.gds"
+synth = "$build/ldpc_core/synth/ldpc_core.v"
+def = "$build/ldpc_core/final/ldpc_core.def"
+gds = "$build/ldpc_core/final/ldpc_core.gds"
 
 [[macro]]
 name = "fakeram_256x64"

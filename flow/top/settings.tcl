@@ -55,8 +55,8 @@ set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
-set m8_strap {width 1.6 spacing 23.4 pitch 50.0 offset 10.0}
-set m9_strap {width 1.6 spacing 23.4 pitch 50.0 offset 10.0}
+set m8_strap {width 1.6 spacing 10.9 pitch 25.0 offset 10.0}
+set m9_strap {width 1.6 spacing 10.9 pitch 25.0 offset 10.0}
 set sram_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.54}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m7_m8 0.078
