@@ -62,6 +62,9 @@ signoff-top:
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift-core SCAN_CORE_NETLIST=$(BUILD)/ldpc_core/final/ldpc_core.v \
 	  SCAN_CORE_CHAINS=$(BUILD)/ldpc_core/place/chains.txt SCAN_CORE_WORK=$(BUILD)/scanshift/ldpc_core_final
+	$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_NETLIST=$(BUILD)/ldpc_top/final/ldpc_top.v \
+	  SCAN_TOP_CHAINS=$(BUILD)/ldpc_top/place/chains.txt SCAN_TOP_CORE_NETLIST=$(BUILD)/ldpc_core/final/ldpc_core.v \
+	  SCAN_TOP_CORE_CHAINS=$(BUILD)/ldpc_core/place/chains.txt SCAN_TOP_WORK=$(BUILD)/scanshift/ldpc_top_final
 
 four-state-final:
 	$(MAKE) --no-print-directory four-state-check-gates GATE_CORE_NETLIST=$(BUILD)/ldpc_core/final/ldpc_core.v \

@@ -229,8 +229,16 @@ The first estimate was 296 x 386 um, for partitions of 141 um.
 The band above each north partition's pins stays free for the links to it.
 The queue SRAMs therefore form one facing pair (``MY`` then ``R0``, 14 um
 channel) at the west end and one between the two pin stretches, all against
-the north edge. The output buffer SRAM stands at the east end in ``MY``, its
-pins facing west.
+the north edge. The output buffer SRAM stands at the east end in ``R0``, its
+pins facing west. In ``MY`` its pins had faced the die's east edge, 0.5 um
+away.
+
+Rows are kept only where the top's logic goes: a 16 um strip along the
+band's foot, the two queue channels, the horizontal channel and the vertical
+channel south of it. The band above the strip and the vertical channel north
+of the horizontal one hold no rows. The kept rows cover 9,805 um2, which the
+top's planned cells fill to 18%, and this is what lets 3% of spare cells
+reach every row (run R08).
 
 Pins
 ~~~~
@@ -270,13 +278,15 @@ location, chain 18 the ``clk_tx`` flops and chain 19 the ``clk_reg`` flops.
 Each flop's domain is found by following its clock back to a port. The first
 stage of every synchronizer (``sync_cell`` and ``reset_sync``) is stitched
 directly ahead of its second stage, so no chain ends on one. In this run the
-chains hold 1,294, 1,294, 514 and 87 flops.
+chains hold 1,241, 1,242, 514 and 87 flops (run R08).
 
 The spare groups follow the core's rules, but at the top the reach sets the
-count. The band and the two thin channels need 66 groups to keep every row
-within 25 um, and the smallest allowed group (four scan flops and one set) is
-2.5 um2. The spares then come to 167 um2, 11.1% of the top's own cell area of
-1,513 um2 before placement, against the 3% asked for.
+count. Over the whole band and both channels, 66 groups were needed to keep
+every row within 25 um, 11.1% of the top's own cell area. With the rows cut
+to the logic, 25 groups are placed by a sweep from west to east, the
+furthest row point is 21.0 um from a group, and the spares come to 3.25% of
+the placed cell area. The tree, repair and hold buffers then bring the share
+to 2.7% of the routed top's cell area (run R08).
 
 Placement results
 ~~~~~~~~~~~~~~~~~

@@ -18,9 +18,24 @@ clk_reg      10.0 ns     Register port front end
 
 The clocks are asynchronous to each other. In ``shift`` mode each runs at
 100 MHz. Port budgets count from the mean clock arrival at the block's
-registers, so the chip's tree is balanced to the block's insertion delay. The
-insertion delay is published here once the clock trees are built; it is not
-yet measured.
+registers, so the chip's tree is balanced to the block's insertion delay,
+measured on the routed top from its extracted wires (``make own-checks``,
+run R09):
+
+============ ===================== ===================== ================
+Clock        Late at SS            Early at FF           Registers
+============ ===================== ===================== ================
+clk_dec      584 to 637 ps, mean   265 to 291 ps, mean   2,483 of the top
+             607 ps                279 ps
+clk_tx       203 to 220 ps, mean   101 to 114 ps, mean   514
+             209 ps                106 ps
+clk_reg      192 to 194 ps, mean   86 to 88 ps, mean     87
+             193 ps                87 ps
+============ ===================== ===================== ================
+
+The partitions' own registers are clocked through their ``clk_dec`` pins,
+which the top's tree reaches at 301 to 330 ps (SS) and 144 to 157 ps (FF),
+with 320 ps and 121 ps inside each partition.
 
 ============ ================= =========== ==========================
 Interface    Ports             Clock       Budget each way
@@ -73,14 +88,16 @@ inverted output.
 Chains    Scan ports          Clock      Flops    Output      Where
 ========= =================== ========== ======== =========== ======================
 0 - 15    scan_in/out[15:0]   clk_dec    2,187    inverted    Core ``k``: 4k to 4k+3
-16        scan_in/out[16]     clk_dec    1,317    inverted    Top
-17        scan_in/out[17]     clk_dec    1,318    true        Top
+16        scan_in/out[16]     clk_dec    1,241    inverted    Top
+17        scan_in/out[17]     clk_dec    1,242    true        Top
 18        scan_in/out[18]     clk_tx     514      true        Top
 19        scan_in/out[19]     clk_reg    87       inverted    Top
 ========= =================== ========== ======== =========== ======================
 
-The lengths and polarities are those of the placed layouts of run R02 at list
-length 5; the flow writes them to ``chains.txt`` beside each placed layout.
+The lengths and polarities are those of the layouts of run R08, and the scan
+shift simulation of the final netlists (``make scan-shift-final``) checks them
+end to end from the top's ports; the flow writes them to ``chains.txt``
+beside each placed layout.
 
 Set ``scan_mode`` and ``scan_en`` to 1 to shift; ``scan_mode`` also holds the
 synchronized resets inactive.
@@ -96,7 +113,11 @@ chip supplies power through bumps at 50 um per rail over the block.
 Views
 -----
 
-``make`` builds the hand-off views of each level: GDS, LEF, Liberty for the
-slow, typical and fast corners, the netlist, SPEF and SDC. In this state of the
-design the levels are placed but not yet routed, so only the placed netlist,
-DEF and the partition's abstract LEF exist; see the README for what is open.
+``make signoff`` builds the views of each level. The partition's are in
+``build/ldpc_core/final``: GDS, DEF, netlist, abstract LEF and Liberty for the
+slow, typical and fast corners, each written in a session with that corner
+alone and from constraints without a driving cell. The top's GDS, DEF and
+netlist are in ``build/ldpc_top/final``, and the sign-off command leaves each
+level's extracted SPEF for every corner in ``build/signoff/LEVEL/parasitics``.
+The SDC of each mode is in ``constraints/``. The top's own Liberty view is not
+written yet.

@@ -422,3 +422,13 @@ port reset of only 4 cycles lets a stale acknowledge reach the idle port,
 which the 8-cycle minimum excludes. The model leaves out the configuration
 handshake to the cores and the power-up values of the registers without
 reset.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit ``b4566cd``: every file in ``rtl/``
+and the models in ``sim/`` are unchanged since then, and both levels were
+routed, streamed and run through the whole sign-off from them (runs R07 to
+R09). A later change to the RTL needs a reason from a sign-off report, a
+review case or a failing test, given in its commit and in the design review
+table, and the runs that it touches are repeated.

@@ -29,6 +29,7 @@ proc draw_pictures {} {
   save_image -resolution $resolution $::env(PICTURE)
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
+  save_image -resolution $resolution [file rootname $::env(PICTURE)]_signals.png
   gui::set_display_controls "Shape Types/Routing/*" visible false
   save_image -resolution $resolution [file rootname $::env(PICTURE)]_cells.png
 }
