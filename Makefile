@@ -35,9 +35,13 @@ signoff-sources:
 	signoff run signoff/ldpc_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 
 # Constraints and taps before routing, on the placed layouts
-early: place-core abstract-core place-top
+PARTITION_VIEWS := $(foreach corner,ss ff tt,$(PARTITION_VIEW_DIR)/ldpc_core_$(corner).lib)
+
+early: place-core abstract-core place-top $(PARTITION_VIEWS)
 	signoff run signoff/ldpc_core.toml --early $(BUILD)/ldpc_core/place/ldpc_core.def -j $(THREADS)
-	signoff run signoff/ldpc_top.toml --early $(BUILD)/ldpc_top/place/ldpc_top.def -j $(THREADS)
+	signoff run signoff/ldpc_top.toml --early $(BUILD)/ldpc_top/place/ldpc_top.def -j $(THREADS) \
+	  -D core_lef=$(PARTITION_LEF) $(foreach view,slow:ss fast:ff typical:tt,\
+	  -D core_$(word 1,$(subst :, ,$(view)))=$(PARTITION_VIEW_DIR)/ldpc_core_$(word 2,$(subst :, ,$(view))).lib)
 
 check-floorplan: place-core
 	$(PNR_BATCH) scripts/check_floorplan.tcl

@@ -126,7 +126,21 @@ $(FINAL_DIR)/ldpc_core_%.lib: $(FINAL_DIR)/views_%.md5
 	  || { tail -30 $(FINAL_DIR)/18_views_$*.log; rm -f $@; exit 1; }
 	@test -f $@
 
-.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/views_$(corner).md5)
+# Views of the placed core, for the top's early checks
+PLACED_VIEW_ENV := $(CORE_ENV) ROUTED_DB=$(CORE_DIR)/9_place_repair.odb ROUTED_SPEF=
+
+$(CORE_DIR)/views_%.md5: $(CORE_DIR)/9_place_repair.odb flow/core/18_views.tcl flow/core/settings.tcl $(COMMON_TCL) \
+  $(CORE_SDC_FILES) FORCE
+	$(write_stamp)
+
+$(CORE_DIR)/ldpc_core_%.lib: $(CORE_DIR)/views_%.md5
+	@echo "layout $(CORE_DIR)/ 18_views $*"
+	@PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(CORE_DIR)/ THREADS=$(STAGE_THREADS) VIEW_CORNER=$* $(PLACED_VIEW_ENV) \
+	  $(PNR_BATCH) flow/core/18_views.tcl > $(CORE_DIR)/18_views_$*.log 2>&1 \
+	  || { tail -30 $(CORE_DIR)/18_views_$*.log; rm -f $@; exit 1; }
+	@test -f $@
+
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/views_$(corner).md5 $(CORE_DIR)/views_$(corner).md5)
 
 $(FINAL_DIR)/ldpc_core.lef: $(FINAL_DIR)/ldpc_core_ss.lib
 	@test -f $@

@@ -35,12 +35,12 @@ picture-top: $(TOP_DIR)/ldpc_top.png
 clean-top:
 	rm -rf $(TOP_DIR)
 
-# Clock trees, routing and streaming, stages 10 to 15
+# Clock trees, routing and streaming, stages 10 to 16
 TOP_ROUTE_DIR := $(BUILD)/ldpc_top/route
 TOP_FINAL_DIR := $(BUILD)/ldpc_top/final
 TOP_ROUTE_CHAIN := 10_clock_tree:11_repair 11_repair:12_global_route 12_global_route:13_detail_route \
-  13_detail_route:14_fill
-ROUTE_STAGES += 10_clock_tree 11_repair 12_global_route 13_detail_route 14_fill
+  13_detail_route:14_route_repair 14_route_repair:15_fill
+ROUTE_STAGES += 10_clock_tree 11_repair 12_global_route 13_detail_route 14_route_repair 15_fill
 TOP_ROUTE_INPUTS := $(TOP_SDC_FILES) flow/top/corners.tcl flow/top/ports.tcl flow/top/route_settings.tcl \
   $(PARTITION_LIB_SS) $(PARTITION_LIB_FF)
 TOP_ROUTE_ENV := $(TOP_ENV) CORE_LIB_SS=$(PARTITION_LIB_SS) CORE_LIB_FF=$(PARTITION_LIB_FF) \
@@ -50,15 +50,15 @@ $(eval $(call stage_rules,$(TOP_ROUTE_DIR),flow/top,10_clock_tree,$(TOP_DIR)/9_p
 $(foreach link,$(TOP_ROUTE_CHAIN),$(eval $(call stage_rules,$(TOP_ROUTE_DIR),flow/top,$(call stage_of,$(link)),\
   $(TOP_ROUTE_DIR)/$(call previous_of,$(link)).odb,$(TOP_ROUTE_INPUTS),$(TOP_ROUTE_ENV))))
 
-$(TOP_FINAL_DIR)/ldpc_top.odb $(TOP_FINAL_DIR)/ldpc_top.def $(TOP_FINAL_DIR)/ldpc_top.v: $(TOP_ROUTE_DIR)/14_fill.odb
+$(TOP_FINAL_DIR)/ldpc_top.odb $(TOP_FINAL_DIR)/ldpc_top.def $(TOP_FINAL_DIR)/ldpc_top.v: $(TOP_ROUTE_DIR)/15_fill.odb
 	@test -f $@
 
 # Stream the routed top with the cells', SRAMs' and partitions' GDS
-$(TOP_FINAL_DIR)/ldpc_top.gds: $(TOP_FINAL_DIR)/ldpc_top.def flow/top/15_stream.py $(PARTITION_GDS) $(PARTITION_LEF)
-	@echo "layout $(TOP_FINAL_DIR)/ 15_stream"
-	@$(KLAYOUT) -zz -r flow/top/15_stream.py -rd platform_dir=$(PLATFORM_DIR) -rd design=ldpc_top \
+$(TOP_FINAL_DIR)/ldpc_top.gds: $(TOP_FINAL_DIR)/ldpc_top.def flow/top/16_stream.py $(PARTITION_GDS) $(PARTITION_LEF)
+	@echo "layout $(TOP_FINAL_DIR)/ 16_stream"
+	@$(KLAYOUT) -zz -r flow/top/16_stream.py -rd platform_dir=$(PLATFORM_DIR) -rd design=ldpc_top \
 	  -rd def_file=$< -rd gds_file=$@ -rd macro_lefs="$(TOP_MACRO_LEFS)" -rd macro_gds="$(PARTITION_GDS)" \
-	  > $(TOP_FINAL_DIR)/15_stream.log 2>&1 || { tail -30 $(TOP_FINAL_DIR)/15_stream.log; rm -f $@; exit 1; }
+	  > $(TOP_FINAL_DIR)/16_stream.log 2>&1 || { tail -30 $(TOP_FINAL_DIR)/16_stream.log; rm -f $@; exit 1; }
 
 $(TOP_FINAL_DIR)/ldpc_top.png: $(TOP_FINAL_DIR)/ldpc_top.def $(PARTITION_LEF) flow/common/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE=$@ MACRO_LEFS="$(TOP_MACRO_LEFS)" \
@@ -67,7 +67,7 @@ $(TOP_FINAL_DIR)/ldpc_top.png: $(TOP_FINAL_DIR)/ldpc_top.def $(PARTITION_LEF) fl
 
 .PHONY: cts-top route-top final-top picture-final-top clean-route-top
 cts-top: $(TOP_ROUTE_DIR)/11_repair.odb
-route-top: $(TOP_ROUTE_DIR)/13_detail_route.odb
+route-top: $(TOP_ROUTE_DIR)/14_route_repair.odb
 final-top: $(TOP_FINAL_DIR)/ldpc_top.odb $(TOP_FINAL_DIR)/ldpc_top.def $(TOP_FINAL_DIR)/ldpc_top.v \
   $(TOP_FINAL_DIR)/ldpc_top.gds
 picture-final-top: $(TOP_FINAL_DIR)/ldpc_top.png

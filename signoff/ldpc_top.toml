@@ -4,6 +4,11 @@ design = "designs/ldpc_top.json"
 # Build tree, so that a trial layout can be judged from its own folder
 [vars]
 build = "build"
+core_lef = "build/ldpc_core/final/ldpc_core.lef"
+core_gds = "build/ldpc_core/final/ldpc_core.gds"
+core_slow = "build/ldpc_core/final/ldpc_core_ss.lib"
+core_fast = "build/ldpc_core/final/ldpc_core_ff.lib"
+core_typical = "build/ldpc_core/final/ldpc_core_tt.lib"
 
 [files]
 synth = "$build/ldpc_top/synth/ldpc_top.v"
@@ -19,11 +24,12 @@ name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
 # The routed partition, by its views of each corner
+# The early run of a placed top gives the placed partition's abstract instead, as the top was placed with it.
 [[macro]]
 name = "ldpc_core"
-lef = "$build/ldpc_core/final/ldpc_core.lef"
-gds = "$build/ldpc_core/final/ldpc_core.gds"
-lib = { slow = "$build/ldpc_core/final/ldpc_core_ss.lib", fast = "$build/ldpc_core/final/ldpc_core_ff.lib", typical = "$build/ldpc_core/final/ldpc_core_tt.lib" }
+lef = "$core_lef"
+gds = "$core_gds"
+lib = { slow = "$core_slow", fast = "$core_fast", typical = "$core_typical" }
 
 [[mode]]
 name = "func"

@@ -1,4 +1,4 @@
-# Routed core views for the top
+# Core views for the top
 
 source [file dirname [info script]]/../common/setup.tcl
 source [file dirname [info script]]/settings.tcl
@@ -26,21 +26,28 @@ foreach macro $macro_masters {
   read_liberty [macro_lib $macro]
 }
 
-# Time the routed core on its extracted wires
-# The constraints leave the input drivers out, or the model counts the clock port's driver into every arc.
+# Time the core on its extracted wires
+# The constraints leave the input drivers out, or the model counts the clock port's driver into every arc. A
+# placed core, whose views serve the top's placement and early checks, is timed with ideal clocks on wires
+# estimated from the placement.
 set ::timing_model 1
-set ::clock_tree_built 1
+set ::clock_tree_built [expr {$::env(ROUTED_SPEF) ne ""}]
 read_db $::env(ROUTED_DB)
 read_sdc $::env(SDC)
-read_spef $::env(ROUTED_SPEF)
-report_parasitic_annotation
+if {$::clock_tree_built} {
+  read_spef $::env(ROUTED_SPEF)
+  report_parasitic_annotation
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner $results_dir/${design}_$corner.lib
 puts "wrote $results_dir/${design}_$corner.lib"
 
-# Write the abstract with the slow view
+# Write the abstract with the slow view of the routed core
 # M6 holds only the supply straps, which stay in the abstract as pins, so M6 is opened to the top's routes.
-if {$corner ne "ss"} {
+if {$corner ne "ss" || !$::clock_tree_built} {
   exit
 }
 write_abstract_lef -bloat_occupied_layers $results_dir/$design.lef

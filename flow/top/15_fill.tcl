@@ -6,7 +6,7 @@ source [file dirname [info script]]/route_settings.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/ports.tcl
 
-open_clocked_stage 13_detail_route
+open_clocked_stage 14_route_repair
 
 # Fill the rows
 # Fill cells alone, without decaps, because decap metal added after routing can break spacing to the wires.
@@ -19,7 +19,7 @@ check_port_buffers
 # Report and save
 report_design_area
 report_utilization
-save_stage 14_fill
+save_stage 15_fill
 
 # Write the final views
 set final_dir $::env(FINAL_DIR)
