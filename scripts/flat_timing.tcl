@@ -347,6 +347,11 @@ if {$top_wires ne "ideal"} {
       if {$net eq ""} {
         continue
       }
+      # A partition output that nothing at the top reads, such as eco_out, has no wire to describe.
+      if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+          && [llength [get_ports -quiet -of_objects $net]] == 0} {
+        continue
+      }
       incr boundary_nets
       set name [string map {\\ ""} [get_full_name $net]]
       if {![dict exists $described $name]} {
