@@ -8,7 +8,7 @@ BUILD := build
 export THREADS
 
 .PHONY: all cases model units test ci lock bench early check-floorplan signoff clean-core clean-top
-.PHONY: signoff-core signoff-top scan-shift-final four-state-final
+.PHONY: signoff-core signoff-top scan-shift-final four-state-final doc-pictures
 
 all: place-core
 
@@ -73,6 +73,11 @@ scan-shift-final:
 four-state-final:
 	$(MAKE) --no-print-directory four-state-check-gates GATE_CORE_NETLIST=$(BUILD)/ldpc_core/final/ldpc_core.v \
 	  GATE_TOP_NETLIST=$(BUILD)/ldpc_top/final/ldpc_top.v
+
+# Pictures of the routed levels for the documents, without the supply grid
+doc-pictures: picture-final-core picture-final-top
+	convert $(BUILD)/ldpc_top/final/ldpc_top_signals.png -resize 600x -colors 64 doc/images/ldpc_top_routed.png
+	convert $(BUILD)/ldpc_core/final/ldpc_core_signals.png -resize 600x -colors 64 doc/images/ldpc_core_routed.png
 
 # Everything CI runs, in order
 test: model-test signoff-sources place-core equiv-core-place early check-floorplan scan-shift-core
