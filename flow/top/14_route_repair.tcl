@@ -16,11 +16,15 @@ foreach inst [[block] getInsts] {
   dict set places [$inst getName] [$inst getLocation]
 }
 
-# Find the nets over their limits
+# Find the nets near their limits
 # Placement estimates the long register-port nets to the partitions short, and the routed top left their pins up
-# to 0.47 ns against the 0.32 ns limit at SS.
+# to 0.47 ns against the 0.32 ns limit at SS. Sign-off read one more pin 2% over that this timer passed, so the
+# nets are taken within the slew margin of the limit, under a design limit tightened for this report alone.
+set slew_limit [expr {$partition_pin_slew * (1.0 - $slew_margin / 100.0)}]
+set_max_transition $slew_limit [current_design]
 set report $results_dir/14_route_repair_limits.rpt
 report_check_types -max_slew -max_capacitance -violators > $report
+set_max_transition $partition_pin_slew [current_design]
 set file [open $report]
 set text [read $file]
 close $file
@@ -46,7 +50,7 @@ foreach net [get_nets *] {
 }
 set_dont_touch $held
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 unset_dont_touch $held
 detailed_placement
 check_placement -verbose

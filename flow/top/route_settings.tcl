@@ -25,6 +25,11 @@ set corners {ss SS ff FF}
 set setup_margin 5
 set hold_margin 20
 set port_buffer BUFx2_ASAP7_75t_R
+
+# Repair on the routed wires
+# The slew limit of the cells and the partitions' pins is 320 ps; nets within the margin of it are repaired.
+set partition_pin_slew 320
+set slew_margin 10
 set clock_ports {clk_dec clk_tx clk_reg}
 
 # Routing
