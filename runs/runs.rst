@@ -18,10 +18,15 @@ R03    bench      RTL simulation  \-       \-      \-     \-         \-    \-   
 R04    ldpc_core  detailed route  +12.9    0       +13.6  0          237   \-           ``r04_core_route.rst``
 R05    ldpc_core  routed, filled  +29.0    0       +8.5   0          0     \-           ``r05_core_route_fix.rst``
 R06    ldpc_core  scan shift      \-       \-      \-     \-         \-    \-           ``r06_scan_shift.rst``
+R07    ldpc_core  whole sign-off  +55.3    0       +10.4  0          0     23,337       ``r07_core_signoff.rst``
+R08    ldpc_top   routed, GDS     +5.1     0       +15.1  0          0     129,531      ``r08_top_route.rst``
+R09    ldpc_core  signed off      +48.8    0       +8.9   0          0     23,337       ``r09_signoff.rst``
+R09    ldpc_top   whole sign-off  +4.2     0       +15.2  0          0     129,531      ``r09_signoff.rst``
 ====== ========== =============== ======== ======= ====== ========== ===== ============ ================================
 
 Synthesis slacks are with ideal clocks and fan-out wires before repair; placed
 slacks with ideal clocks after repair. The top's area is its core area with the
 four partitions. R04's slacks are on global-route estimates after the
-clock tree, since extraction refuses a layout with shorts; R05's are
-extracted. DRC counts are the router's.
+clock tree, since extraction refuses a layout with shorts; R05's and R08's are
+extracted by the flow, R07's and R09's are the sign-off command's. DRC counts
+are the router's. From R07 on the area is the die's.
