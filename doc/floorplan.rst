@@ -331,6 +331,28 @@ Stage                 Work
 ``10_abstract``       The core's abstract LEF and SS timing view
 ===================== ===========================================================
 
+``make final-core`` and ``make views-core`` continue the core in
+``build/ldpc_core/route`` and ``build/ldpc_core/final``, and ``make final-top``
+the top, on the routed core's views:
+
+===================================== =====================================================
+Stage (core, top)                     Work
+===================================== =====================================================
+``11_clock_tree``, ``10_clock_tree``  Tree, SRAM clock pins hung on the register tree,
+                                      insertion delay by group
+``12_repair``, ``11_repair``          Design repair, setup and hold repair behind the tree,
+                                      input buffers
+``13_global_route``,                  Global route with no overflow (the top repairs on the
+``12_global_route``                   global routes too)
+``14_detail_route``,                  Detailed route, extraction, timing
+``13_detail_route``
+``15_route_repair``,                  Repair of the nets near their limits on the extracted
+``14_route_repair``                   wires, routed again
+``16_fill``, ``15_fill``              Fill, the final database, DEF and netlist
+``17_stream``, ``16_stream``          GDS, with the SRAMs' and partitions' layouts
+``18_views`` (core)                   LEF, and Liberty at SS, FF and TT, a session each
+===================================== =====================================================
+
 A stage reruns only when the content of one of its inputs changes: its
 script, the level's ``settings.tcl``, the shared procedures in
 ``flow/common``, the constraints or the previous stage's database. Each stage
@@ -369,8 +391,7 @@ routing_layers    The flow's signal and clock layers end at the level's top laye
                   in its limits, and no pin lies above it
 ================= ===============================================================
 
-The placed core passes every item. The placed top fails ``spares`` on its
-share, for the reason given above. A DEF of the core with ``ch_valid`` moved
+The placed core and the placed top pass every item (run R08). A DEF of the core with ``ch_valid`` moved
 to the south edge fails ``pin_sides``:
 
 .. code-block:: text
