@@ -96,7 +96,11 @@ partition is +8.9 ps at FF both alone and flat.
 Not run or not checked
 ----------------------
 
-The DRC deck ran on a sample of each die's windows, as the command chooses.
+``make signoff`` was not run as one command from a clean checkout: its steps
+were run one at a time in the build folder (the layouts, then the sign-off
+command on each level, flat timing, the own checks, the scan shift and the
+four-state runs), with the commands that the target calls. The DRC deck ran
+on a sample of each die's windows, as the command chooses.
 The SRAMs have typical views only, so their paths, power and drop are
 estimates. The top's own LEF and Liberty views are not written. Scan capture
 and hold on the scan links were not simulated.
