@@ -76,7 +76,8 @@ mutant and coverage checks on both levels, synthesis and placement of both
 levels, equivalence of the placed core with its RTL, the early sign-off of the
 constraints on both levels, and the floorplan and scan checks. `make signoff`
 builds both levels from a clean checkout to GDS and runs the sign-off command
-on each level and every own check; it takes about two hours on 8 threads.
+on each level and every own check; its steps took about two hours on 8
+threads in R09, where they were run one at a time.
 Other targets: `make cases` regenerates the test vectors from the model,
 `make model` runs the protocol models, `make final-core`, `make views-core`
 and `make final-top` build the layouts and views. `build/` may be a link to a
