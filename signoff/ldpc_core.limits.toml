@@ -31,3 +31,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze: near-square, cells, taps and banks at 54% of the core area
+[[goal]]
+figure = "die_area_um2"
+max = 23400

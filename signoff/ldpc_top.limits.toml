@@ -82,3 +82,8 @@ min = 800
 [[goal]]
 figure = "bench_iteration_cycles"
 max = 640
+
+# Outline at RTL freeze: four partitions at 54%, channels of at most 12 um, the north band
+[[goal]]
+figure = "die_area_um2"
+max = 129600
