@@ -55,19 +55,16 @@ Resets
 
 Each clock has its own active-low reset, which the block synchronizes. Hold
 each reset low for at least 8 cycles of its own clock. The resets may be
-asserted in any order and at any time; what each does alone is in the
-specification. Hold the register master's own request low until its reset
-ends.
+asserted and released in any order and at any time, overlapping or not; what
+each does alone is in the specification. At power-up all three must be low from
+the moment the supply is valid (a power-on reset), and may then be released
+in any order. Hold the register master's own request low until
+its reset ends.
 
 Bring-up
 --------
 
-1. Release the three resets. At power-up, release ``rst_dec_n`` no earlier
-   than three cycles of ``clk_reg`` after ``rst_reg_n`` was first asserted
-   (31 cycles of ``clk_dec`` from power-up if both start low). The register
-   side's request is undefined until its own reset has acted, and with a
-   shorter decoder reset a four-state netlist simulation keeps ``reg_ack``
-   unknown, although the logic itself settles.
+1. Release the three resets.
 2. For each core you use, write its schedule table (core addresses 0x010 to
    0x01F) and its MODE register, then write 1 to its ENABLE register.
 3. Send codewords on the LLR input; decoded words come back in order.

@@ -61,19 +61,69 @@ Decoded output
 ~~~~~~~~~~~~~~
 
 A word transfers at a rising edge where ``out_valid`` and ``out_ready`` are
-both 1. ``out_valid`` stays 1 and ``out_data`` stays unchanged until the word
-is taken. The buffer sends at most one word every three cycles, far above the
-decoded rate of one word every 80 cycles. Codewords leave in the order their first beats arrived, 16 words
-each, with ``out_last`` on the sixteenth; ``out_fail`` is meaningful on that
-word only and is 0 on the others. Word ``w`` bit ``t`` is information bit
-``64w + t``, that is bit ``t % 4`` of information symbol ``16w + t / 4``.
-With ``out_ready`` held at 0 the block fills its sixteen reorder slots, then
-its cores and the queue, and then holds ``llr_ready`` at 0; nothing is lost.
+both 1. ``out_valid``, ``out_data``, ``out_last`` and ``out_fail`` come
+straight from registers by the pins, and ``out_ready`` goes only into those
+registers. ``out_valid`` stays 1 and ``out_data`` stays unchanged until the
+word is taken. Codewords leave in the order their first beats arrived, 16
+words each, with ``out_last`` on the sixteenth; ``out_fail`` is meaningful on
+that word only and is 0 on the others. Word ``w`` bit ``t`` is information
+bit ``64w + t``, that is bit ``t % 4`` of information symbol ``16w + t / 4``.
 
-After a decoder reset the codeword that was leaving is cut short. A receiver
-frames on ``out_last``: the sixteen words ending with a word that has
-``out_last`` set form a codeword, and earlier words since the previous
-``out_last`` are discarded.
+The output buffer sends at most one word every three cycles of ``clk_dec``,
+far above the decoded rate of one word every 80 cycles. A register slice of
+two entries, the output register and a skid entry, lies between the buffer
+and the pins:
+
+============================================== =========================
+Step                                           Latency in ``clk_dec``
+============================================== =========================
+Word offered by the buffer to ``out_valid``    1 cycle, when the output
+                                               register is free
+``out_ready`` to the buffer seeing room again  1 cycle
+Slice throughput with ``out_ready`` at 1       One word a cycle
+============================================== =========================
+
+The buffer sees room whenever the skid entry is empty, so ``out_ready``
+matters to it only after the slice has filled. The table below shows a held
+output: word A is at the pins from cycle 1, ``out_ready`` is 0 in cycles 1 to
+5, and the buffer offers B in cycle 3 and C in cycle 6.
+
+===== ========= ============= ============= ======================
+Cycle out_ready At the pins   Skid entry    Room for the buffer
+===== ========= ============= ============= ======================
+1 - 2 0         A             empty         yes
+3     0         A             empty, takes  yes
+                              B at the edge
+4 - 5 0         A, unchanged  B             no
+6     1         A, taken      B             no, C waits
+7     1         B, taken      empty         yes, C taken at the edge
+8     1         C             empty         yes
+===== ========= ============= ============= ======================
+
+No word is lost, repeated or reordered, and a word leaves the skid entry
+only after the word held at the pins. With ``out_ready`` held at 0 the block
+fills the slice, its sixteen reorder slots, then its cores and the queue, and
+then holds ``llr_ready`` at 0; nothing is lost.
+
+The decoder reset empties the slice along with the buffer. ``out_valid`` is 0
+from the third rising edge of ``clk_dec`` after ``rst_dec_n`` falls until the
+first word of a new codeword arrives. The codeword that was leaving is cut
+short. A receiver frames on ``out_last``: the sixteen words ending with a word
+that has ``out_last`` set form a codeword, and earlier words since the
+previous ``out_last`` are discarded. The register and sample resets do not
+touch the slice.
+
+Resets
+~~~~~~
+
+Each reset must be held low for at least 8 cycles of its own clock. The
+three resets may be asserted and released in any order, overlapping or not.
+At power-up all three resets must be low from the moment the supply is
+valid, as a power-on reset holds them, and may then be released in any order.
+The decoder side takes no register request until 31 cycles of ``clk_dec``
+after its reset ends, by which time the register reset has cleared the
+register side's request (three cycles of ``clk_reg`` after ``rst_reg_n``
+falls).
 
 Register port
 ~~~~~~~~~~~~~
@@ -92,17 +142,24 @@ request may be raised once ``reg_ack`` is 0. An access takes about 10 cycles of
   that is still high then is performed; a write that the decoder side had
   already done before the reset is therefore done again with the same data,
   and the target holds the new value.
-* During ``rst_dec_n`` a request waits. The decoder side performs it after the
-  reset ends; a write to a register that the reset cleared is then applied to
-  the cleared register.
+* During ``rst_dec_n`` a request waits. The decoder side performs it 31
+  cycles of ``clk_dec`` after the reset ends; a write to a register that the
+  reset cleared is then applied to the cleared register.
 * The decoder side keeps its acknowledge at 1 through its own reset for as
   long as the synchronized request is still 1. Without that exception a
   decoder reset in the acknowledge phase would make the decoder side repeat
   the request, and the register side could take the second acknowledge as the
   answer to its next request.
-* With both resets asserted, no access is performed when the decoder reset
-  lasts until at least three cycles of ``clk_reg`` after ``rst_reg_n`` falls.
-  A shorter decoder reset can let a request that was pending complete once.
+* The decoder side raises its acknowledge only while the synchronized
+  request is 1, and lowers it in the cycle after that request is seen at 0,
+  whatever it is doing. An access that was in progress on a core when the
+  register reset dropped the request is finished on the core without an
+  acknowledge.
+* With both resets asserted, an access already taken by the decoder side is
+  done once or not at all. At power-up no access is performed, because the
+  register side's request is cleared within three cycles of ``clk_reg`` after
+  ``rst_reg_n`` falls, and the decoder side takes no request until 31 cycles
+  of ``clk_dec`` after its own reset ends.
 * An access is never torn: the address and data that the decoder side uses
   are those the master held.
 * Writes return ``reg_rdata`` = 0.
@@ -193,8 +250,8 @@ Output held (``out_ready`` 0)                    Reorder slots, cores, queue fil
 Queue full                                       ``llr_ready`` 0
 ``llr_first`` in mid-codeword                    Partial codeword dropped, new one
                                                  starts in the same slot
-Decoder reset during output                      Codeword cut; framing on
-                                                 ``out_last``
+Decoder reset during output                      Codeword cut, slice emptied;
+                                                 framing on ``out_last``
 Register and decoder reset together              Port idle after both; a pending
                                                  access completes at most once
 ================================================ ==================================

@@ -280,7 +280,9 @@ codeword in bank order and produces one channel message a cycle.
 ``dispatcher`` gives each codeword to the lowest-numbered core that is ready
 for one, and allocates it the next of sixteen reorder slots in arrival order.
 ``output_buffer`` writes the decoded words into its 256 x 64 SRAM at ``16 slot
-+ word`` and sends the slots in order.
++ word`` and sends the slots in order. ``output_slice``, a two-entry register
+slice by the south pins, drives the decoded-output ports from its registers and
+takes ``out_ready`` into its registers alone.
 
 Clocks, resets and modes
 ------------------------
@@ -311,7 +313,8 @@ rst_dec_n    Clears the cores, queue, converter, dispatcher, output
              buffer and register file. Codewords in the block are lost,
              core enables and refused flags clear, tables keep their
              contents. After it, the LLR input drops beats until one with
-             ``llr_first``. A register request waits until it ends.
+             ``llr_first``. A register request waits until 31
+             cycles after it ends.
 rst_tx_n     Clears both sample stages to 0.
 rst_reg_n    Clears the register port front end. ``reg_ack`` falls and a
              new request is taken only after the synchronized acknowledge
@@ -321,8 +324,12 @@ rst_reg_n    Clears the register port front end. ``reg_ack`` falls and a
 Each reset must be held low for at least 8 cycles of its own clock. The
 longest path it must clear is the decoder reset: two synchronizer stages, two
 stages to the cores and one clock edge with reset active, which is five
-cycles. The register handshake needs no more, because its held registers have
-no reset and the acknowledge is re-synchronized after either reset.
+cycles. The resets may come in any order and may overlap. The register
+handshake needs no more, because its held registers have no reset and the
+acknowledge is re-synchronized after either reset. At power-up the register
+side's request is undefined until its own reset has acted, about three
+``clk_reg`` cycles (30 ``clk_dec`` cycles) after ``rst_reg_n`` falls, so the
+register file takes no request for 31 cycles after the decoder reset ends.
 
 The modes are ``func`` and ``shift``. In ``shift`` all three clocks run at
 100 MHz, ``scan_en`` and ``scan_mode`` are 1, and the synchronized resets are
@@ -421,14 +428,51 @@ with that rule every check passes; the bench run ``reset_reg`` is the test. A
 port reset of only 4 cycles lets a stale acknowledge reach the idle port,
 which the 8-cycle minimum excludes. The model leaves out the configuration
 handshake to the cores and the power-up values of the registers without
-reset.
+reset. Its register file has no state beyond the acknowledge, which rises
+only with the synchronized request, as in the RTL. The RTL's wait of 31
+cycles after the decoder reset behaves like a longer reset, and the model's
+resets may last any number of cycles beyond 8.
 
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit ``b4566cd``: every file in ``rtl/``
-and the models in ``sim/`` are unchanged since then, and both levels were
-routed, streamed and run through the whole sign-off from them (runs R07 to
-R09). A later change to the RTL needs a reason from a sign-off report, a
-review case or a failing test, given in its commit and in the design review
-table, and the runs that it touches are repeated.
+The RTL was frozen as it stood at commit ``b4566cd``, and both levels were
+routed, streamed and run through the whole sign-off from it (runs R07 to
+R09). The models in ``sim/`` and every file under ``rtl/core`` and
+``rtl/common`` are unchanged since then. A later change to the RTL needs a
+reason from a sign-off report, a review case or a failing test, given in its
+commit and in the design review table, and the runs that it touches are
+repeated.
+
+Two changes have been made since the freeze:
+
+================================= =============================================
+Change                            Reason
+================================= =============================================
+Output register slice             Flat timing across both levels misses setup
+(``output_slice``, between        by 1.6 ps in ``func`` mode at SS, from
+``u_output_buffer`` and the       ``out_ready`` to
+``out_*`` ports)                  ``u_output_buffer.send_slot[1]`` (run R09).
+                                  The port is on the south edge and the buffer
+                                  in the north band, about 400 um away, and
+                                  ``out_ready`` reached the buffer's slot logic
+                                  without a register.
+Register-file acknowledge and     The four-state simulation of the top netlist
+reset                             keeps ``reg_ack`` unknown when both resets
+                                  end 8 cycles after power-up (run R09), so the
+                                  integration notes asked for a 31-cycle
+                                  decoder reset at power-up. The state now
+                                  resets to idle, the acknowledge rises only
+                                  with the synchronized request and falls once
+                                  that request is low in any state, and no
+                                  request is taken for 31 cycles after the
+                                  decoder reset. The first two parts alone
+                                  still left ``reg_ack`` unknown, because a
+                                  request taken from the undefined power-up
+                                  value made the state unknown. With all three
+                                  the synthesized top passes the four-state
+                                  simulation with an 8-cycle decoder reset.
+================================= =============================================
+
+Both changes touch the top only, so the top's runs from placement to sign-off
+and the flat timing must be repeated on them.

@@ -150,7 +150,8 @@ Top (``ldpc_top``)
 ``ldpc_top`` holds ``u_rst_dec``, ``u_rst_tx``, ``u_rst_reg`` (``reset_sync``),
 ``u_register_port``, ``u_register_file``, ``u_llr_queue`` (with ``u_ram0`` to
 ``u_ram3``), ``u_symbol_converter``, ``u_dispatcher``, ``u_output_buffer``
-(with ``u_ram``), ``u_sample_pipe`` and ``u_core0`` to ``u_core3``. Each
+(with ``u_ram``), ``u_output_slice``, ``u_sample_pipe`` and ``u_core0`` to
+``u_core3``. Each
 core's ``rst_n`` is the decoder reset through two more registers, inverted.
 Top ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` connect to core ``k``;
 chains 16 to 19 are the top's own, stitched after placement (``scan_out``
@@ -168,8 +169,11 @@ chains 16 to 19 are the top's own, stitched after placement (``scan_out``
 ``register_file`` (``clk_dec``)
   Synchronizes ``request``, performs the access (top register, or a
   four-phase ``cfg`` access on the addressed core), loads the held read data
-  (no reset) and raises ``acknowledge``; lowers it when the synchronized
-  request falls. Ignores the request during reset.
+  (no reset) and raises ``acknowledge``, which it lowers in the cycle after the
+  synchronized request is seen at 0, in any state. The acknowledge rises only
+  while that request is 1, and a reset keeps it until the request falls. The
+  state resets to idle, and no request is taken during reset or in the 31
+  cycles after it (``hold_off``).
 
 ``llr_queue``
   As in the specification; eleven slots of 22 rows; row writes have priority
@@ -188,7 +192,20 @@ chains 16 to 19 are the top's own, stitched after placement (``scan_out``
   Takes ``hd`` words from the four cores (registered ready, a two-word FIFO
   each, round robin into the SRAM), writes them at ``16 slot + word``, marks a
   slot complete on its last word with its fail flag, and sends complete slots
-  in order on ``out_*``.
+  in order to ``output_slice``, at most one word every three cycles.
+
+``output_slice``
+  Two-entry register slice between the output buffer and the ``out_*``
+  ports: the output register and a skid entry. ``out_valid``, ``out_data``,
+  ``out_last`` and ``out_fail`` are register outputs, and ``out_ready`` feeds
+  only the enables and selects of the slice's own registers. The ready to the
+  buffer (``in_ready``) is the skid entry's empty flag, a register. A word
+  taken from the buffer at the edge that starts cycle ``x`` is at the ports in
+  cycle ``x``, unless an older word is held there; a word held while the skid
+  entry is full leaves the skid entry at the edge that takes the held word,
+  and ``in_ready`` is 1 from that edge. With ``out_ready`` at 1 the slice
+  passes one word a cycle. The decoder reset empties both entries
+  (``out_valid``, ``out_last`` and ``out_fail`` at 0, ``in_ready`` at 1).
 
 ``sample_pipe`` (``clk_tx``)
   Two 256-bit stages, cleared by the transmit reset.

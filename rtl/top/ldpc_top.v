@@ -312,6 +312,12 @@ module ldpc_top (
     );
 
     // Collect and order the decoded words
+    wire         buffer_valid;
+    wire         buffer_ready;
+    wire [63:0]  buffer_data;
+    wire         buffer_last;
+    wire         buffer_fail;
+
     output_buffer u_output_buffer (
         .clk       (clk_dec),
         .reset     (reset_dec),
@@ -324,6 +330,24 @@ module ldpc_top (
         .slot_head (slot_head),
         .slot_pop  (slot_pop),
         .slot_done (slot_done),
+        .out_valid (buffer_valid),
+        .out_ready (buffer_ready),
+        .out_data  (buffer_data),
+        .out_last  (buffer_last),
+        .out_fail  (buffer_fail)
+    );
+
+    // Register the output interface at the south pins.
+    // The buffer lies in the north band, so neither out_ready nor the
+    // buffer's outputs may reach a port without a register between.
+    output_slice u_output_slice (
+        .clk       (clk_dec),
+        .reset     (reset_dec),
+        .in_valid  (buffer_valid),
+        .in_ready  (buffer_ready),
+        .in_data   (buffer_data),
+        .in_last   (buffer_last),
+        .in_fail   (buffer_fail),
         .out_valid (out_valid),
         .out_ready (out_ready),
         .out_data  (out_data),

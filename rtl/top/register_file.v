@@ -27,14 +27,15 @@ module register_file (
     localparam [1:0] IDLE = 2'd0;
     localparam [1:0] CORE_WAIT = 2'd1;
     localparam [1:0] CORE_RELEASE = 2'd2;
-    localparam [1:0] DONE = 2'd3;
 
     reg  [1:0]  state;
     reg  [1:0]  core;
     reg  [31:0] scratch;
+    reg  [4:0]  hold_off;
 
     wire        request_sync;
     wire        start;
+    wire        finish;
     wire [3:0]  target;
     wire        core_hit;
     wire [1:0]  target_core;
@@ -48,8 +49,21 @@ module register_file (
         .q   (request_sync)
     );
 
+    // Wait after each reset.
+    // At power-up the register side's request is undefined until its own
+    // reset has acted, about three clk_reg cycles after rst_reg_n falls. A
+    // request is therefore taken only 31 cycles after the decoder reset, so
+    // that a short decoder reset performs no access from that value.
+    always @(posedge clk) begin
+        if (reset) begin
+            hold_off <= 5'd31;
+        end else if (hold_off != 5'd0) begin
+            hold_off <= hold_off - 5'd1;
+        end
+    end
+
     // Decode the held address
-    assign start = ~reset & (state == IDLE) & request_sync & ~acknowledge;
+    assign start = ~reset & (hold_off == 5'd0) & (state == IDLE) & request_sync & ~acknowledge;
     assign target = address[15:12];
     assign core_hit = (target >= 4'd1) & (target <= 4'd4) & (address[11:10] == 2'b00);
     assign target_core = target[1:0] - 2'd1;
@@ -66,15 +80,10 @@ module register_file (
     assign core_ack = cfg_ack[core];
     assign core_rdata = cfg_rdata[32 * core +: 32];
 
-    // Access sequence.
-    // An acknowledge that is up keeps up through a reset until the request
-    // falls. Dropping it early would let the same request be performed again
-    // after the reset, and the port could take that second acknowledge for
-    // its next request.
+    // Access sequence
     always @(posedge clk) begin
         if (reset) begin
-            state <= (acknowledge & request_sync) ? DONE : IDLE;
-            acknowledge <= acknowledge & request_sync;
+            state <= IDLE;
             cfg_req <= 4'd0;
             core <= 2'd0;
         end else begin
@@ -84,9 +93,6 @@ module register_file (
                         cfg_req <= 4'd1 << target_core;
                         core <= target_core;
                         state <= CORE_WAIT;
-                    end else if (start) begin
-                        acknowledge <= 1'b1;
-                        state <= DONE;
                     end
                 end
                 CORE_WAIT: begin
@@ -95,19 +101,28 @@ module register_file (
                         state <= CORE_RELEASE;
                     end
                 end
-                CORE_RELEASE: begin
-                    if (~core_ack) begin
-                        acknowledge <= 1'b1;
-                        state <= DONE;
-                    end
-                end
                 default: begin
-                    if (~request_sync) begin
-                        acknowledge <= 1'b0;
+                    if (~core_ack) begin
                         state <= IDLE;
                     end
                 end
             endcase
+        end
+    end
+
+    // Acknowledge.
+    // It rises only with the synchronized request and falls in the cycle
+    // after that request is seen low, whatever the state, and a reset leaves
+    // it alone otherwise. A reset that dropped it while the request was up
+    // would let the same request be performed a second time, and the port
+    // could take that acknowledge for its next request.
+    assign finish = (start & ~core_hit) | ((state == CORE_RELEASE) & ~core_ack);
+
+    always @(posedge clk) begin
+        if (~request_sync) begin
+            acknowledge <= 1'b0;
+        end else if (~reset & finish) begin
+            acknowledge <= 1'b1;
         end
     end
 
