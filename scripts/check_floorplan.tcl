@@ -35,13 +35,17 @@ set rules(top,channels) {10.0 12.0}
 set rules(top,chains) {16 17 18 19}
 set rules(top,chain_flops) {1 100000}
 set expected_reach 25.0
-set expected_share {0.025 0.035}
 set expected_kinds {SDFH NAND2 NOR2 AOI22 OAI22 XOR2 AO22 INV BUF}
 set expected_supply_layer(core) M6
 set expected_supply_layer(top) M9
 
 puts "check_floorplan: $design from $def"
 source $root/flow/$level/settings.tcl
+
+# Expect the spares sized for the final layout
+# The groups are sized at placement for the growth that the tree and repair bring, so the placed share lies
+# above the 3% asked for, by the level's growth factor.
+set expected_share [list [expr {0.99 * $spare_share * $spare_growth}] [expr {$spare_share * $spare_growth + 0.01}]]
 set_thread_count 4
 
 # Read the placed layout

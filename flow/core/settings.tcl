@@ -58,6 +58,9 @@ set sync_first_stage {}
 # Spare cells
 # ASAP7 has no MUX2, so each set holds an AO22x1, which makes a mux with one of its inverters.
 set spare_share 0.03
+# The clock tree and repair grow the other cells' area after the spares are placed (1.13 times in R09),
+# so the groups are sized for the final layout, which must hold at least the 3% share.
+set spare_growth 1.20
 set spare_reach 25.0
 set spare_grid_pitch 35.0
 set spare_flops 4

@@ -17,7 +17,7 @@ puts [format "%d spare groups, furthest row point %.1f um from a group" [llength
 
 # Size the groups
 set areas [cell_areas]
-set target [expr {$spare_share * [dict get $areas cells] / [llength $groups]}]
+set target [expr {$spare_share * $spare_growth * [dict get $areas cells] / [llength $groups]}]
 lassign [spare_group_cells $spare_flops $spare_set $spare_flop $target $spare_flavour] cells group_area
 puts [format "each group %d cells, %.2f um2 (aim %.2f)" [llength $cells] $group_area $target]
 

@@ -74,6 +74,9 @@ set sync_first_stage {(^|\.)(u_sync_[a-z_]+|u_rst_[a-z]+)\.first\$}
 
 # Spare cells
 set spare_share 0.03
+# The clock tree and repair grow the other cells' area after the spares are placed (1.53 times in R09),
+# so the groups are sized for the final layout, which must hold at least the 3% share.
+set spare_growth 1.60
 set spare_reach 25.0
 set spare_flops 4
 set spare_set {NAND2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1 AO22x1 INVx2 INVx2 BUFx2 BUFx2}

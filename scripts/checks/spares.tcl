@@ -4,9 +4,9 @@ set check spares
 source [file dirname [info script]]/common.tcl
 
 # Set the limits
-# The share is taken of the other cells' area, as the floorplan check takes it, with half a percent either side
-# of the 3% asked for. The reach comes from the level's settings.
-set share_range {0.025 0.035}
+# The share is taken of the other cells' area, as the floorplan check takes it. The final layout must hold at
+# least the 3% asked for, and at most half a percent more. The reach comes from the level's settings.
+set share_range {0.030 0.035}
 set reach $spare_reach
 set step 1.0
 
