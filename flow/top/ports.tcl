@@ -39,11 +39,34 @@ proc buffer_ports_by_hand {} {
     while {[[block] findInst $name] ne "NULL"} {
       append name _
     }
-    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $::port_buffer -buffer_name $name -net_name $name
+    set net [$bterm getNet]
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $::port_buffer -buffer_name $name -net_name $name]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      # A register that drives its own port and logic beside it (the output slice) keeps the logic before the
+      # buffer, so that the buffer drives the port alone.
+      set input_net [[lindex [get_buffer_input_iterm $buffer] 0] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $buffer && [$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $input_net
+        }
+      }
+    }
     incr added
   }
   puts "port buffers added: $added"
   return $added
+}
+
+# Input pin of a buffer instance
+proc get_buffer_input_iterm {buffer} {
+  set found {}
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
 }
 
 # Check every switching port has a buffer

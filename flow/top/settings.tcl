@@ -87,3 +87,6 @@ set spare_flavour R
 # Global placement
 set place_density 0.55
 set place_padding 1
+# Output slice region: reach beyond the pins' span, and density of its rows
+set slice_reach 10.0
+set slice_density 0.5
