@@ -120,10 +120,14 @@ Each reset must be held low for at least 8 cycles of its own clock. The
 three resets may be asserted and released in any order, overlapping or not.
 At power-up all three resets must be low from the moment the supply is
 valid, as a power-on reset holds them, and may then be released in any order.
-The decoder side takes no register request until 31 cycles of ``clk_dec``
-after its reset ends, by which time the register reset has cleared the
-register side's request (three cycles of ``clk_reg`` after ``rst_reg_n``
-falls).
+``clk_reg`` must run from the moment the supply is valid; where it starts
+later, ``rst_dec_n`` must stay low until three cycles of ``clk_reg`` after
+``clk_reg`` starts (design review case S-1). The decoder side takes no
+register request until 47 cycles of ``clk_dec`` after its reset ends, by
+which time the register reset has cleared the register side's request (three
+cycles of ``clk_reg`` after ``rst_reg_n`` falls, plus one missed edge of that
+reset's synchronizer and the two stages of the request's synchronizer, case
+S-2).
 
 Register port
 ~~~~~~~~~~~~~
@@ -142,7 +146,7 @@ request may be raised once ``reg_ack`` is 0. An access takes about 10 cycles of
   that is still high then is performed; a write that the decoder side had
   already done before the reset is therefore done again with the same data,
   and the target holds the new value.
-* During ``rst_dec_n`` a request waits. The decoder side performs it 31
+* During ``rst_dec_n`` a request waits. The decoder side performs it 47
   cycles of ``clk_dec`` after the reset ends; a write to a register that the
   reset cleared is then applied to the cleared register.
 * The decoder side keeps its acknowledge at 1 through its own reset for as
@@ -158,7 +162,7 @@ request may be raised once ``reg_ack`` is 0. An access takes about 10 cycles of
 * With both resets asserted, an access already taken by the decoder side is
   done once or not at all. At power-up no access is performed, because the
   register side's request is cleared within three cycles of ``clk_reg`` after
-  ``rst_reg_n`` falls, and the decoder side takes no request until 31 cycles
+  ``rst_reg_n`` falls, and the decoder side takes no request until 47 cycles
   of ``clk_dec`` after its own reset ends.
 * An access is never torn: the address and data that the decoder side uses
   are those the master held.

@@ -329,7 +329,9 @@ handshake needs no more, because its held registers have no reset and the
 acknowledge is re-synchronized after either reset. At power-up the register
 side's request is undefined until its own reset has acted, about three
 ``clk_reg`` cycles (30 ``clk_dec`` cycles) after ``rst_reg_n`` falls, so the
-register file takes no request for 31 cycles after the decoder reset ends.
+register file takes no request for 47 cycles after the decoder reset ends:
+the 30 cycles, one missed edge of the register reset's synchronizer and the
+two request synchronizer stages (design review case S-2).
 
 The modes are ``func`` and ``shift``. In ``shift`` all three clocks run at
 100 MHz, ``scan_en`` and ``scan_mode`` are 1, and the synchronized resets are
@@ -465,7 +467,7 @@ reset                             keeps ``reg_ack`` unknown when both resets
                                   resets to idle, the acknowledge rises only
                                   with the synchronized request and falls once
                                   that request is low in any state, and no
-                                  request is taken for 31 cycles after the
+                                  request is taken for 47 cycles after the
                                   decoder reset. The first two parts alone
                                   still left ``reg_ack`` unknown, because a
                                   request taken from the undefined power-up

@@ -172,8 +172,8 @@ chains 16 to 19 are the top's own, stitched after placement (``scan_out``
   (no reset) and raises ``acknowledge``, which it lowers in the cycle after the
   synchronized request is seen at 0, in any state. The acknowledge rises only
   while that request is 1, and a reset keeps it until the request falls. The
-  state resets to idle, and no request is taken during reset or in the 31
-  cycles after it (``hold_off``).
+  state resets to idle, and no request is taken during reset or in the 47
+  cycles after it (``hold_off``, six bits).
 
 ``llr_queue``
   As in the specification; eleven slots of 22 rows; row writes have priority

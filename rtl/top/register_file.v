@@ -31,7 +31,7 @@ module register_file (
     reg  [1:0]  state;
     reg  [1:0]  core;
     reg  [31:0] scratch;
-    reg  [4:0]  hold_off;
+    reg  [5:0]  hold_off;
 
     wire        request_sync;
     wire        start;
@@ -52,18 +52,20 @@ module register_file (
     // Wait after each reset.
     // At power-up the register side's request is undefined until its own
     // reset has acted, about three clk_reg cycles after rst_reg_n falls. A
-    // request is therefore taken only 31 cycles after the decoder reset, so
-    // that a short decoder reset performs no access from that value.
+    // request is therefore taken only 47 cycles after the decoder reset, so
+    // that a short decoder reset performs no access from that value. The 47
+    // cycles cover three clk_reg cycles, one missed edge of the register
+    // reset's synchronizer and the two request synchronizer stages.
     always @(posedge clk) begin
         if (reset) begin
-            hold_off <= 5'd31;
-        end else if (hold_off != 5'd0) begin
-            hold_off <= hold_off - 5'd1;
+            hold_off <= 6'd47;
+        end else if (hold_off != 6'd0) begin
+            hold_off <= hold_off - 6'd1;
         end
     end
 
     // Decode the held address
-    assign start = ~reset & (hold_off == 5'd0) & (state == IDLE) & request_sync & ~acknowledge;
+    assign start = ~reset & (hold_off == 6'd0) & (state == IDLE) & request_sync & ~acknowledge;
     assign target = address[15:12];
     assign core_hit = (target >= 4'd1) & (target <= 4'd4) & (address[11:10] == 2'b00);
     assign target_core = target[1:0] - 2'd1;
