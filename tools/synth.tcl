@@ -3,7 +3,7 @@
 # Arguments: the level, its output folder, and optional name=value settings; other names are parameters of the level
 set top [lindex $argv 0]
 set out [lindex $argv 1]
-set options [dict create threads 8 effort high slvt_limit 0.32 core_lib ""]
+set options [dict create threads 8 effort high slvt_limit 0.32 core_lib "" rtl ""]
 set parameters {}
 foreach word [lrange $argv 2 end] {
     set name [lindex [split $word =] 0]
@@ -16,6 +16,8 @@ foreach word [lrange $argv 2 end] {
     }
 }
 set root [file dirname [file dirname [file normalize [info script]]]]
+# A revision's RTL may stand in a copy of rtl/
+set rtl [expr {[dict get $options rtl] eq "" ? "$root/rtl" : [file normalize [dict get $options rtl]]}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set libs $platform/lib/NLDM
 file mkdir $out
@@ -58,9 +60,9 @@ set_design_rules -same_polarity
 set_reset_inputs [dict get {ldpc_core {rst_n} ldpc_top {rst_dec_n rst_tx_n rst_reg_n}} $top]
 
 # Read the RTL; the top takes the core as a hardened block
-set files [glob $root/rtl/common/*.v $root/rtl/core/*.v]
+set files [glob $rtl/common/*.v $rtl/core/*.v]
 if {$top eq "ldpc_top"} {
-    lappend files {*}[glob $root/rtl/top/*.v]
+    lappend files {*}[glob $rtl/top/*.v]
     read_rtl -top $top -blackbox ldpc_core {*}$parameters {*}$files
 } else {
     read_rtl -top $top {*}$parameters {*}$files

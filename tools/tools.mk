@@ -15,12 +15,14 @@ SYNTH_EFFORT ?= high
 # Parameters of the core for trial builds, such as CORE_PARAMS=NM=5; sign-off takes the RTL's own values
 CORE_PARAMS ?=
 
-RTL_COMMON := $(wildcard rtl/common/*.v)
-RTL_CORE := $(wildcard rtl/core/*.v)
-RTL_TOP := $(wildcard rtl/top/*.v)
+# RTL folder, such as the patched copy of a revision (RTL_DIR=build/b0/rtl)
+RTL_DIR ?= rtl
+RTL_COMMON := $(wildcard $(RTL_DIR)/common/*.v)
+RTL_CORE := $(wildcard $(RTL_DIR)/core/*.v)
+RTL_TOP := $(wildcard $(RTL_DIR)/top/*.v)
 CORE_SYNTH := $(BUILD)/ldpc_core/synth
 TOP_SYNTH := $(BUILD)/ldpc_top/synth
-SYNTH_SETTINGS = threads=$(SYNTH_THREADS) effort=$(SYNTH_EFFORT)
+SYNTH_SETTINGS = threads=$(SYNTH_THREADS) effort=$(SYNTH_EFFORT) rtl=$(abspath $(RTL_DIR))
 
 .PHONY: synth-core synth-top eqcheck-core eqcheck-core-synth eqcheck-core-place eqcheck-top
 
@@ -107,9 +109,12 @@ endef
 four-state-check:
 	@mkdir -p $(FOUR_STATE_OUT)
 	@failed=0; \
-	$(call four_state_run,rtl_top,four_state_tb,$(FOUR_STATE_TOP_RTL) tests/four_state/four_state_tb.sv) || failed=$$((failed + 1)); \
+	$(call four_state_run,rtl_top_dec_first,four_state_tb,$(FOUR_STATE_TOP_RTL) tests/four_state/four_state_tb.sv,+reset_order=dec_first) || failed=$$((failed + 1)); \
+	$(call four_state_run,rtl_top_together,four_state_tb,$(FOUR_STATE_TOP_RTL) tests/four_state/four_state_tb.sv,+reset_order=together) || failed=$$((failed + 1)); \
+	$(call four_state_run,rtl_top_reg_first,four_state_tb,$(FOUR_STATE_TOP_RTL) tests/four_state/four_state_tb.sv,+reset_order=reg_first) || failed=$$((failed + 1)); \
+	$(call four_state_run,rtl_top_late_register_clock,four_state_tb,$(FOUR_STATE_TOP_RTL) tests/four_state/four_state_tb.sv,+reg_clock_start_ns=30) || failed=$$((failed + 1)); \
 	$(call four_state_run,rtl_core,four_state_core_tb,$(FOUR_STATE_CORE_RTL) tests/four_state/four_state_core_tb.sv) || failed=$$((failed + 1)); \
-	echo "four-state check: $$failed of 2 runs failed"; test $$failed = 0
+	echo "four-state check: $$failed of 5 runs failed"; test $$failed = 0
 
 # The kit has behavioural models of its RVT cells only. The LVT and SLVT cells have the same functions,
 # so a copy of each netlist names the RVT cell instead. The kit's clock-gate model replaces sim/'s.
@@ -124,7 +129,9 @@ four-state-check-gates:
 	done
 	@test -n "$(filter %SEQ_RVT_TT_220101.v,$(CELL_MODELS))" || { echo "four-state: no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
 	@failed=0; \
-	$(call four_state_run,gates_top,four_state_tb,$(FOUR_STATE_OUT)/gates/ldpc_top.v $(FOUR_STATE_OUT)/gates/ldpc_core.v $(CELL_MODELS) $(FOUR_STATE_MACROS) tests/four_state/four_state_tb.sv,-nospecify) || failed=$$((failed + 1)); \
+	$(call four_state_run,gates_top_dec_first,four_state_tb,$(FOUR_STATE_OUT)/gates/ldpc_top.v $(FOUR_STATE_OUT)/gates/ldpc_core.v $(CELL_MODELS) $(FOUR_STATE_MACROS) tests/four_state/four_state_tb.sv,-nospecify +reset_order=dec_first) || failed=$$((failed + 1)); \
+	$(call four_state_run,gates_top_together,four_state_tb,$(FOUR_STATE_OUT)/gates/ldpc_top.v $(FOUR_STATE_OUT)/gates/ldpc_core.v $(CELL_MODELS) $(FOUR_STATE_MACROS) tests/four_state/four_state_tb.sv,-nospecify +reset_order=together) || failed=$$((failed + 1)); \
+	$(call four_state_run,gates_top_reg_first,four_state_tb,$(FOUR_STATE_OUT)/gates/ldpc_top.v $(FOUR_STATE_OUT)/gates/ldpc_core.v $(CELL_MODELS) $(FOUR_STATE_MACROS) tests/four_state/four_state_tb.sv,-nospecify +reset_order=reg_first) || failed=$$((failed + 1)); \
+	$(call four_state_run,gates_top_late_register_clock,four_state_tb,$(FOUR_STATE_OUT)/gates/ldpc_top.v $(FOUR_STATE_OUT)/gates/ldpc_core.v $(CELL_MODELS) $(FOUR_STATE_MACROS) tests/four_state/four_state_tb.sv,-nospecify +reg_clock_start_ns=30) || failed=$$((failed + 1)); \
 	$(call four_state_run,gates_core,four_state_core_tb,$(FOUR_STATE_OUT)/gates/ldpc_core.v $(CELL_MODELS) $(FOUR_STATE_MACROS) tests/four_state/four_state_core_tb.sv,-nospecify) || failed=$$((failed + 1)); \
-	$(call four_state_run,gates_top_short_reset,four_state_tb,$(FOUR_STATE_OUT)/gates/ldpc_top.v $(FOUR_STATE_OUT)/gates/ldpc_core.v $(CELL_MODELS) $(FOUR_STATE_MACROS) tests/four_state/four_state_tb.sv,-nospecify +dec_reset_cycles=8) || failed=$$((failed + 1)); \
-	echo "four-state check on gates: $$failed of 3 runs failed"; test $$failed = 0
+	echo "four-state check on gates: $$failed of 5 runs failed"; test $$failed = 0
