@@ -43,6 +43,8 @@ module ldpc_tb;
   localparam int READY_HOLD = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_COUNT = 3;
+  localparam int READY_SWEEP = 4;
+  localparam int READY_BURST = 5;
 
   // Limits
   localparam int MAX_ERRORS = 25;
@@ -114,6 +116,8 @@ module ldpc_tb;
 
   // Run state
   string test_name = "";
+  string power_up = "";
+  real power_up_reg_at = 0.0;
   int errors = 0;
   real watchdog_us = 200.0;
   bit watchdog_armed = 1'b0;
@@ -158,6 +162,14 @@ module ldpc_tb;
   int ready_percent = 100;
   int ready_words = 16;
   int ready_low_cycles = 0;
+  int offer_age = 0;
+  int next_offer_age = 0;
+  int burst_left = 0;
+  bit burst_level = 1'b1;
+  int sweep_combos = 24;
+  int taken_at_age [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int unsigned take_cycle [$];
+  int release_checks = 0;
 
   // LLR sender
   int job_id [$];
@@ -176,6 +188,11 @@ module ldpc_tb;
   logic req_before = 1'b0;
   logic [31:0] rdata_before = '0;
   real dec_reset_at = -1.0e9;
+  real dec_fall_at = -1.0e9;
+  real dec_release_at = -1.0e9;
+  real req_rose_at = 0.0;
+  int waits_checked = 0;
+  real wait_shortest = 1.0e9;
   bit reg_abandon = 1'b0;
   real reg_edge_at = -1.0;
   int transfer_dec_cycles = 0;
@@ -325,6 +342,9 @@ module ldpc_tb;
       fail($sformatf("out_fail is %b on the last word of %s, expected %b", out_fail, cw_name(id), expected_fail(id)));
     words_taken++;
     word_index++;
+    taken_at_age[offer_age < 7 ? offer_age : 7]++;
+    take_cycle.push_back(dec_cycle);
+    if (take_cycle.size() > 8) void'(take_cycle.pop_front());
     if (word_index == WORDS || out_last === 1'b1) begin
       report_codeword(id);
       expected.pop_front();
@@ -344,6 +364,12 @@ module ldpc_tb;
     in_reset = dec_reset_history[2] && dec_reset_history[3];
     near_reset = |dec_reset_history[4:0];
     if (dec_reset_history[3]) dec_checking = 1'b1;
+
+    // Count the cycles that the current word has been offered
+    if (out_valid !== 1'b1) offer_age = 0;
+    else if (!held_valid) offer_age = 0;
+    else offer_age++;
+    next_offer_age = (out_valid === 1'b1 && out_ready !== 1'b1) ? offer_age + 1 : 0;
 
     if (dec_checking) begin
       // Start a new frame once the reset has acted
@@ -367,6 +393,8 @@ module ldpc_tb;
       end
       if (out_valid === 1'b1 && out_last !== 1'b1 && out_fail !== 1'b0)
         fail($sformatf("out_fail is 1 on a word without out_last (word %0d)", word_index));
+      if (out_valid === 1'b1 && expected.size() == 0 && !near_reset && unexpected_words == 0)
+        fail($sformatf("out_valid is 1 with no codeword outstanding (out_data %h, out_last %b)", out_data, out_last));
 
       // Take words and count beats
       if (out_valid === 1'b1 && out_ready === 1'b1) take_word();
@@ -378,6 +406,30 @@ module ldpc_tb;
     end
   end
 
+  // Drop out_ready for a window of a word's offer: combination c starts at age c % 4 and lasts 1 + c / 4 cycles
+  function automatic bit ready_in_sweep(input int age, input int combo);
+    int start;
+    int length;
+    start = combo % 4;
+    length = 1 + combo / 4;
+    return !(age >= start && age < start + length);
+  endfunction
+
+  // Alternate runs of 1 and 0, with an occasional stall of up to 150 cycles
+  function automatic bit ready_in_burst();
+    int pick;
+    if (burst_left == 0) begin
+      burst_level = !burst_level;
+      pick = $urandom_range(99);
+      if (burst_level) burst_left = $urandom_range(1, 6);
+      else if (pick < 70) burst_left = $urandom_range(1, 3);
+      else if (pick < 95) burst_left = $urandom_range(4, 12);
+      else burst_left = $urandom_range(40, 150);
+    end
+    burst_left--;
+    return burst_level;
+  endfunction
+
   // Drive out_ready a fifth of a cycle after each edge
   initial begin : ready_driver
     forever begin
@@ -387,6 +439,8 @@ module ldpc_tb;
         READY_ALWAYS: out_ready = 1'b1;
         READY_HOLD: out_ready = 1'b0;
         READY_RANDOM: out_ready = $urandom_range(99) < ready_percent;
+        READY_SWEEP: out_ready = ready_in_sweep(next_offer_age, words_taken % sweep_combos);
+        READY_BURST: out_ready = ready_in_burst();
         default: out_ready = word_index < ready_words;
       endcase
     end
@@ -416,7 +470,19 @@ module ldpc_tb;
         fail("reg_ack rose without reg_req");
       if (reg_ack === 1'b0 && ack_before === 1'b1 && req_before === 1'b1 && !excused)
         fail("reg_ack fell while reg_req was still 1");
+
+      // A request that waited through a decoder reset is taken 47 clk_dec cycles after the reset ends,
+      // and its acknowledge then passes the two-flop synchronizer
+      if (reg_ack === 1'b1 && ack_before === 1'b0 && rst_dec_n === 1'b1 && dec_release_at > req_rose_at
+          && $realtime - dec_fall_at > 3.5 * reg_period) begin
+        waits_checked++;
+        if ($realtime - dec_release_at < wait_shortest) wait_shortest = $realtime - dec_release_at;
+        if ($realtime - dec_release_at < 47.0 * dec_period + reg_period)
+          fail($sformatf("reg_ack rose %0.1f ns after rst_dec_n rose, for a request raised before; it may not rise before %0.1f ns",
+                         $realtime - dec_release_at, 47.0 * dec_period + reg_period));
+      end
     end
+    if (reg_req === 1'b1 && req_before !== 1'b1) req_rose_at = $realtime;
     ack_before = reg_ack;
     req_before = reg_req;
     rdata_before = reg_rdata;
@@ -601,6 +667,10 @@ module ldpc_tb;
     dec_reset_at = $realtime;
   endtask
 
+  // Note the decoder reset's edges wherever they come from
+  always @(negedge rst_dec_n) dec_fall_at = $realtime;
+  always @(posedge rst_dec_n) dec_release_at = $realtime;
+
   task automatic pulse_reg_reset(input int cycles);
     @(negedge clk_reg);
     rst_reg_n = 1'b0;
@@ -621,6 +691,29 @@ module ldpc_tb;
       pulse_tx_reset(8);
       pulse_reg_reset(8);
     join
+  endtask
+
+  // Power-up resets, all low from time 0 as a power-on reset holds them. rst_tx_n and rst_reg_n are released
+  // after 8 cycles of their clocks, and rst_dec_n after 8 clk_dec cycles, with rst_reg_n, or 8 clk_dec cycles after it.
+  task automatic power_up_resets(input string order);
+    note($sformatf("power-up resets, %s", order));
+    fork
+      begin repeat (8) @(negedge clk_tx); rst_tx_n = 1'b1; end
+      begin repeat (8) @(negedge clk_reg); rst_reg_n = 1'b1; power_up_reg_at = $realtime; end
+      begin
+        case (order)
+          "dec_first": repeat (8) @(negedge clk_dec);
+          "together": repeat (8) @(negedge clk_reg);
+          default: begin
+            wait (rst_reg_n === 1'b1);
+            repeat (8) @(negedge clk_dec);
+          end
+        endcase
+        rst_dec_n = 1'b1;
+        dec_reset_at = $realtime;
+      end
+    join
+    note($sformatf("power-up resets released: rst_reg_n at %0.1f ns, rst_dec_n at %0.1f ns", power_up_reg_at, dec_reset_at));
   endtask
 
   // ---------------------------------------------------------------------
@@ -894,6 +987,41 @@ module ldpc_tb;
     audit(4'b1100, "stress");
   endtask
 
+  // Hold out_ready at 0 until the slice and the buffer hold words of one codeword, then raise it: the held word,
+  // the skid entry's word and the word that the buffer had waiting must leave at three consecutive edges
+  task automatic check_release(input int stall);
+    int unsigned raised;
+    int base;
+    int n;
+    ready_mode = READY_HOLD;
+    wait_dec(stall);
+    if (!(out_valid === 1'b1 && word_index <= WORDS - 3)) begin
+      ready_mode = READY_ALWAYS;
+      wait_dec(4);
+      return;
+    end
+    base = words_taken;
+    @(posedge clk_dec);
+    #(dec_skew / 2.0);
+    raised = dec_cycle + 1;
+    ready_mode = READY_ALWAYS;
+    n = 0;
+    while (words_taken < base + 3 && n < 20) begin
+      @(posedge clk_dec);
+      n++;
+    end
+    ready_mode = READY_HOLD;
+    if (words_taken < base + 3) begin
+      fail($sformatf("only %0d words left within 20 cycles of out_ready rising after a stall of %0d cycles", words_taken - base, stall));
+    end else begin
+      n = take_cycle.size();
+      release_checks++;
+      if (take_cycle[n - 3] != raised || take_cycle[n - 2] != raised + 1 || take_cycle[n - 1] != raised + 2)
+        fail($sformatf("after a stall of %0d cycles the three waiting words left %0d, %0d and %0d cycles after out_ready rose, expected 0, 1 and 2",
+                       stall, take_cycle[n - 3] - raised, take_cycle[n - 2] - raised, take_cycle[n - 1] - raised));
+    end
+  endtask
+
   task automatic test_backpressure();
     int quick [13] = '{0, 1, 2, 3, 4, 5, 7, 8, 10, 11, 13, 14, 15};
     logic [31:0] status;
@@ -947,10 +1075,25 @@ module ldpc_tb;
     if (out_valid !== 1'b1) fail("out_valid is 0 with sixteen decoded codewords waiting");
     note($sformatf("block full: %0d codewords taken, STATUS %h", beats_taken / BEATS, status));
 
-    // Drain with random out_ready
+    // Release the full block after stalls of several lengths
+    for (int i = 0; i < 12; i++) check_release(6 + 3 * i);
+    note($sformatf("%0d releases after a stall checked", release_checks));
+    if (release_checks < 8) fail($sformatf("only %0d of 12 releases after a stall found three words waiting", release_checks));
+
+    // Drain with out_ready dropped at each age of a word, then in bursts, then at random
+    note($sformatf("draining with out_ready dropped at every offset and length of a %0d-step sweep", sweep_combos));
+    ready_mode = READY_SWEEP;
+    wait (words_taken >= 8 * sweep_combos || expected.size() == 0);
+    note($sformatf("%0d words taken; draining with bursts of out_ready and stalls of up to 150 cycles", words_taken));
+    ready_mode = READY_BURST;
+    wait (words_taken >= 16 * 20 || expected.size() == 0);
+    note($sformatf("%0d words taken; draining with out_ready at random", words_taken));
     ready_mode = READY_RANDOM;
     ready_percent = 45;
     wait_drain("backpressure");
+    note($sformatf("words taken after 0 to 7 or more cycles offered: %p", taken_at_age));
+    for (int age = 0; age < 7; age++)
+      if (taken_at_age[age] == 0) fail($sformatf("no word was taken %0d cycles after it was offered", age));
     audit(4'b1111, "backpressure");
   endtask
 
@@ -1181,6 +1324,78 @@ module ldpc_tb;
     end
   endtask
 
+  // Sweep a reset over every clk_reg cycle of one read or write and check that it is done once or not at all;
+  // kind 0 decoder, 1 register with the request held, 4 register with the request dropped for the reset
+  task automatic sweep_access(input int kind, input bit we, input logic [15:0] address, input int step, input bit keeps);
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] stored;
+    bit acked;
+    int span;
+    int performed;
+    string access;
+
+    // Give the register a known value
+    old_value = (address[15:12] == 4'h0) ? $urandom : {18'h0, 14'($urandom)};
+    reg_write(address, old_value);
+    reg_read(address, old_value);
+    reg_read(address, value);
+    span = kind == 0 ? transfer_dec_cycles + 4 : int'(transfer_dec_cycles * dec_period / reg_period) + 2;
+    access = we ? "write to" : "read of";
+    note($sformatf("sweeping reset kind %0d over %0d cycles of a %s %h", kind, span, access, address));
+
+    performed = 0;
+    for (int offset = 0; offset <= span; offset += step) begin
+      new_value = (address[15:12] == 4'h0) ? $urandom : {18'h0, 14'($urandom)};
+      fork
+        reg_transfer(we, address, new_value, value, acked);
+        begin
+          wait (reg_req === 1'b1);
+          if (kind == 0) begin
+            wait_dec(offset);
+            pulse_dec_reset(8);
+          end else begin
+            repeat (offset) @(posedge clk_reg);
+            fork
+              pulse_reg_reset(8);
+              if (kind == 4) begin
+                @(negedge clk_reg);
+                reg_abandon = 1'b1;
+              end
+            join
+          end
+        end
+      join
+      reg_abandon = 1'b0;
+      if (acked) performed++;
+
+      // Check the read data of an answered read
+      if (!we && acked && value !== old_value && !(!keeps && value === 32'h0))
+        fail($sformatf("reset kind %0d at offset %0d: read of %h returns %h, expected %h%s", kind, offset, address, value,
+                       old_value, keeps ? "" : " or the cleared 0"));
+
+      // Check that the port answers the next request with its own data, then read back
+      reg_expect(TOP_ID, ID_VALUE, $sformatf("ID read after reset kind %0d at offset %0d", kind, offset));
+      reg_read(address, stored);
+      if (we && kind == 4) begin
+        if (stored !== old_value && stored !== new_value && !(!keeps && stored === 32'h0))
+          fail($sformatf("reset kind %0d at offset %0d: %h holds %h, neither the old %h nor the new %h", kind, offset, address,
+                         stored, old_value, new_value));
+        if (acked && stored !== new_value)
+          fail($sformatf("reset kind %0d at offset %0d: write to %h answered, but it holds %h, not %h", kind, offset, address,
+                         stored, new_value));
+      end else if (we) begin
+        if (stored !== new_value && !(!keeps && stored === 32'h0))
+          fail($sformatf("reset kind %0d at offset %0d: %h holds %h, expected the new %h", kind, offset, address, stored, new_value));
+      end else if (stored !== old_value && !(!keeps && stored === 32'h0)) begin
+        fail($sformatf("reset kind %0d at offset %0d: %h holds %h after a read, expected %h", kind, offset, address, stored, old_value));
+      end
+      old_value = stored;
+    end
+    note($sformatf("sweep kind %0d: %0d of %0d accesses answered", kind, performed, span / step + 1));
+  endtask
+
   // Wait until word position of an expected codeword is offered
   task automatic wait_offered(input int position);
     int n;
@@ -1243,7 +1458,11 @@ module ldpc_tb;
     note("decoder reset swept over register transfers");
     sweep_transfer(0, core_address(1, CORE_TABLE + 10'd3), 3, 1'b1);
     sweep_transfer(0, TOP_SCRATCH, 7, 1'b0);
+    sweep_access(0, 1'b0, core_address(1, CORE_TABLE + 10'd3), 9, 1'b1);
     reg_write(core_address(1, CORE_TABLE + 10'd3), table_all[3]);
+    note($sformatf("%0d requests waited through a decoder reset; the shortest took %0.1f ns from its end to reg_ack",
+                   waits_checked, wait_shortest));
+    if (waits_checked < 6) fail($sformatf("only %0d requests were seen to wait through a decoder reset", waits_checked));
 
     // Decode after the sweep
     setup_cores(4'b0010, TABLE_DEFAULT, 1'b1, 1'b0);
@@ -1283,6 +1502,12 @@ module ldpc_tb;
     note("register reset swept over register transfers");
     sweep_transfer(1, TOP_SCRATCH, 1, 1'b1);
     sweep_transfer(1, core_address(2, CORE_TABLE + 10'd7), 1, 1'b1);
+    sweep_access(1, 1'b0, TOP_SCRATCH, 1, 1'b1);
+
+    // Sweep it again with the request dropped for the reset, as the master's own reset does
+    note("register reset swept over transfers that the master drops for its reset");
+    sweep_access(4, 1'b1, core_address(2, CORE_TABLE + 10'd7), 1, 1'b1);
+    sweep_access(4, 1'b0, core_address(2, CORE_TABLE + 10'd7), 1, 1'b1);
     reg_expect(TOP_ID, ID_VALUE, "ID after the sweep");
 
     // Decode after the sweep
@@ -1308,6 +1533,7 @@ module ldpc_tb;
   endtask
 
   task automatic test_reset_all();
+    int offsets [13] = '{-40, -12, -3, 0, 2, 9, 40, 70, 72, 76, 79, 84, 120};
     note("all three resets together at minimum length");
     valid_percent = 90;
     ready_mode = READY_ALWAYS;
@@ -1335,11 +1561,196 @@ module ldpc_tb;
     setup_cores(4'b0010, TABLE_DEFAULT, 1'b1, 1'b0);
     send(SET_ES * 16 + 1);
     wait_drain("after the all-reset sweep");
+    audit(4'b0011, "after the all-reset sweep");
+
+    // Register and decoder resets of 8 cycles in each order, apart, overlapping and together
+    note("register and decoder resets of 8 cycles in each order");
+    foreach (offsets[i]) reset_pair(offsets[i], i % 12, i % 3 == 0);
+    wait_drain("after the reset pairs");
     audit(4'b0011, "reset_all");
   endtask
 
+  // Pulse rst_reg_n and rst_dec_n for 8 cycles each, the decoder's start offset by the given clk_dec cycles,
+  // with a table write in flight that the master drops for its own reset and codewords waiting at the LLR input;
+  // the first reset starts the given clk_reg cycles after the write is raised
+  task automatic reset_pair(input int offset, input int phase, input bit with_tx);
+    logic [15:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    real reg_fell;
+    real dec_fell;
+    string outcome;
+    bit acked;
+    address = core_address(1, CORE_TABLE + 10'd11);
+    reg_read(address, old_value);
+    new_value = {18'h0, 14'($urandom)};
+
+    fork
+      // Register reset, and the master's request dropped while it lasts
+      begin
+        wait (reg_req === 1'b1);
+        repeat (phase) @(posedge clk_reg);
+        if (offset < 0) begin
+          wait (rst_dec_n === 1'b0);
+          repeat (-offset) @(negedge clk_dec);
+        end
+        pulse_reg_reset(8);
+      end
+      begin
+        wait (rst_reg_n === 1'b0);
+        reg_fell = $realtime;
+        @(negedge clk_reg);
+        reg_abandon = 1'b1;
+        wait (rst_reg_n === 1'b1);
+        reg_abandon = 1'b0;
+      end
+
+      // Decoder reset, with two codewords offered from its start
+      begin
+        wait (reg_req === 1'b1);
+        repeat (phase) @(posedge clk_reg);
+        if (offset == 0) begin
+          wait (rst_reg_n === 1'b0);
+          rst_dec_n = 1'b0;
+          dec_reset_at = $realtime;
+          repeat (8) @(negedge clk_dec);
+          rst_dec_n = 1'b1;
+          dec_reset_at = $realtime;
+        end else begin
+          if (offset > 0) begin
+            wait (rst_reg_n === 1'b0);
+            repeat (offset - 1) @(negedge clk_dec);
+          end
+          pulse_dec_reset(8);
+        end
+      end
+      begin
+        wait (rst_dec_n === 1'b0);
+        dec_fell = $realtime;
+        send(SET_ES * 16 + (offset & 7));
+        send(SET_ES * 16 + 9);
+      end
+      if (with_tx) begin
+        wait (rst_reg_n === 1'b0 || rst_dec_n === 1'b0);
+        pulse_tx_reset(8);
+      end
+      reg_transfer(1'b1, address, new_value, value, acked);
+    join
+    outcome = acked ? "answered" : "dropped";
+    note($sformatf("rst_dec_n fell %0.1f ns after rst_reg_n, %0d clk_reg cycles into a table write, which was %s",
+                   dec_fell - reg_fell, phase, outcome));
+
+    // The port is idle, answers the first request after the resets and did the write once or not at all
+    if (reg_ack !== 1'b0) fail($sformatf("offset %0d: reg_ack is %b after the resets with no request", offset, reg_ack));
+    reg_read(address, value);
+    if (value !== old_value && value !== new_value)
+      fail($sformatf("offset %0d: table entry holds %h, neither the old %h nor the new %h", offset, value, old_value, new_value));
+    if (acked && value !== new_value)
+      fail($sformatf("offset %0d: table write was answered, but the entry holds %h, not %h", offset, value, new_value));
+    reg_expect(TOP_SCRATCH, 32'h0, $sformatf("offset %0d: SCRATCH after both resets", offset));
+    reg_expect(core_address(0, CORE_ENABLE), 32'h0, $sformatf("offset %0d: core 0 ENABLE after both resets", offset));
+    core_enabled[0] = 1'b0;
+    reg_write(address, table_all[11]);
+
+    // Let core 0 take what waits, and cut it with the next pair
+    write_mode(0, TABLE_DEFAULT, 1'b1);
+    enable_core(0);
+  endtask
+
+  // Design review case S-2: a decoder reset cuts a write of 1 to core 0 ENABLE, and the register reset starts in
+  // one of the last 10 ns of the decoder reset, which is held 16 cycles. The decoder reset clears ENABLE, so a write
+  // that is done again after both resets leaves it at 1.
+  task automatic test_reset_both();
+    logic [15:0] address;
+    logic [31:0] value;
+    bit acked;
+    real req_at;
+    real ack_at;
+    real reg_start;
+    int span;
+    int trials;
+    int answered;
+    address = core_address(0, CORE_ENABLE);
+    note("register reset in each of the last 10 ns of a decoder reset that cuts a write of 1 to core 0 ENABLE");
+    valid_percent = 100;
+    ready_mode = READY_ALWAYS;
+
+    // Time the write alone
+    fork
+      reg_transfer(1'b1, address, 32'h1, value, acked);
+      begin
+        wait (reg_req === 1'b1);
+        req_at = $realtime;
+        wait (reg_ack === 1'b1);
+        ack_at = $realtime;
+      end
+    join
+    disable_core(0);
+
+    // Start the decoder reset at every second cycle of the write's first half. By its middle the decoder side has
+    // raised its acknowledge, which it then holds through its reset.
+    span = int'((ack_at - req_at) / dec_period) / 2;
+    note($sformatf("a write to ENABLE is answered %0.1f ns after reg_req rises; the decoder reset starts 0 to %0d cycles after it",
+                   ack_at - req_at, span));
+
+    trials = 0;
+    answered = 0;
+    for (int start = 0; start <= span; start += 2) begin
+      for (int lead = 1; lead <= 10; lead++) begin
+        fork
+          reg_transfer(1'b1, address, 32'h1, value, acked);
+
+          // Decoder reset from a falling clk_dec edge, for 16 cycles
+          begin
+            wait (reg_req === 1'b1);
+            wait_dec(start);
+            @(negedge clk_dec);
+            rst_dec_n = 1'b0;
+            dec_reset_at = $realtime;
+            repeat (16) @(negedge clk_dec);
+            rst_dec_n = 1'b1;
+            dec_reset_at = $realtime;
+          end
+
+          // Register reset from lead - 0.3 ns before the decoder reset ends, so that it never meets a clock edge,
+          // and the master's request dropped while it lasts
+          begin
+            wait (rst_dec_n === 1'b0);
+            #(16.0 * dec_period - lead + 0.3);
+            rst_reg_n = 1'b0;
+            reg_start = $realtime;
+            @(negedge clk_reg);
+            reg_abandon = 1'b1;
+            #(8.0 * reg_period - ($realtime - reg_start));
+            rst_reg_n = 1'b1;
+            reg_abandon = 1'b0;
+          end
+        join
+        trials++;
+        if (acked) answered++;
+
+        // Check that the port is idle and that ENABLE was not written after the resets
+        repeat (2) @(posedge clk_reg);
+        if (reg_ack !== 1'b0)
+          fail($sformatf("start %0d, lead %0d ns: reg_ack is %b after both resets with no request", start, lead, reg_ack));
+        reg_read(address, value);
+        if (value !== 32'h0) begin
+          fail($sformatf("decoder reset %0d cycles into the write, register reset %0d ns before its end: ENABLE reads %h, so the write was done after both resets",
+                         start, lead, value));
+          core_enabled[0] = 1'b1;
+          disable_core(0);
+        end
+      end
+    end
+    note($sformatf("%0d pairs of resets, %0d writes answered before the register reset", trials, answered));
+
+    if (trials < 100) fail($sformatf("only %0d pairs of resets were applied", trials));
+    reg_expect(TOP_ID, ID_VALUE, "ID after the reset pairs");
+  endtask
+
   task automatic test_framing();
-    note("decoder reset after each output word position, llr_first in mid-codeword");
+    note("decoder reset after each output word position, the slice holding one or two words, llr_first in mid-codeword");
     valid_percent = 100;
     ready_mode = READY_ALWAYS;
     setup_cores(4'b0001, TABLE_DEFAULT, 1'b1);
@@ -1351,7 +1762,7 @@ module ldpc_tb;
       ready_mode = READY_COUNT;
       ready_words = position;
       wait_offered(position);
-      wait_dec(3);
+      wait_dec(position % 2 == 0 ? 3 : 12);
       pulse_dec_reset(8);
       wait_dec(12);
       ready_mode = READY_ALWAYS;
@@ -1368,6 +1779,8 @@ module ldpc_tb;
     wait_drain("framing after the cuts");
     audit(4'b0001, "framing");
   endtask
+
+  `include "directed_runs.svh"
 
   // ---------------------------------------------------------------------
   // Main sequence
@@ -1400,138 +1813,221 @@ module ldpc_tb;
     $finish;
   end
 
-  // One process for each test keeps the generated code in pieces
-  initial begin
+  // One process for each test keeps the generated code in pieces; each runs its test whenever a step names it
+  initial forever begin
     wait (test_started);
     if (test_name == "workload") begin
       test_workload();
       test_done = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "early_stop") begin
       test_early_stop();
       test_done = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "registers") begin
       test_registers();
       test_done = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "backpressure") begin
       test_backpressure();
       test_done = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "fail") begin
       test_fail();
       test_done = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "stress") begin
       test_stress();
       test_done = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "reset_dec") begin
       test_reset_dec();
       test_done = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "reset_reg") begin
       test_reset_reg();
       test_done = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "reset_tx") begin
       test_reset_tx();
       test_done = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "reset_all") begin
       test_reset_all();
       test_done = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
+    wait (test_started);
+    if (test_name == "reset_both") begin
+      test_reset_both();
+      test_done = 1'b1;
+    end
+    wait (!test_started);
+  end
+
+  initial forever begin
     wait (test_started);
     if (test_name == "framing") begin
       test_framing();
       test_done = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "chain") begin
       test_chain();
       test_done = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
-    if (!(test_name inside {"workload", "early_stop", "registers", "backpressure", "fail", "stress",
-                            "reset_dec", "reset_reg", "reset_tx", "reset_all", "framing", "chain"})) begin
+    if (test_name == "twin_column") begin
+      test_twin_column();
+      test_done = 1'b1;
+    end
+    wait (!test_started);
+  end
+
+  initial forever begin
+    wait (test_started);
+    if (test_name == "core_latency") begin
+      test_core_latency();
+      test_done = 1'b1;
+    end
+    wait (!test_started);
+  end
+
+  initial forever begin
+    wait (test_started);
+    if (!(test_name inside {"workload", "early_stop", "registers", "backpressure", "fail", "stress", "reset_dec",
+                            "reset_reg", "reset_tx", "reset_all", "reset_both", "framing", "chain", "twin_column",
+                            "core_latency"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
     end
+    wait (!test_started);
   end
 
-  initial begin : main
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    case (test_name)
-      "workload": watchdog_us = 45.0;
-      "framing", "fail": watchdog_us = 60.0;
-      "chain": watchdog_us = 45.0;
-      "registers", "backpressure", "reset_dec": watchdog_us = 45.0;
-      default: watchdog_us = 30.0;
+  function automatic real test_budget_us(input string name);
+    case (name)
+      "workload", "chain", "registers", "backpressure", "reset_dec", "reset_reg", "reset_all": return 45.0;
+      "framing", "fail": return 60.0;
+      "twin_column", "core_latency": return 40.0;
+      "reset_both": return 40.0;
+      default: return 30.0;
     endcase
+  endfunction
+
+  initial begin : main
+    string text;
+    string steps [$];
+    string run_name;
+    int from;
+
+    // Run +test, then each test that +then lists, separated by commas
+    if (!$value$plusargs("test=%s", text)) text = "workload";
+    steps.push_back(text);
+    if ($value$plusargs("then=%s", text)) begin
+      from = 0;
+      for (int i = 0; i <= text.len(); i++)
+        if (i == text.len() || text[i] == ",") begin
+          if (i > from) steps.push_back(text.substr(from, i - 1));
+          from = i + 1;
+        end
+    end
+    run_name = steps[0];
+    for (int i = 1; i < steps.size(); i++) run_name = {run_name, "+", steps[i]};
+    test_name = steps[0];
+    watchdog_us = 0.0;
+    foreach (steps[i]) watchdog_us += test_budget_us(steps[i]);
     watchdog_armed = 1'b1;
     load_vectors();
     note($sformatf("clk_dec period %0.4f ns", dec_period));
 
-    // Hold all resets from the start, then release them
-    fork
-      begin repeat (16) @(negedge clk_dec); rst_dec_n = 1'b1; end
-      begin repeat (16) @(negedge clk_tx); rst_tx_n = 1'b1; end
-      begin repeat (16) @(negedge clk_reg); rst_reg_n = 1'b1; end
-    join
+    // Hold all resets from the start for 16 cycles, or give each its 8 cycles in the order that +power_up names
+    if (!$value$plusargs("power_up=%s", power_up)) power_up = "";
+    case (power_up)
+      "": begin
+        fork
+          begin repeat (16) @(negedge clk_dec); rst_dec_n = 1'b1; end
+          begin repeat (16) @(negedge clk_tx); rst_tx_n = 1'b1; end
+          begin repeat (16) @(negedge clk_reg); rst_reg_n = 1'b1; end
+        join
+      end
+      "dec_first", "together", "reg_first": power_up_resets(power_up);
+      default: fail($sformatf("unknown power-up order %s", power_up));
+    endcase
     repeat (4) @(posedge clk_reg);
 
-    test_started = 1'b1;
-    wait (test_done);
+    // Start each later test from all three resets
+    foreach (steps[i]) begin
+      if (i > 0) begin
+        note($sformatf("all resets before %s", steps[i]));
+        pulse_all_resets();
+        repeat (4) @(posedge clk_reg);
+      end
+      test_name = steps[i];
+      test_done = 1'b0;
+      test_started = 1'b1;
+      wait (test_done);
+      test_started = 1'b0;
+      wait_dec(20);
+    end
 
     // Report
-    wait_dec(20);
+    test_name = run_name;
     if (unexpected_words != 0) fail($sformatf("%0d unexpected words in all", unexpected_words));
     note($sformatf("%0d codewords, %0d words, %0d beats, %0d register accesses, %0d tx samples checked",
                    codewords_done, words_taken, beats_taken, reg_accesses, tx_checked));

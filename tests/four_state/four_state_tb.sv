@@ -14,22 +14,18 @@ module four_state_tb;
     localparam int TX_CLEAR = 5;
     localparam int REG_CLEAR = 3;
 
-    // Power-up decoder reset of the bring-up order
-    // With both resets low from power-up, the decoder reset lasts until three clk_reg cycles after rst_reg_n
-    // falls, so that no access is performed. A shorter one leaves the register side's request unknown at its end.
-    localparam int POWER_UP_DEC_CYCLES = 31;
-
     localparam real RUN_NS = 2000.0;
     localparam real SETTLE_NS = 400.0;
     localparam int REG_TIMEOUT = 100;
 
     localparam logic [15:0] TOP_ID = 16'h0000;
+    localparam logic [15:0] CORE0_ENABLE = 16'h1000;
     localparam logic [15:0] CORE0_STATUS = 16'h1002;
     localparam logic [15:0] CORE3_STATUS = 16'h4002;
     localparam logic [31:0] ID_VALUE = 32'h4C44_5043;
     localparam logic [31:0] STATUS_IDLE = 32'h1;
 
-    // Clocks run from time 0, resets are low from time 0
+    // Clocks run from time 0 unless clk_reg starts late, resets are low from time 0
     logic clk_dec = 1'b0;
     logic clk_tx = 1'b0;
     logic clk_reg = 1'b0;
@@ -39,7 +35,15 @@ module four_state_tb;
 
     always #(DEC_HALF) clk_dec = ~clk_dec;
     always #(TX_HALF) clk_tx = ~clk_tx;
-    always #(REG_HALF) clk_reg = ~clk_reg;
+
+    // Start clk_reg late with +reg_clock_start_ns=N (design review case S-1)
+    int reg_clock_start_ns = 0;
+
+    initial begin : reg_clock
+        void'($value$plusargs("reg_clock_start_ns=%d", reg_clock_start_ns));
+        #(1.0 * reg_clock_start_ns);
+        forever #(REG_HALF) clk_reg = ~clk_reg;
+    end
 
     // Every input known from time 0
     logic         llr_valid = 1'b0;
@@ -219,15 +223,34 @@ module four_state_tb;
         end
     endtask
 
-    // Release the power-up resets and start each domain's checks once its path is clear
-    // Another power-up decoder reset can be given with +dec_reset_cycles=N
+    // Release the power-up resets in the order that +reset_order names and start each domain's checks once its
+    // path is clear. rst_dec_n is released after 8 clk_dec cycles (dec_first), with rst_reg_n (together) or
+    // 8 clk_dec cycles after rst_reg_n (reg_first); +dec_reset_cycles=N holds it N cycles instead. When clk_reg
+    // starts late, rst_dec_n also waits for three clk_reg cycles after clk_reg starts.
+    string reset_order = "dec_first";
+
     initial begin : dec_start
         int dec_reset_cycles;
-        dec_reset_cycles = POWER_UP_DEC_CYCLES;
-        void'($value$plusargs("dec_reset_cycles=%d", dec_reset_cycles));
+        void'($value$plusargs("reset_order=%s", reset_order));
+        if (!(reset_order inside {"dec_first", "together", "reg_first"})) begin
+            error($sformatf("unknown reset order %s", reset_order));
+        end
         repeat (DEC_CLEAR) @(posedge clk_dec);
         check_dec = 1'b1;
-        repeat (dec_reset_cycles - DEC_CLEAR) @(posedge clk_dec);
+        if ($value$plusargs("dec_reset_cycles=%d", dec_reset_cycles)) begin
+            repeat (dec_reset_cycles - DEC_CLEAR) @(posedge clk_dec);
+        end else if (reset_order == "dec_first") begin
+            repeat (RESET_CYCLES - DEC_CLEAR) @(posedge clk_dec);
+            if (reg_clock_start_ns > 0) begin
+                repeat (3) @(posedge clk_reg);
+                @(posedge clk_dec);
+            end
+        end else begin
+            wait (rst_reg_n === 1'b1);
+            if (reset_order == "reg_first") begin
+                repeat (RESET_CYCLES) @(posedge clk_dec);
+            end
+        end
         rst_dec_n <= 1'b1;
     end
 
@@ -248,7 +271,10 @@ module four_state_tb;
     initial begin : main
         string names;
 
-        $display("[%10.3f ns] power-up: state unknown, all resets low from time 0", $realtime);
+        $display("[%10.3f ns] power-up: state unknown, all resets low from time 0, released %s", $realtime, reset_order);
+        if (reg_clock_start_ns > 0) begin
+            $display("[%10.3f ns] power-up: clk_reg starts at %0d ns", $realtime, reg_clock_start_ns);
+        end
         fork
             @(posedge rst_dec_n) $display("[%10.3f ns] power-up: rst_dec_n released", $realtime);
             @(posedge rst_tx_n) $display("[%10.3f ns] power-up: rst_tx_n released", $realtime);
@@ -258,7 +284,9 @@ module four_state_tb;
         $display("[%10.3f ns] power-up: %0d clk_dec, %0d clk_tx, %0d clk_reg cycles checked", $realtime, dec_cycles, tx_cycles, reg_cycles);
 
         // Read through the register path that started unknown
+        // A request left over from power-up must not have enabled core 0
         phase = "reads";
+        reg_read(CORE0_ENABLE, 32'h0);
         reg_read(TOP_ID, ID_VALUE);
         reg_read(CORE0_STATUS, STATUS_IDLE);
         reg_read(CORE3_STATUS, STATUS_IDLE);
@@ -283,6 +311,32 @@ module four_state_tb;
             end
         join
         #(SETTLE_NS);
+
+        // Both resets again in the run's order, then a read
+        phase = {"rst_reg_n and rst_dec_n, ", reset_order};
+        case (reset_order)
+            "dec_first": begin
+                pulse_dec();
+                pulse_reg();
+            end
+            "together": fork
+                pulse_reg();
+                begin
+                    repeat (RESET_CYCLES) @(posedge clk_reg);
+                    #(2.0 * REG_HALF - 2.0 * RESET_CYCLES * DEC_HALF);
+                    $display("[%10.3f ns] %s: rst_dec_n low for %0d cycles", $realtime, phase, RESET_CYCLES);
+                    rst_dec_n = 1'b0;
+                    #(2.0 * RESET_CYCLES * DEC_HALF);
+                    rst_dec_n = 1'b1;
+                end
+            join
+            default: begin
+                pulse_reg();
+                pulse_dec();
+            end
+        endcase
+        #(SETTLE_NS);
+        reg_read(CORE3_STATUS, STATUS_IDLE);
 
         phase = "end";
         $display("[%10.3f ns] end: %0d clk_dec, %0d clk_tx, %0d clk_reg cycles checked", $realtime, dec_cycles, tx_cycles, reg_cycles);
