@@ -9,6 +9,7 @@ export THREADS
 
 .PHONY: all cases model units test ci lock bench early check-floorplan signoff clean-core clean-top
 .PHONY: signoff-core signoff-top scan-shift-final four-state-final doc-pictures
+.PHONY: signoff-sources-core signoff-sources-top test-sources test-layout signoff-levels
 
 all: place-core
 
@@ -17,6 +18,10 @@ include flow/flow.mk
 include scripts/scan.mk
 include scripts/checks/checks.mk
 include scripts/flat_timing.mk
+include tests/unit/unit.mk
+include flow/top_views.mk
+include scripts/handoff.mk
+include scripts/xor.mk
 
 # Test vectors from the reference model
 cases:
@@ -30,9 +35,16 @@ model:
 	bash model/murphi/run.sh
 
 # Sign-off of sources: lock, design, bench, mutants and coverage on both levels
-signoff-sources:
-	signoff run signoff/ldpc_core.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
-	signoff run signoff/ldpc_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
+# Each level has its own folder, apart from that of the whole sign-off run.
+signoff-sources: signoff-sources-core signoff-sources-top
+
+signoff-sources-core:
+	signoff run signoff/ldpc_core.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	  --out $(BUILD)/signoff/ldpc_core.sources
+
+signoff-sources-top:
+	signoff run signoff/ldpc_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	  --out $(BUILD)/signoff/ldpc_top.sources
 
 # Constraints and taps before routing, on the placed layouts
 PARTITION_VIEWS := $(foreach corner,ss ff tt,$(PARTITION_VIEW_DIR)/ldpc_core_$(corner).lib)
@@ -48,7 +60,8 @@ check-floorplan: place-core
 
 # Every level to GDS, the sign-off command on each, and the project's own checks
 # Each step runs even after another failed; the list of failed steps is the next work.
-SIGNOFF_STEPS := signoff-core signoff-top flat-timing own-checks scan-shift-final four-state-check four-state-final
+SIGNOFF_STEPS := signoff-levels flat-timing own-checks scan-shift-final four-state-check \
+  four-state-final unit-tests handoff
 
 signoff: final-core views-core
 	$(MAKE) --no-print-directory final-top PARTITION_VIEW_DIR=$(BUILD)/ldpc_core/final
@@ -57,11 +70,19 @@ signoff: final-core views-core
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
 
+# The two levels' sign-off runs share no files, so they run side by side, except when both renew the record.
+signoff-levels:
+	@$(MAKE) --no-print-directory -j$(if $(filter --record,$(SIGNOFF_FLAGS)),1,2) --output-sync=target \
+	  signoff-core signoff-top
+
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
+
 signoff-core:
-	signoff run signoff/ldpc_core.toml -j $(THREADS)
+	signoff run signoff/ldpc_core.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/ldpc_top.toml -j $(THREADS)
+	signoff run signoff/ldpc_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift-core SCAN_CORE_NETLIST=$(BUILD)/ldpc_core/final/ldpc_core.v \
@@ -79,6 +100,17 @@ doc-pictures: picture-final-core picture-final-top
 	convert $(BUILD)/ldpc_top/final/ldpc_top_signals.png -resize 600x -colors 64 doc/images/ldpc_top_routed.png
 	convert $(BUILD)/ldpc_core/final/ldpc_core_signals.png -resize 600x -colors 64 doc/images/ldpc_core_routed.png
 
-# Everything CI runs, in order
-test: model-test signoff-sources place-core equiv-core-place early check-floorplan scan-shift-core
+# Everything CI runs
+# The sources' checks and the layout steps share no files, so they run side by side.
+TEST_SOURCES := model-test unit-tests signoff-sources-core signoff-sources-top
+TEST_LAYOUT := place-core equiv-core-place early check-floorplan scan-shift-core
+
+test:
+	@$(MAKE) --no-print-directory -j2 test-sources test-layout
 	@echo "make test: every step passed"
+
+test-sources:
+	@for step in $(TEST_SOURCES); do $(MAKE) --no-print-directory $$step || exit 1; done
+
+test-layout:
+	@for step in $(TEST_LAYOUT); do $(MAKE) --no-print-directory $$step || exit 1; done
