@@ -18,6 +18,7 @@ include flow/flow.mk
 include scripts/scan.mk
 include scripts/checks/checks.mk
 include scripts/flat_timing.mk
+include scripts/checks/ir.mk
 include tests/unit/unit.mk
 include flow/top_views.mk
 include scripts/handoff.mk
@@ -60,7 +61,7 @@ check-floorplan: place-core
 
 # Every level to GDS, the sign-off command on each, and the project's own checks
 # Each step runs even after another failed; the list of failed steps is the next work.
-SIGNOFF_STEPS := signoff-levels flat-timing own-checks scan-shift-final four-state-check \
+SIGNOFF_STEPS := signoff-levels ir-partitions flat-timing own-checks scan-shift-final four-state-check \
   four-state-final unit-tests handoff
 
 signoff: final-core views-core
@@ -70,10 +71,10 @@ signoff: final-core views-core
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
 
-# The two levels' sign-off runs share no files, so they run side by side, except when both renew the record.
+# The two levels' sign-off runs share no files but the record, which each renews at its end, so they run side by
+# side.
 signoff-levels:
-	@$(MAKE) --no-print-directory -j$(if $(filter --record,$(SIGNOFF_FLAGS)),1,2) --output-sync=target \
-	  signoff-core signoff-top
+	@$(MAKE) --no-print-directory -j2 --output-sync=target signoff-core signoff-top
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=

@@ -66,12 +66,12 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 # Supply bumps
-# Each rail has a bump every 50 um in both axes on its M9 straps, the VDD bumps 12.5 um east and 25 um north of
-# the VSS bumps. A bump is fed over the strap under its 16 um pad.
+# Each rail has a bump every 50 um in both axes on its M9 straps, the VSS bumps 3.125 um east and 25 um north of
+# the VDD bumps, each 16 um pad over one of its rail's M8 rows. A bump is fed over the strap under its pad.
 [power]
 # Written by scripts/bump_sources.py
-sources.VDD = [["M9", 23.04, 29.14], ["M9", 23.04, 32.34], ["M9", 23.04, 35.54], ["M9", 23.04, 38.74], ["M9", 23.04, 41.94], ["M9", 23.04, 79.14], ["M9", 23.04, 82.34], ["M9", 23.04, 85.54], ["M9", 23.04, 88.74], ["M9", 23.04, 91.94], ["M9", 23.04, 129.14], ["M9", 23.04, 132.34], ["M9", 23.04, 135.54], ["M9", 23.04, 138.74], ["M9", 23.04, 141.94], ["M9", 23.04, 179.14], ["M9", 23.04, 182.34], ["M9", 23.04, 185.54], ["M9", 23.04, 188.74], ["M9", 23.04, 191.94], ["M9", 23.04, 229.14], ["M9", 23.04, 232.34], ["M9", 23.04, 235.54], ["M9", 23.04, 238.74], ["M9", 23.04, 241.94], ["M9", 23.04, 279.14], ["M9", 23.04, 282.34], ["M9", 23.04, 285.54], ["M9", 23.04, 288.74], ["M9", 23.04, 291.94], ["M9", 23.04, 329.14], ["M9", 23.04, 332.34], ["M9", 23.04, 335.54], ["M9", 23.04, 338.74], ["M9", 23.04, 341.94], ["M9", 23.04, 379.14], ["M9", 23.04, 382.34], ["M9", 23.04, 385.54], ["M9", 23.04, 388.74], ["M9", 23.04, 391.94], ["M9", 73.04, 29.14], ["M9", 73.04, 32.34], ["M9", 73.04, 35.54], ["M9", 73.04, 38.74], ["M9", 73.04, 41.94], ["M9", 73.04, 79.14], ["M9", 73.04, 82.34], ["M9", 73.04, 85.54], ["M9", 73.04, 88.74], ["M9", 73.04, 91.94], ["M9", 73.04, 129.14], ["M9", 73.04, 132.34], ["M9", 73.04, 135.54], ["M9", 73.04, 138.74], ["M9", 73.04, 141.94], ["M9", 73.04, 179.14], ["M9", 73.04, 182.34], ["M9", 73.04, 185.54], ["M9", 73.04, 188.74], ["M9", 73.04, 191.94], ["M9", 73.04, 229.14], ["M9", 73.04, 232.34], ["M9", 73.04, 235.54], ["M9", 73.04, 238.74], ["M9", 73.04, 241.94], ["M9", 73.04, 279.14], ["M9", 73.04, 282.34], ["M9", 73.04, 285.54], ["M9", 73.04, 288.74], ["M9", 73.04, 291.94], ["M9", 73.04, 329.14], ["M9", 73.04, 332.34], ["M9", 73.04, 335.54], ["M9", 73.04, 338.74], ["M9", 73.04, 341.94], ["M9", 73.04, 379.14], ["M9", 73.04, 382.34], ["M9", 73.04, 385.54], ["M9", 73.04, 388.74], ["M9", 73.04, 391.94], ["M9", 123.04, 29.14], ["M9", 123.04, 32.34], ["M9", 123.04, 35.54], ["M9", 123.04, 38.74], ["M9", 123.04, 41.94], ["M9", 123.04, 79.14], ["M9", 123.04, 82.34], ["M9", 123.04, 85.54], ["M9", 123.04, 88.74], ["M9", 123.04, 91.94], ["M9", 123.04, 129.14], ["M9", 123.04, 132.34], ["M9", 123.04, 135.54], ["M9", 123.04, 138.74], ["M9", 123.04, 141.94], ["M9", 123.04, 179.14], ["M9", 123.04, 182.34], ["M9", 123.04, 185.54], ["M9", 123.04, 188.74], ["M9", 123.04, 191.94], ["M9", 123.04, 229.14], ["M9", 123.04, 232.34], ["M9", 123.04, 235.54], ["M9", 123.04, 238.74], ["M9", 123.04, 241.94], ["M9", 123.04, 279.14], ["M9", 123.04, 282.34], ["M9", 123.04, 285.54], ["M9", 123.04, 288.74], ["M9", 123.04, 291.94], ["M9", 123.04, 329.14], ["M9", 123.04, 332.34], ["M9", 123.04, 335.54], ["M9", 123.04, 338.74], ["M9", 123.04, 341.94], ["M9", 123.04, 379.14], ["M9", 123.04, 382.34], ["M9", 123.04, 385.54], ["M9", 123.04, 388.74], ["M9", 123.04, 391.94], ["M9", 173.04, 29.14], ["M9", 173.04, 32.34], ["M9", 173.04, 35.54], ["M9", 173.04, 38.74], ["M9", 173.04, 41.94], ["M9", 173.04, 79.14], ["M9", 173.04, 82.34], ["M9", 173.04, 85.54], ["M9", 173.04, 88.74], ["M9", 173.04, 91.94], ["M9", 173.04, 129.14], ["M9", 173.04, 132.34], ["M9", 173.04, 135.54], ["M9", 173.04, 138.74], ["M9", 173.04, 141.94], ["M9", 173.04, 179.14], ["M9", 173.04, 182.34], ["M9", 173.04, 185.54], ["M9", 173.04, 188.74], ["M9", 173.04, 191.94], ["M9", 173.04, 229.14], ["M9", 173.04, 232.34], ["M9", 173.04, 235.54], ["M9", 173.04, 238.74], ["M9", 173.04, 241.94], ["M9", 173.04, 279.14], ["M9", 173.04, 282.34], ["M9", 173.04, 285.54], ["M9", 173.04, 288.74], ["M9", 173.04, 291.94], ["M9", 173.04, 329.14], ["M9", 173.04, 332.34], ["M9", 173.04, 335.54], ["M9", 173.04, 338.74], ["M9", 173.04, 341.94], ["M9", 173.04, 379.14], ["M9", 173.04, 382.34], ["M9", 173.04, 385.54], ["M9", 173.04, 388.74], ["M9", 173.04, 391.94], ["M9", 223.04, 29.14], ["M9", 223.04, 32.34], ["M9", 223.04, 35.54], ["M9", 223.04, 38.74], ["M9", 223.04, 41.94], ["M9", 223.04, 79.14], ["M9", 223.04, 82.34], ["M9", 223.04, 85.54], ["M9", 223.04, 88.74], ["M9", 223.04, 91.94], ["M9", 223.04, 129.14], ["M9", 223.04, 132.34], ["M9", 223.04, 135.54], ["M9", 223.04, 138.74], ["M9", 223.04, 141.94], ["M9", 223.04, 179.14], ["M9", 223.04, 182.34], ["M9", 223.04, 185.54], ["M9", 223.04, 188.74], ["M9", 223.04, 191.94], ["M9", 223.04, 229.14], ["M9", 223.04, 232.34], ["M9", 223.04, 235.54], ["M9", 223.04, 238.74], ["M9", 223.04, 241.94], ["M9", 223.04, 279.14], ["M9", 223.04, 282.34], ["M9", 223.04, 285.54], ["M9", 223.04, 288.74], ["M9", 223.04, 291.94], ["M9", 223.04, 329.14], ["M9", 223.04, 332.34], ["M9", 223.04, 335.54], ["M9", 223.04, 338.74], ["M9", 223.04, 341.94], ["M9", 223.04, 379.14], ["M9", 223.04, 382.34], ["M9", 223.04, 385.54], ["M9", 223.04, 388.74], ["M9", 223.04, 391.94], ["M9", 273.04, 29.14], ["M9", 273.04, 32.34], ["M9", 273.04, 35.54], ["M9", 273.04, 38.74], ["M9", 273.04, 41.94], ["M9", 273.04, 79.14], ["M9", 273.04, 82.34], ["M9", 273.04, 85.54], ["M9", 273.04, 88.74], ["M9", 273.04, 91.94], ["M9", 273.04, 129.14], ["M9", 273.04, 132.34], ["M9", 273.04, 135.54], ["M9", 273.04, 138.74], ["M9", 273.04, 141.94], ["M9", 273.04, 179.14], ["M9", 273.04, 182.34], ["M9", 273.04, 185.54], ["M9", 273.04, 188.74], ["M9", 273.04, 191.94], ["M9", 273.04, 229.14], ["M9", 273.04, 232.34], ["M9", 273.04, 235.54], ["M9", 273.04, 238.74], ["M9", 273.04, 241.94], ["M9", 273.04, 279.14], ["M9", 273.04, 282.34], ["M9", 273.04, 285.54], ["M9", 273.04, 288.74], ["M9", 273.04, 291.94], ["M9", 273.04, 329.14], ["M9", 273.04, 332.34], ["M9", 273.04, 335.54], ["M9", 273.04, 338.74], ["M9", 273.04, 341.94], ["M9", 273.04, 379.14], ["M9", 273.04, 382.34], ["M9", 273.04, 385.54], ["M9", 273.04, 388.74], ["M9", 273.04, 391.94]]
-sources.VSS = [["M9", 10.54, 4.14], ["M9", 10.54, 7.34], ["M9", 10.54, 10.54], ["M9", 10.54, 13.74], ["M9", 10.54, 16.94], ["M9", 10.54, 54.14], ["M9", 10.54, 57.34], ["M9", 10.54, 60.54], ["M9", 10.54, 63.74], ["M9", 10.54, 66.94], ["M9", 10.54, 104.14], ["M9", 10.54, 107.34], ["M9", 10.54, 110.54], ["M9", 10.54, 113.74], ["M9", 10.54, 116.94], ["M9", 10.54, 154.14], ["M9", 10.54, 157.34], ["M9", 10.54, 160.54], ["M9", 10.54, 163.74], ["M9", 10.54, 166.94], ["M9", 10.54, 204.14], ["M9", 10.54, 207.34], ["M9", 10.54, 210.54], ["M9", 10.54, 213.74], ["M9", 10.54, 216.94], ["M9", 10.54, 254.14], ["M9", 10.54, 257.34], ["M9", 10.54, 260.54], ["M9", 10.54, 263.74], ["M9", 10.54, 266.94], ["M9", 10.54, 304.14], ["M9", 10.54, 307.34], ["M9", 10.54, 310.54], ["M9", 10.54, 313.74], ["M9", 10.54, 316.94], ["M9", 10.54, 354.14], ["M9", 10.54, 357.34], ["M9", 10.54, 360.54], ["M9", 10.54, 363.74], ["M9", 10.54, 366.94], ["M9", 60.54, 4.14], ["M9", 60.54, 7.34], ["M9", 60.54, 10.54], ["M9", 60.54, 13.74], ["M9", 60.54, 16.94], ["M9", 60.54, 54.14], ["M9", 60.54, 57.34], ["M9", 60.54, 60.54], ["M9", 60.54, 63.74], ["M9", 60.54, 66.94], ["M9", 60.54, 104.14], ["M9", 60.54, 107.34], ["M9", 60.54, 110.54], ["M9", 60.54, 113.74], ["M9", 60.54, 116.94], ["M9", 60.54, 154.14], ["M9", 60.54, 157.34], ["M9", 60.54, 160.54], ["M9", 60.54, 163.74], ["M9", 60.54, 166.94], ["M9", 60.54, 204.14], ["M9", 60.54, 207.34], ["M9", 60.54, 210.54], ["M9", 60.54, 213.74], ["M9", 60.54, 216.94], ["M9", 60.54, 254.14], ["M9", 60.54, 257.34], ["M9", 60.54, 260.54], ["M9", 60.54, 263.74], ["M9", 60.54, 266.94], ["M9", 60.54, 304.14], ["M9", 60.54, 307.34], ["M9", 60.54, 310.54], ["M9", 60.54, 313.74], ["M9", 60.54, 316.94], ["M9", 60.54, 354.14], ["M9", 60.54, 357.34], ["M9", 60.54, 360.54], ["M9", 60.54, 363.74], ["M9", 60.54, 366.94], ["M9", 110.54, 4.14], ["M9", 110.54, 7.34], ["M9", 110.54, 10.54], ["M9", 110.54, 13.74], ["M9", 110.54, 16.94], ["M9", 110.54, 54.14], ["M9", 110.54, 57.34], ["M9", 110.54, 60.54], ["M9", 110.54, 63.74], ["M9", 110.54, 66.94], ["M9", 110.54, 104.14], ["M9", 110.54, 107.34], ["M9", 110.54, 110.54], ["M9", 110.54, 113.74], ["M9", 110.54, 116.94], ["M9", 110.54, 154.14], ["M9", 110.54, 157.34], ["M9", 110.54, 160.54], ["M9", 110.54, 163.74], ["M9", 110.54, 166.94], ["M9", 110.54, 204.14], ["M9", 110.54, 207.34], ["M9", 110.54, 210.54], ["M9", 110.54, 213.74], ["M9", 110.54, 216.94], ["M9", 110.54, 254.14], ["M9", 110.54, 257.34], ["M9", 110.54, 260.54], ["M9", 110.54, 263.74], ["M9", 110.54, 266.94], ["M9", 110.54, 304.14], ["M9", 110.54, 307.34], ["M9", 110.54, 310.54], ["M9", 110.54, 313.74], ["M9", 110.54, 316.94], ["M9", 110.54, 354.14], ["M9", 110.54, 357.34], ["M9", 110.54, 360.54], ["M9", 110.54, 363.74], ["M9", 110.54, 366.94], ["M9", 160.54, 4.14], ["M9", 160.54, 7.34], ["M9", 160.54, 10.54], ["M9", 160.54, 13.74], ["M9", 160.54, 16.94], ["M9", 160.54, 54.14], ["M9", 160.54, 57.34], ["M9", 160.54, 60.54], ["M9", 160.54, 63.74], ["M9", 160.54, 66.94], ["M9", 160.54, 104.14], ["M9", 160.54, 107.34], ["M9", 160.54, 110.54], ["M9", 160.54, 113.74], ["M9", 160.54, 116.94], ["M9", 160.54, 154.14], ["M9", 160.54, 157.34], ["M9", 160.54, 160.54], ["M9", 160.54, 163.74], ["M9", 160.54, 166.94], ["M9", 160.54, 204.14], ["M9", 160.54, 207.34], ["M9", 160.54, 210.54], ["M9", 160.54, 213.74], ["M9", 160.54, 216.94], ["M9", 160.54, 254.14], ["M9", 160.54, 257.34], ["M9", 160.54, 260.54], ["M9", 160.54, 263.74], ["M9", 160.54, 266.94], ["M9", 160.54, 304.14], ["M9", 160.54, 307.34], ["M9", 160.54, 310.54], ["M9", 160.54, 313.74], ["M9", 160.54, 316.94], ["M9", 160.54, 354.14], ["M9", 160.54, 357.34], ["M9", 160.54, 360.54], ["M9", 160.54, 363.74], ["M9", 160.54, 366.94], ["M9", 210.54, 4.14], ["M9", 210.54, 7.34], ["M9", 210.54, 10.54], ["M9", 210.54, 13.74], ["M9", 210.54, 16.94], ["M9", 210.54, 54.14], ["M9", 210.54, 57.34], ["M9", 210.54, 60.54], ["M9", 210.54, 63.74], ["M9", 210.54, 66.94], ["M9", 210.54, 104.14], ["M9", 210.54, 107.34], ["M9", 210.54, 110.54], ["M9", 210.54, 113.74], ["M9", 210.54, 116.94], ["M9", 210.54, 154.14], ["M9", 210.54, 157.34], ["M9", 210.54, 160.54], ["M9", 210.54, 163.74], ["M9", 210.54, 166.94], ["M9", 210.54, 204.14], ["M9", 210.54, 207.34], ["M9", 210.54, 210.54], ["M9", 210.54, 213.74], ["M9", 210.54, 216.94], ["M9", 210.54, 254.14], ["M9", 210.54, 257.34], ["M9", 210.54, 260.54], ["M9", 210.54, 263.74], ["M9", 210.54, 266.94], ["M9", 210.54, 304.14], ["M9", 210.54, 307.34], ["M9", 210.54, 310.54], ["M9", 210.54, 313.74], ["M9", 210.54, 316.94], ["M9", 210.54, 354.14], ["M9", 210.54, 357.34], ["M9", 210.54, 360.54], ["M9", 210.54, 363.74], ["M9", 210.54, 366.94], ["M9", 260.54, 4.14], ["M9", 260.54, 7.34], ["M9", 260.54, 10.54], ["M9", 260.54, 13.74], ["M9", 260.54, 16.94], ["M9", 260.54, 54.14], ["M9", 260.54, 57.34], ["M9", 260.54, 60.54], ["M9", 260.54, 63.74], ["M9", 260.54, 66.94], ["M9", 260.54, 104.14], ["M9", 260.54, 107.34], ["M9", 260.54, 110.54], ["M9", 260.54, 113.74], ["M9", 260.54, 116.94], ["M9", 260.54, 154.14], ["M9", 260.54, 157.34], ["M9", 260.54, 160.54], ["M9", 260.54, 163.74], ["M9", 260.54, 166.94], ["M9", 260.54, 204.14], ["M9", 260.54, 207.34], ["M9", 260.54, 210.54], ["M9", 260.54, 213.74], ["M9", 260.54, 216.94], ["M9", 260.54, 254.14], ["M9", 260.54, 257.34], ["M9", 260.54, 260.54], ["M9", 260.54, 263.74], ["M9", 260.54, 266.94], ["M9", 260.54, 304.14], ["M9", 260.54, 307.34], ["M9", 260.54, 310.54], ["M9", 260.54, 313.74], ["M9", 260.54, 316.94], ["M9", 260.54, 354.14], ["M9", 260.54, 357.34], ["M9", 260.54, 360.54], ["M9", 260.54, 363.74], ["M9", 260.54, 366.94], ["M9", 310.54, 4.14], ["M9", 310.54, 7.34], ["M9", 310.54, 10.54], ["M9", 310.54, 13.74], ["M9", 310.54, 16.94], ["M9", 310.54, 54.14], ["M9", 310.54, 57.34], ["M9", 310.54, 60.54], ["M9", 310.54, 63.74], ["M9", 310.54, 66.94], ["M9", 310.54, 104.14], ["M9", 310.54, 107.34], ["M9", 310.54, 110.54], ["M9", 310.54, 113.74], ["M9", 310.54, 116.94], ["M9", 310.54, 154.14], ["M9", 310.54, 157.34], ["M9", 310.54, 160.54], ["M9", 310.54, 163.74], ["M9", 310.54, 166.94], ["M9", 310.54, 204.14], ["M9", 310.54, 207.34], ["M9", 310.54, 210.54], ["M9", 310.54, 213.74], ["M9", 310.54, 216.94], ["M9", 310.54, 254.14], ["M9", 310.54, 257.34], ["M9", 310.54, 260.54], ["M9", 310.54, 263.74], ["M9", 310.54, 266.94], ["M9", 310.54, 304.14], ["M9", 310.54, 307.34], ["M9", 310.54, 310.54], ["M9", 310.54, 313.74], ["M9", 310.54, 316.94], ["M9", 310.54, 354.14], ["M9", 310.54, 357.34], ["M9", 310.54, 360.54], ["M9", 310.54, 363.74], ["M9", 310.54, 366.94]]
+sources.VDD = [["M9", 8.44, 10.49], ["M9", 8.44, 13.69], ["M9", 8.44, 16.89], ["M9", 8.44, 20.09], ["M9", 8.44, 23.29], ["M9", 8.44, 60.49], ["M9", 8.44, 63.69], ["M9", 8.44, 66.89], ["M9", 8.44, 70.09], ["M9", 8.44, 73.29], ["M9", 8.44, 110.49], ["M9", 8.44, 113.69], ["M9", 8.44, 116.89], ["M9", 8.44, 120.09], ["M9", 8.44, 123.29], ["M9", 8.44, 160.49], ["M9", 8.44, 163.69], ["M9", 8.44, 166.89], ["M9", 8.44, 170.09], ["M9", 8.44, 173.29], ["M9", 8.44, 210.49], ["M9", 8.44, 213.69], ["M9", 8.44, 216.89], ["M9", 8.44, 220.09], ["M9", 8.44, 223.29], ["M9", 8.44, 260.49], ["M9", 8.44, 263.69], ["M9", 8.44, 266.89], ["M9", 8.44, 270.09], ["M9", 8.44, 273.29], ["M9", 8.44, 310.49], ["M9", 8.44, 313.69], ["M9", 8.44, 316.89], ["M9", 8.44, 320.09], ["M9", 8.44, 323.29], ["M9", 8.44, 360.49], ["M9", 8.44, 363.69], ["M9", 8.44, 366.89], ["M9", 8.44, 370.09], ["M9", 8.44, 373.29], ["M9", 58.44, 10.49], ["M9", 58.44, 13.69], ["M9", 58.44, 16.89], ["M9", 58.44, 20.09], ["M9", 58.44, 23.29], ["M9", 58.44, 60.49], ["M9", 58.44, 63.69], ["M9", 58.44, 66.89], ["M9", 58.44, 70.09], ["M9", 58.44, 73.29], ["M9", 58.44, 110.49], ["M9", 58.44, 113.69], ["M9", 58.44, 116.89], ["M9", 58.44, 120.09], ["M9", 58.44, 123.29], ["M9", 58.44, 160.49], ["M9", 58.44, 163.69], ["M9", 58.44, 166.89], ["M9", 58.44, 170.09], ["M9", 58.44, 173.29], ["M9", 58.44, 210.49], ["M9", 58.44, 213.69], ["M9", 58.44, 216.89], ["M9", 58.44, 220.09], ["M9", 58.44, 223.29], ["M9", 58.44, 260.49], ["M9", 58.44, 263.69], ["M9", 58.44, 266.89], ["M9", 58.44, 270.09], ["M9", 58.44, 273.29], ["M9", 58.44, 310.49], ["M9", 58.44, 313.69], ["M9", 58.44, 316.89], ["M9", 58.44, 320.09], ["M9", 58.44, 323.29], ["M9", 58.44, 360.49], ["M9", 58.44, 363.69], ["M9", 58.44, 366.89], ["M9", 58.44, 370.09], ["M9", 58.44, 373.29], ["M9", 108.44, 10.49], ["M9", 108.44, 13.69], ["M9", 108.44, 16.89], ["M9", 108.44, 20.09], ["M9", 108.44, 23.29], ["M9", 108.44, 60.49], ["M9", 108.44, 63.69], ["M9", 108.44, 66.89], ["M9", 108.44, 70.09], ["M9", 108.44, 73.29], ["M9", 108.44, 110.49], ["M9", 108.44, 113.69], ["M9", 108.44, 116.89], ["M9", 108.44, 120.09], ["M9", 108.44, 123.29], ["M9", 108.44, 160.49], ["M9", 108.44, 163.69], ["M9", 108.44, 166.89], ["M9", 108.44, 170.09], ["M9", 108.44, 173.29], ["M9", 108.44, 210.49], ["M9", 108.44, 213.69], ["M9", 108.44, 216.89], ["M9", 108.44, 220.09], ["M9", 108.44, 223.29], ["M9", 108.44, 260.49], ["M9", 108.44, 263.69], ["M9", 108.44, 266.89], ["M9", 108.44, 270.09], ["M9", 108.44, 273.29], ["M9", 108.44, 310.49], ["M9", 108.44, 313.69], ["M9", 108.44, 316.89], ["M9", 108.44, 320.09], ["M9", 108.44, 323.29], ["M9", 108.44, 360.49], ["M9", 108.44, 363.69], ["M9", 108.44, 366.89], ["M9", 108.44, 370.09], ["M9", 108.44, 373.29], ["M9", 158.44, 10.49], ["M9", 158.44, 13.69], ["M9", 158.44, 16.89], ["M9", 158.44, 20.09], ["M9", 158.44, 23.29], ["M9", 158.44, 60.49], ["M9", 158.44, 63.69], ["M9", 158.44, 66.89], ["M9", 158.44, 70.09], ["M9", 158.44, 73.29], ["M9", 158.44, 110.49], ["M9", 158.44, 113.69], ["M9", 158.44, 116.89], ["M9", 158.44, 120.09], ["M9", 158.44, 123.29], ["M9", 158.44, 160.49], ["M9", 158.44, 163.69], ["M9", 158.44, 166.89], ["M9", 158.44, 170.09], ["M9", 158.44, 173.29], ["M9", 158.44, 210.49], ["M9", 158.44, 213.69], ["M9", 158.44, 216.89], ["M9", 158.44, 220.09], ["M9", 158.44, 223.29], ["M9", 158.44, 260.49], ["M9", 158.44, 263.69], ["M9", 158.44, 266.89], ["M9", 158.44, 270.09], ["M9", 158.44, 273.29], ["M9", 158.44, 310.49], ["M9", 158.44, 313.69], ["M9", 158.44, 316.89], ["M9", 158.44, 320.09], ["M9", 158.44, 323.29], ["M9", 158.44, 360.49], ["M9", 158.44, 363.69], ["M9", 158.44, 366.89], ["M9", 158.44, 370.09], ["M9", 158.44, 373.29], ["M9", 208.44, 10.49], ["M9", 208.44, 13.69], ["M9", 208.44, 16.89], ["M9", 208.44, 20.09], ["M9", 208.44, 23.29], ["M9", 208.44, 60.49], ["M9", 208.44, 63.69], ["M9", 208.44, 66.89], ["M9", 208.44, 70.09], ["M9", 208.44, 73.29], ["M9", 208.44, 110.49], ["M9", 208.44, 113.69], ["M9", 208.44, 116.89], ["M9", 208.44, 120.09], ["M9", 208.44, 123.29], ["M9", 208.44, 160.49], ["M9", 208.44, 163.69], ["M9", 208.44, 166.89], ["M9", 208.44, 170.09], ["M9", 208.44, 173.29], ["M9", 208.44, 210.49], ["M9", 208.44, 213.69], ["M9", 208.44, 216.89], ["M9", 208.44, 220.09], ["M9", 208.44, 223.29], ["M9", 208.44, 260.49], ["M9", 208.44, 263.69], ["M9", 208.44, 266.89], ["M9", 208.44, 270.09], ["M9", 208.44, 273.29], ["M9", 208.44, 310.49], ["M9", 208.44, 313.69], ["M9", 208.44, 316.89], ["M9", 208.44, 320.09], ["M9", 208.44, 323.29], ["M9", 208.44, 360.49], ["M9", 208.44, 363.69], ["M9", 208.44, 366.89], ["M9", 208.44, 370.09], ["M9", 208.44, 373.29], ["M9", 258.44, 10.49], ["M9", 258.44, 13.69], ["M9", 258.44, 16.89], ["M9", 258.44, 20.09], ["M9", 258.44, 23.29], ["M9", 258.44, 60.49], ["M9", 258.44, 63.69], ["M9", 258.44, 66.89], ["M9", 258.44, 70.09], ["M9", 258.44, 73.29], ["M9", 258.44, 110.49], ["M9", 258.44, 113.69], ["M9", 258.44, 116.89], ["M9", 258.44, 120.09], ["M9", 258.44, 123.29], ["M9", 258.44, 160.49], ["M9", 258.44, 163.69], ["M9", 258.44, 166.89], ["M9", 258.44, 170.09], ["M9", 258.44, 173.29], ["M9", 258.44, 210.49], ["M9", 258.44, 213.69], ["M9", 258.44, 216.89], ["M9", 258.44, 220.09], ["M9", 258.44, 223.29], ["M9", 258.44, 260.49], ["M9", 258.44, 263.69], ["M9", 258.44, 266.89], ["M9", 258.44, 270.09], ["M9", 258.44, 273.29], ["M9", 258.44, 310.49], ["M9", 258.44, 313.69], ["M9", 258.44, 316.89], ["M9", 258.44, 320.09], ["M9", 258.44, 323.29], ["M9", 258.44, 360.49], ["M9", 258.44, 363.69], ["M9", 258.44, 366.89], ["M9", 258.44, 370.09], ["M9", 258.44, 373.29], ["M9", 308.44, 10.49], ["M9", 308.44, 13.69], ["M9", 308.44, 16.89], ["M9", 308.44, 20.09], ["M9", 308.44, 23.29], ["M9", 308.44, 60.49], ["M9", 308.44, 63.69], ["M9", 308.44, 66.89], ["M9", 308.44, 70.09], ["M9", 308.44, 73.29], ["M9", 308.44, 110.49], ["M9", 308.44, 113.69], ["M9", 308.44, 116.89], ["M9", 308.44, 120.09], ["M9", 308.44, 123.29], ["M9", 308.44, 160.49], ["M9", 308.44, 163.69], ["M9", 308.44, 166.89], ["M9", 308.44, 170.09], ["M9", 308.44, 173.29], ["M9", 308.44, 210.49], ["M9", 308.44, 213.69], ["M9", 308.44, 216.89], ["M9", 308.44, 220.09], ["M9", 308.44, 223.29], ["M9", 308.44, 260.49], ["M9", 308.44, 263.69], ["M9", 308.44, 266.89], ["M9", 308.44, 270.09], ["M9", 308.44, 273.29], ["M9", 308.44, 310.49], ["M9", 308.44, 313.69], ["M9", 308.44, 316.89], ["M9", 308.44, 320.09], ["M9", 308.44, 323.29], ["M9", 308.44, 360.49], ["M9", 308.44, 363.69], ["M9", 308.44, 366.89], ["M9", 308.44, 370.09], ["M9", 308.44, 373.29]]
+sources.VSS = [["M9", 11.56, 35.49], ["M9", 11.56, 38.69], ["M9", 11.56, 41.89], ["M9", 11.56, 45.09], ["M9", 11.56, 48.29], ["M9", 11.56, 85.49], ["M9", 11.56, 88.69], ["M9", 11.56, 91.89], ["M9", 11.56, 95.09], ["M9", 11.56, 98.29], ["M9", 11.56, 135.49], ["M9", 11.56, 138.69], ["M9", 11.56, 141.89], ["M9", 11.56, 145.09], ["M9", 11.56, 148.29], ["M9", 11.56, 185.49], ["M9", 11.56, 188.69], ["M9", 11.56, 191.89], ["M9", 11.56, 195.09], ["M9", 11.56, 198.29], ["M9", 11.56, 235.49], ["M9", 11.56, 238.69], ["M9", 11.56, 241.89], ["M9", 11.56, 245.09], ["M9", 11.56, 248.29], ["M9", 11.56, 285.49], ["M9", 11.56, 288.69], ["M9", 11.56, 291.89], ["M9", 11.56, 295.09], ["M9", 11.56, 298.29], ["M9", 11.56, 335.49], ["M9", 11.56, 338.69], ["M9", 11.56, 341.89], ["M9", 11.56, 345.09], ["M9", 11.56, 348.29], ["M9", 11.56, 385.49], ["M9", 11.56, 388.69], ["M9", 11.56, 391.89], ["M9", 11.56, 395.09], ["M9", 11.56, 398.29], ["M9", 61.56, 35.49], ["M9", 61.56, 38.69], ["M9", 61.56, 41.89], ["M9", 61.56, 45.09], ["M9", 61.56, 48.29], ["M9", 61.56, 85.49], ["M9", 61.56, 88.69], ["M9", 61.56, 91.89], ["M9", 61.56, 95.09], ["M9", 61.56, 98.29], ["M9", 61.56, 135.49], ["M9", 61.56, 138.69], ["M9", 61.56, 141.89], ["M9", 61.56, 145.09], ["M9", 61.56, 148.29], ["M9", 61.56, 185.49], ["M9", 61.56, 188.69], ["M9", 61.56, 191.89], ["M9", 61.56, 195.09], ["M9", 61.56, 198.29], ["M9", 61.56, 235.49], ["M9", 61.56, 238.69], ["M9", 61.56, 241.89], ["M9", 61.56, 245.09], ["M9", 61.56, 248.29], ["M9", 61.56, 285.49], ["M9", 61.56, 288.69], ["M9", 61.56, 291.89], ["M9", 61.56, 295.09], ["M9", 61.56, 298.29], ["M9", 61.56, 335.49], ["M9", 61.56, 338.69], ["M9", 61.56, 341.89], ["M9", 61.56, 345.09], ["M9", 61.56, 348.29], ["M9", 61.56, 385.49], ["M9", 61.56, 388.69], ["M9", 61.56, 391.89], ["M9", 61.56, 395.09], ["M9", 61.56, 398.29], ["M9", 111.56, 35.49], ["M9", 111.56, 38.69], ["M9", 111.56, 41.89], ["M9", 111.56, 45.09], ["M9", 111.56, 48.29], ["M9", 111.56, 85.49], ["M9", 111.56, 88.69], ["M9", 111.56, 91.89], ["M9", 111.56, 95.09], ["M9", 111.56, 98.29], ["M9", 111.56, 135.49], ["M9", 111.56, 138.69], ["M9", 111.56, 141.89], ["M9", 111.56, 145.09], ["M9", 111.56, 148.29], ["M9", 111.56, 185.49], ["M9", 111.56, 188.69], ["M9", 111.56, 191.89], ["M9", 111.56, 195.09], ["M9", 111.56, 198.29], ["M9", 111.56, 235.49], ["M9", 111.56, 238.69], ["M9", 111.56, 241.89], ["M9", 111.56, 245.09], ["M9", 111.56, 248.29], ["M9", 111.56, 285.49], ["M9", 111.56, 288.69], ["M9", 111.56, 291.89], ["M9", 111.56, 295.09], ["M9", 111.56, 298.29], ["M9", 111.56, 335.49], ["M9", 111.56, 338.69], ["M9", 111.56, 341.89], ["M9", 111.56, 345.09], ["M9", 111.56, 348.29], ["M9", 111.56, 385.49], ["M9", 111.56, 388.69], ["M9", 111.56, 391.89], ["M9", 111.56, 395.09], ["M9", 111.56, 398.29], ["M9", 161.56, 35.49], ["M9", 161.56, 38.69], ["M9", 161.56, 41.89], ["M9", 161.56, 45.09], ["M9", 161.56, 48.29], ["M9", 161.56, 85.49], ["M9", 161.56, 88.69], ["M9", 161.56, 91.89], ["M9", 161.56, 95.09], ["M9", 161.56, 98.29], ["M9", 161.56, 135.49], ["M9", 161.56, 138.69], ["M9", 161.56, 141.89], ["M9", 161.56, 145.09], ["M9", 161.56, 148.29], ["M9", 161.56, 185.49], ["M9", 161.56, 188.69], ["M9", 161.56, 191.89], ["M9", 161.56, 195.09], ["M9", 161.56, 198.29], ["M9", 161.56, 235.49], ["M9", 161.56, 238.69], ["M9", 161.56, 241.89], ["M9", 161.56, 245.09], ["M9", 161.56, 248.29], ["M9", 161.56, 285.49], ["M9", 161.56, 288.69], ["M9", 161.56, 291.89], ["M9", 161.56, 295.09], ["M9", 161.56, 298.29], ["M9", 161.56, 335.49], ["M9", 161.56, 338.69], ["M9", 161.56, 341.89], ["M9", 161.56, 345.09], ["M9", 161.56, 348.29], ["M9", 161.56, 385.49], ["M9", 161.56, 388.69], ["M9", 161.56, 391.89], ["M9", 161.56, 395.09], ["M9", 161.56, 398.29], ["M9", 211.56, 35.49], ["M9", 211.56, 38.69], ["M9", 211.56, 41.89], ["M9", 211.56, 45.09], ["M9", 211.56, 48.29], ["M9", 211.56, 85.49], ["M9", 211.56, 88.69], ["M9", 211.56, 91.89], ["M9", 211.56, 95.09], ["M9", 211.56, 98.29], ["M9", 211.56, 135.49], ["M9", 211.56, 138.69], ["M9", 211.56, 141.89], ["M9", 211.56, 145.09], ["M9", 211.56, 148.29], ["M9", 211.56, 185.49], ["M9", 211.56, 188.69], ["M9", 211.56, 191.89], ["M9", 211.56, 195.09], ["M9", 211.56, 198.29], ["M9", 211.56, 235.49], ["M9", 211.56, 238.69], ["M9", 211.56, 241.89], ["M9", 211.56, 245.09], ["M9", 211.56, 248.29], ["M9", 211.56, 285.49], ["M9", 211.56, 288.69], ["M9", 211.56, 291.89], ["M9", 211.56, 295.09], ["M9", 211.56, 298.29], ["M9", 211.56, 335.49], ["M9", 211.56, 338.69], ["M9", 211.56, 341.89], ["M9", 211.56, 345.09], ["M9", 211.56, 348.29], ["M9", 211.56, 385.49], ["M9", 211.56, 388.69], ["M9", 211.56, 391.89], ["M9", 211.56, 395.09], ["M9", 211.56, 398.29], ["M9", 261.56, 35.49], ["M9", 261.56, 38.69], ["M9", 261.56, 41.89], ["M9", 261.56, 45.09], ["M9", 261.56, 48.29], ["M9", 261.56, 85.49], ["M9", 261.56, 88.69], ["M9", 261.56, 91.89], ["M9", 261.56, 95.09], ["M9", 261.56, 98.29], ["M9", 261.56, 135.49], ["M9", 261.56, 138.69], ["M9", 261.56, 141.89], ["M9", 261.56, 145.09], ["M9", 261.56, 148.29], ["M9", 261.56, 185.49], ["M9", 261.56, 188.69], ["M9", 261.56, 191.89], ["M9", 261.56, 195.09], ["M9", 261.56, 198.29], ["M9", 261.56, 235.49], ["M9", 261.56, 238.69], ["M9", 261.56, 241.89], ["M9", 261.56, 245.09], ["M9", 261.56, 248.29], ["M9", 261.56, 285.49], ["M9", 261.56, 288.69], ["M9", 261.56, 291.89], ["M9", 261.56, 295.09], ["M9", 261.56, 298.29], ["M9", 261.56, 335.49], ["M9", 261.56, 338.69], ["M9", 261.56, 341.89], ["M9", 261.56, 345.09], ["M9", 261.56, 348.29], ["M9", 261.56, 385.49], ["M9", 261.56, 388.69], ["M9", 261.56, 391.89], ["M9", 261.56, 395.09], ["M9", 261.56, 398.29], ["M9", 311.56, 35.49], ["M9", 311.56, 38.69], ["M9", 311.56, 41.89], ["M9", 311.56, 45.09], ["M9", 311.56, 48.29], ["M9", 311.56, 85.49], ["M9", 311.56, 88.69], ["M9", 311.56, 91.89], ["M9", 311.56, 95.09], ["M9", 311.56, 98.29], ["M9", 311.56, 135.49], ["M9", 311.56, 138.69], ["M9", 311.56, 141.89], ["M9", 311.56, 145.09], ["M9", 311.56, 148.29], ["M9", 311.56, 185.49], ["M9", 311.56, 188.69], ["M9", 311.56, 191.89], ["M9", 311.56, 195.09], ["M9", 311.56, 198.29], ["M9", 311.56, 235.49], ["M9", 311.56, 238.69], ["M9", 311.56, 241.89], ["M9", 311.56, 245.09], ["M9", 311.56, 248.29], ["M9", 311.56, 285.49], ["M9", 311.56, 288.69], ["M9", 311.56, 291.89], ["M9", 311.56, 295.09], ["M9", 311.56, 298.29], ["M9", 311.56, 335.49], ["M9", 311.56, 338.69], ["M9", 311.56, 341.89], ["M9", 311.56, 345.09], ["M9", 311.56, 348.29], ["M9", 311.56, 385.49], ["M9", 311.56, 388.69], ["M9", 311.56, 391.89], ["M9", 311.56, 395.09], ["M9", 311.56, 398.29]]
 
 # Clock-domain crossings
 [[crossing]]

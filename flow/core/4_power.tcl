@@ -16,6 +16,39 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 {*}[strap_options $m5_strap]
+
+# Feed the row ends beside the banks
+# A row that ends at a bank's halo is fed from one side only, and its last cells lay up to 4.1 um from a strap,
+# more than the 2.7 um of open rows, where the banks' clock buffers gather. Such an end gets a strap pair of its own.
+set strap_pitch [dict get $m5_strap pitch]
+set strap_pair [expr {2 * [dict get $m5_strap width] + [dict get $m5_strap spacing]}]
+set core_lx [to_microns [[[block] getCoreArea] xMin]]
+set strap_first [expr {$core_lx + [dict get $m5_strap offset]}]
+set segments {}
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  set segment [list [to_microns [$box xMin]] [to_microns [$box xMax]]]
+  if {$segment ni $segments} {
+    lappend segments $segment
+  }
+}
+foreach segment [lsort -real -index 0 $segments] {
+  lassign $segment segment_lx segment_ux
+  set first [expr {$strap_first + ceil(($segment_lx - $strap_first) / $strap_pitch) * $strap_pitch}]
+  set last [expr {$strap_first + floor(($segment_ux - $strap_pair - $strap_first) / $strap_pitch) * $strap_pitch}]
+  set ends {}
+  if {$first - $segment_lx > $strap_pitch / 2} {
+    lappend ends [expr {$segment_lx + $row_end_inset}]
+  }
+  if {$segment_ux - $last - $strap_pair > $strap_pitch / 2} {
+    lappend ends [expr {$segment_ux - $row_end_inset - $strap_pair}]
+  }
+  foreach x $ends {
+    add_pdn_stripe -grid core -layer M5 -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
+      -pitch $strap_pitch -offset [expr {$x - $core_lx}] -number_of_straps 1
+    puts [format "row end strap pair at x = %.3f um, rows %.3f to %.3f um" $x $segment_lx $segment_ux]
+  }
+}
 add_pdn_stripe -grid core -layer M6 {*}[strap_options $m6_strap] -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -42,6 +42,8 @@ set pin_groups {
 # Power grid
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+# Row ends beside a bank get their own M5 pair this far inside the row
+set row_end_inset 0.4
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set bank_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.54}
 

@@ -54,9 +54,13 @@ set side_layers {M4 M6}
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m7_strap {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
-set m8_strap {width 1.6 spacing 10.9 pitch 25.0 offset 10.0}
-set m9_strap {width 1.6 spacing 10.9 pitch 25.0 offset 10.0}
+# The M7 offset puts a strap of each rail over every partition edge, in both partition columns.
+set m7_strap {width 0.544 spacing 0.256 pitch 10.8 offset 0.752}
+# M8 and M9 carry no signals, so their straps are at M8's 2.0 um maximum width. Each VDD row lies 1.2 um above a
+# VSS row (wide-metal spacing 1.0 um), so that both rails have a row within 7 um of the south and north edges.
+set m8_strap {width 2.0 spacing 1.2 pitch 12.5 offset 3.25}
+# M9 has a strap of each rail every 6.25 um, to carry the current of the bands up to 42 um beyond the last bump row.
+set m9_strap {width 2.0 spacing 1.125 pitch 6.25 offset 4.77}
 set sram_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.54}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m7_m8 0.078
