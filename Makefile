@@ -71,10 +71,10 @@ signoff: final-core views-core
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
 
-# The two levels' sign-off runs share no files but the record, which each renews at its end, so they run side by
-# side.
+# The partition's run comes first, since the top takes each partition's power and its verdict from it.
 signoff-levels:
-	@$(MAKE) --no-print-directory -j2 --output-sync=target signoff-core signoff-top
+	@$(MAKE) --no-print-directory signoff-core; status=$$?; \
+	$(MAKE) --no-print-directory signoff-top && exit $$status
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
