@@ -202,7 +202,19 @@ Address  Name         Type  Fields
 0x0001   STATUS       RO    [3:0] queued codewords, the one being converted included, [8:4] reorder slots in
                             use
 0x0002   SCRATCH      RW    [31:0] free for software, resets to 0
+0x0003   SPILL_STALL  W1C   B0 only. [3:0] bit ``k`` set when core ``k``
+                            has raised a spill stall since the bit was last
+                            cleared; resets to 0
 ======== ============ ===== ===============================================
+
+SPILL_STALL exists from revision B0 on, and in A0 its address reads 0. Bit
+``k`` is set in the cycle after core ``k`` drives ``eco_out[0]`` at 1, that
+is, two cycles after any cycle in which the core raised its spill stall,
+whether the stall came from full spill registers or from an aged entry and
+whether or not a read was due in that cycle. Writing 1 to a bit clears it,
+writing 0 leaves it, and bits [31:4] of the write are ignored. When a stall
+and a clearing write of the same bit fall in one cycle the bit stays set, so
+no stall is lost. The decoder reset clears the register.
 
 Core registers
 ~~~~~~~~~~~~~~
@@ -258,6 +270,7 @@ Decoder reset during output                      Codeword cut, slice emptied;
                                                  framing on ``out_last``
 Register and decoder reset together              Port idle after both; a pending
                                                  access completes at most once
+Spill stall meets a SPILL_STALL clear of its bit Bit stays set (B0)
 ================================================ ==================================
 
 Core ports
@@ -289,7 +302,8 @@ scan_en        in    1       Scan shift enable
 scan_in        in    4       Chain inputs
 scan_out       out   4       Chain outputs
 eco_in         in    2       Reserved for revisions, unread
-eco_out        out   2       Reserved for revisions, driven 0
+eco_out        out   2       [0] spill stall of the previous cycle (B0,
+                             0 in A0); [1] reserved, driven 0
 ============== ===== ======= ==========================================
 
 The ``ch`` and ``hd`` links use a registered ready. The receiver drives

@@ -341,8 +341,14 @@ held inactive. There are 20 chains: four in each core and four in the top
 Size
 ----
 
-The planned size is 27,000 cells a core and 12,000 in the top. ``NM`` is the
-parameter that moves the core's size most, and it is 5. The first synthesis
+The planned size is about 33,000 synthesized cells a core and 8,000 in the
+top, at ``NM`` = 5. The first plan of 27,000 cells a core and 12,000 in the
+top was set before the first synthesis. The core's figure was corrected up,
+because a core of 27,000 cells needs a list of four, which decodes worse than
+five (below), and the top's down, because its own logic came out smaller. The
+locked limits keep the first plan's bars of twice those figures (54,000 and
+24,000 cells), which both levels meet. ``NM``
+is the parameter that moves the core's size most, and it is 5. The first synthesis
 at ``NM`` = 6 gave 37,807 cells a core, of which the four lanes took about
 26,800; a lane alone takes 6,697 cells at 6, 4,692 at 5 and 3,390 at 4. A list
 of four comes nearest 27,000 cells, but the reference model loses 14 of 60
@@ -478,3 +484,40 @@ reset                             keeps ``reg_ack`` unknown when both resets
 
 Both changes touch the top only, so the top's runs from placement to sign-off
 and the flat timing must be repeated on them.
+
+Revision B0
+-----------
+
+B0 is the next stepping of the block, built as a metal-only change of A0 from
+the spare cells of both levels. It gives spill entries a priority over reads
+once they have waited a full layer (review cases DR-3 and R-3) and reports
+spill stalls to software. Decoded data are the same as in A0. The tree in
+``rtl/`` stays A0, and B0 is the patch ``eco/b0_rtl.patch``, which you apply
+to a copy with ``make b0-rtl`` (see ``eco/README.rst``).
+
+=========== ================================================ ==============
+Level       Change                                           New registers
+=========== ================================================ ==============
+ldpc_core   Each spill register has an age bit, shared by    ``first_age``,
+            the eight banks as the occupancy is. An entry is ``second_age``
+            aged at the first layer end that it is held
+            over, a layer end being the write of a layer's
+            last read at the collision stage. Held over a
+            second layer end, it raises the spill stall for
+            that cycle, the read issue of all four lanes is
+            withheld in the next cycle, and the entry drains
+            in it ahead of the loader.
+ldpc_core   ``eco_out[0]`` carries the spill stall, from     ``spill_stall``
+            full spill registers or from an aged entry,
+            registered.
+ldpc_top    SPILL_STALL (0x0003) keeps one bit per core,     ``spill_seen``
+            set by that core's ``eco_out[0]`` and cleared    (4 bits)
+            by writing 1.
+=========== ================================================ ==============
+
+The age stall is decided one cycle ahead like the spill stall, so a read
+already decided is never withdrawn. With a gap of at least 3 every group
+leaves three cycles without a read, and the oldest entry drains within a
+group, so no bench run reaches the age stall. It bounds the wait of an entry
+for any schedule. The spill model counts an entry's age in cycles, with a
+limit of two standing for a layer, where the core counts layer ends.

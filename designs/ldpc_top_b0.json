@@ -1,0 +1,92 @@
+{
+  "top": "ldpc_top",
+  "files": [
+    "build/b0/rtl/common/*.v",
+    "build/b0/rtl/core/*.v",
+    "build/b0/rtl/top/*.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_dec",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_tx",
+      "period_ns": 1.3563,
+      "target_ns": 1.3563
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_dec_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rst_tx_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "ldpc_tb",
+    "files": [
+      "build/b0/tb/ldpc_tb.sv"
+    ],
+    "inc": [
+      "build/b0/tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=early_stop",
+      "+test=registers",
+      "+test=backpressure",
+      "+test=fail",
+      "+test=stress",
+      "+test=reset_dec",
+      "+test=reset_reg",
+      "+test=reset_tx",
+      "+test=reset_all",
+      "+test=framing",
+      "+test=chain"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/ldpc_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "ldpc_core"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ldpc_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_info_mbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
