@@ -6,12 +6,12 @@ hardened once and placed four times in the shared top ``ldpc_top``. This page
 derives the sizes and margins of both floorplans and tells you how the layout
 flow builds them through placement and how the placed design is checked. The
 flow scripts are in ``flow/``, and ``make place-core`` and ``make place-top``
-run them. The figures below come from the netlist of 41,284 cells and 9,615
-registers (``NM`` = 6). Every figure that depends on the netlist is recomputed
-when you run the flow, and ``outline.txt`` in the level's build folder lists
-the ones of your run. With the list length at 5 (32,939 cells, 8,538
-registers) the same scripts give a core of 151.6 x 151.7 um, four chains of
-2,187 flops, 42 spare groups and a top of 315.8 x 407.7 um (run R02).
+run them. The derivation below was first made on the netlist of 41,284 cells
+and 9,615 registers (``NM`` = 6). The design is built at ``NM`` = 5 (32,939
+cells, 8,538 registers), and the tables give the figures of that build (run
+R10) beside the derivation. Every figure that depends on the netlist is
+recomputed when you run the flow, and ``outline.txt`` in the level's build
+folder lists the ones of your run.
 
 Core
 ----
@@ -24,17 +24,18 @@ The core is near-square and sized so that standard cells, taps and banks fill
 counts every flop at the size of its scan twin, since the flops are swapped
 after the floorplan, and 15% is added for the tree, repair and spares.
 
-=============================================== ==============
-Quantity                                        Value
-=============================================== ==============
-Cell area, flops at scan size                   6,985 um2
-Planned cell area (plus 15%)                    8,033 um2
-Taps and end caps (estimate)                    145 um2
-Banks (8 x 16.72 x 42 um)                       5,618 um2
-Core area at 54%                                25,548 um2
-Core                                            159.840 x 159.840 um
-Die (0.54 um margin)                            160.920 x 160.920 um
-=============================================== ==============
+=============================================== ===================== =====================
+Quantity                                        ``NM`` = 6            As built, ``NM`` = 5
+                                                                      (R10)
+=============================================== ===================== =====================
+Cell area, flops at scan size                   6,985 um2             5,742 um2
+Planned cell area (plus 15%)                    8,033 um2             6,603 um2
+Taps and end caps (estimate)                    145 um2               132 um2
+Banks (8 x 16.72 x 42 um)                       5,618 um2             5,618 um2
+Core area at 54%                                25,548 um2            22,875 um2
+Core                                            159.840 x 159.840 um  151.632 x 151.740 um
+Die (0.54 um margin)                            160.920 x 160.920 um  152.712 x 152.820 um
+=============================================== ===================== =====================
 
 The width is rounded up to 8 sites and the height to 2 rows. The first
 estimate of 141 x 141 um was too small once the flops were counted at scan
@@ -122,6 +123,14 @@ M6        0.288 um, VDD and VSS every  Straps to the die edge, which are the
           5.4 um (spacing 0.096)       partition's supply pins
 ========= ============================ =========================================
 
+A row that ends at a bank's halo, or at the core's east edge, is fed from one
+side only. Where its last cells lie more than half a strap pitch (2.7 um) from
+the regular M5 pattern, the flow adds an M5 pair 0.4 um inside the row end.
+Without them the row ends of the channels between the south banks lay 4.1 um
+from a VSS strap, the banks' clock buffers gathered there, and the partition's
+VSS drop read 1.04% against 1.0% (run R10). The flow adds four pairs, at
+x = 18.76, 102.91, 133.64 and 151.46 um.
+
 The top lands its M7 straps on the M6 pins. The core's abstract blocks M1 to
 M5 over the whole partition but leaves M6 open, where only the straps lie, so
 that the top can route over the partition between them.
@@ -183,22 +192,25 @@ Global placement is timing- and routability-driven at a target density of
 slow corner (SS libraries, the functional constraints with their derates and
 uncertainty, ideal clocks).
 
-================================== ==========================
-Figure                             Placed core
-================================== ==========================
-Utilization (cells, taps, banks)   51.7%
-Standard cells                     46,770
-Worst setup slack at SS            +43.8 ps
-Total negative slack               0
-Global-route usage, M2 to M5       26.3%, no overflow
-Die above routing capacity         2.6%, at most 125%
-================================== ==========================
+================================== ===================== =====================
+Figure                             Placed core, ``NM``   As built, ``NM`` = 5
+                                   = 6 (R02)             (R10)
+================================== ===================== =====================
+Utilization (cells, taps, banks)   51.7%                 51.7%
+Standard cells                     46,770                37,049
+Worst setup slack at SS            +43.8 ps              +64.8 ps
+Total negative slack               0                     0
+Global-route usage, M2 to M5       26.3%, no overflow    23.1%, no overflow
+Die above routing capacity         2.6%, at most 125%    1.7%, at most 117%
+================================== ===================== =====================
 
 The worst paths run inside the lanes, from the edge record or check-node
 result registers through the posterior update. The hottest routing spot is at
 the mouth of a north pair's channel, where the bank pins meet the middle band.
-Runs on this netlist and the ones before it gave between +33 and +51 ps,
-because the multi-threaded placer and repair do not repeat exactly.
+Earlier runs gave between +33 and +51 ps. Two builds of one commit at the
+pinned thread counts (8 for placement and routing, 4 for the other stages) gave
+identical netlists and DEFs from synthesis to the routed layout (R10), so the
+spread came from changed inputs, not from the threads.
 
 Top
 ---
@@ -263,12 +275,139 @@ Power grid
 ~~~~~~~~~~
 
 The top's own rows get the core's M1 and M2 rails and M5 and M6 straps, which
-stop at the partitions. M7 straps of 0.544 um, VDD and VSS every 10.8 um, run
-over the whole die and land on each partition's M6 straps. An M8 and M9 mesh of
-1.6 um straps carries each rail every 50 um, and the M9 straps are the top's
-supply pins. The via arrays from M6 to M7 and from M7 to M8 use a cut pitch of
-0.078 um, and those from M8 to M9 0.114 um, because the default arrays break
-the via spacing rules above M6. Each SRAM gets the core's bank grid.
+stop at the partitions. Above them the grid has three layers of straps, and
+the M9 straps are the top's supply pins. Each SRAM gets the core's bank grid.
+
+===== ======== ============================ ===================================
+Layer Width    VSS and VDD centres (um)     Purpose
+===== ======== ============================ ===================================
+M7    0.544 um x = 1.292 and 2.092, every   Straps over the whole die, landed
+               10.8 um                      on each partition's M6 pins
+M8    2.0 um   y = 3.79 and 6.99, every     Rows that join the M7 straps
+               12.5 um
+M9    2.0 um   x = 5.31 and 8.435, every    Straps under the bumps, and the
+               6.25 um                      top's supply pins
+===== ======== ============================ ===================================
+
+The via arrays from M6 to M7 and from M7 to M8 use a cut pitch of 0.078 um,
+and those from M8 to M9 0.114 um, because the default arrays break the via
+spacing rules above M6. ``flow/top/settings.tcl`` holds the strap sizes and
+``flow/top/4_power.tcl`` builds the grid.
+
+The sizes follow from the static drop at the partitions' supply pins, which
+must stay within 2.0% per rail (and within 3.0% with the partition's own
+0.96%). The own check ``make ir-partitions`` spreads each partition's
+60.8 mW over its M6 pins as the partition's own run draws it. On the earlier
+grid (1.6 um M8 and M9 straps, each rail every 25 um) it read 5.40% on VDD and
+3.22% on VSS. Probes along the path to the worst pin of each rail showed where
+the drop builds up:
+
+==== ========================= ============================================ ========
+Rail Worst pin (um)            Drop along the path                          Total
+==== ========================= ============================================ ========
+VDD  (314.58, 7.41), u_core1   M8 row at y = 23.04 from the last bump       37.8 mV
+                               column (x = 273.04) east to x = 305.74:
+                               22.3 mV. M7 from that row down to the pin:
+                               11.8 mV. M6 pin east of the last VDD M7
+                               strap (8.8 um): 2.9 mV
+VSS  (151.67, 1.63), u_core0   M9 from the lowest VSS bump row              22.6 mV
+                               (y = 41.89) down to the M8 row at y = 10.54:
+                               14.5 mV. M8 2.9 mV, M7 2.9 mV, M6 pin east
+                               of the last VSS M7 strap (8.7 um): 2.2 mV
+==== ========================= ============================================ ========
+
+The VDD pattern had no M8 row below y = 23.04, no M9 strap east of
+x = 298.04 and no M7 strap east of x = 306.01, and the M7 pattern left 9.5 to
+10.3 um of M6 pin beyond the last strap at the east edge of every partition.
+The grid was therefore changed at each of these points:
+
+* M7 keeps its width and pitch, so signal routing keeps the same share of M7.
+  Its offset moves by 1.248 um, so that a strap of each rail lies over every
+  partition edge. The two partition columns are 162.72 um apart, which is not
+  a multiple of 10.8 um, so the straps at the east edge of ``u_core0`` and
+  ``u_core2`` and at the west edge of ``u_core1`` and ``u_core3`` lie half
+  over the edge (0.268 um of the 0.544 um strap over the pins).
+* M8 and M9 carry no signals, so their straps are widened to 2.0 um, the
+  maximum width of M8. M8 has a row of each rail every 12.5 um, each VDD row
+  1.2 um above a VSS row (the spacing rule for wide M8 is 1.0 um), so that
+  both rails have a row within 7 um of the south and north edges.
+* M9 has a strap of each rail every 6.25 um. The lowest VSS bump row lies
+  41.9 um from the south edge and the highest VDD row 41.9 um from the north
+  edge, and the M9 straps carry the current of those bands. With one strap of
+  a rail every 12.5 um the VSS drop stayed at 1.92%.
+
+After the change the worst pins read as follows, again with probes:
+
+==== ========================= ============================================ ========
+Rail Worst pin (um)            Drop along the path                          Total
+==== ========================= ============================================ ========
+VDD  (171.05, 137.01), u_core1 M9 and M8 from the bump 4.8 mV, M8 to M7     7.7 mV
+                               1.5 mV, M6 between two M7 straps 1.5 mV
+VSS  (307.62, 7.03), u_core1   M9 from the bump row at y = 41.89 down to    10.3 mV
+                               y = 3.79: 7.5 mV. M8 and M7 0.9 mV, M6
+                               between two M7 straps 1.7 mV
+==== ========================= ============================================ ========
+
+Supply bumps
+~~~~~~~~~~~~
+
+Each rail has a 16 um bump every 50 um in both axes, and each bump sits on one
+of its rail's M9 straps and over one of its M8 rows. ``scripts/bump_sources.py``
+places the bumps and writes the ``[power]`` sources of
+``signoff/ldpc_top.toml``, five feed points a bump on the strap under its pad.
+Its defaults are the strap positions of the table above. Run it with
+``--update signoff/ldpc_top.toml`` after a change of die size, bump pitch or
+grid, and give it the new strap positions as options (``--strap-pitch``,
+``--vdd-strap``, ``--vss-strap``, ``--row-pitch``, ``--vdd-row``,
+``--vss-row``, ``--strap-width``). It stops if a pad misses its strap or row,
+or overlaps a pad of the other rail, and the own check stops if a feed point
+lies on no shape of its rail.
+
+Of the eight strap phases of the 50 um pitch, the script takes for each rail
+the one whose farther die edge is nearest. Rows of the two rails alternate
+every 25 um and are centred on the die, as before, because nine rows of a
+rail would need 416 um of the 408.78 um height.
+
+==== ======================== ======================== =========================
+Rail Columns (x, um)          Rows (y, um)             Edge gaps W, E, S, N (um)
+==== ======================== ======================== =========================
+VDD  8.44 to 308.44, 7        16.89 to 366.89, 8       8.4, 8.4, 16.9, 41.9
+VSS  11.56 to 311.56, 7       41.89 to 391.89, 8       11.6, 5.3, 41.9, 16.9
+==== ======================== ======================== =========================
+
+The VSS pad of the east column moves 2.7 um inward to stay on the die and
+still covers its strap. A VDD column lies 3.125 um west of a VSS column, so
+pads of the two rails overlap in x, and their rows, 25 um apart, leave 9 um
+between pads. A VDD pad lies 2.6 um and a VSS pad 0.6 um from the centre of
+one of its rail's M8 rows.
+
+Supply drop
+~~~~~~~~~~~
+
+The figures below come from the grid trial of run R10: the routed top of
+run R09 with its supply wiring removed and the grid rebuilt by
+``4_power.tcl``, so the signal wires are those of the earlier grid. The partition's own drop is the 0.964% of its sign-off
+run.
+
+================================= ===================== =====================
+Figure                            Earlier grid          New grid
+================================= ===================== =====================
+VDD at a partition pin            5.40%                 1.10%
+VDD at a top cell pin             2.56%                 1.54%
+VDD stack with the partition      6.37%                 2.07%
+VSS at a partition pin            3.22%                 1.47%
+VSS at a top cell pin             2.56%                 1.52%
+VSS stack with the partition      4.19%                 2.43%
+Sign-off drop, VDD                2.80%                 1.28%
+Sign-off drop, VSS                1.57%                 0.83%
+Power straps' share of M7         10.0%                 10.2%
+Power straps' share of M8         12.2%                 32.0%
+Power straps' share of M9         12.6%                 63.1%
+================================= ===================== =====================
+
+Note that the sign-off run applies each partition's power at one node of the
+instance. Its worst points are now an LLR input at the north edge on both
+rails.
 
 Scan and spares
 ~~~~~~~~~~~~~~~

@@ -11,9 +11,9 @@ CHECK_PARTITION_LIB_FF ?= $(or $(PARTITION_LIB_FF),$(CHECK_PARTITION_LIB_SS))
 CHECK_OUT ?= $(BUILD)/checks
 CHECK_THREADS ?= 2
 
-OWN_CHECKS := utilization slvt spares channels clock_tree
+OWN_CHECKS := utilization slvt spares channels clock_tree ports
 OWN_CHECK_LEVELS := utilization:core utilization:top slvt:core slvt:top spares:core spares:top channels:top \
-  clock_tree:core clock_tree:top
+  clock_tree:core clock_tree:top ports:top
 
 check_db = $(if $(filter core,$(1)),$(CORE_CHECK_DB),$(TOP_CHECK_DB))
 check_log = $(CHECK_OUT)/$(1)_$(2).log
