@@ -85,20 +85,18 @@ that drives an output) and limits each of them to 40 um from the pin. Only
 the decoded-output interface passes. On the first trial top with the new grid
 it reads:
 
-========================== ============== ==========================================
-Ports                      Farthest (um)  Register or cell
-========================== ============== ==========================================
-``out_*``                  24.3           ``u_output_slice`` flops and their enables
-``llr_data``               106.8          ``u_llr_queue.gather0``
-``llr_first``, ``llr_valid`` 163.1        queue logic, 43 and 3 pins through a
-                                          second gate
-``llr_ready``              160.9          ``u_llr_queue.llr_ready``
-``reg_*``                  93.4 to 121.2  ``u_register_port``
-``rst_*_n``                80.3 to 111.6  first stage of each reset synchronizer
-``tx_in``, ``tx_out``      169.8, 177.8   ``u_sample_pipe``
-``scan_in``, ``scan_out``  549.3, 422.2   chain ends in the LLR queue and the output
-                                          buffer
-========================== ============== ==========================================
+============================== ============== ==================================================
+Ports                          Farthest (um)  Register or cell
+============================== ============== ==================================================
+``out_*``                      24.3           ``u_output_slice`` flops and their enables
+``llr_data``                   106.8          ``u_llr_queue.gather0``
+``llr_first``, ``llr_valid``   163.1          queue logic, 43 and 3 pins through a second gate
+``llr_ready``                  160.9          ``u_llr_queue.llr_ready``
+``reg_*``                      93.4 to 121.2  ``u_register_port``
+``rst_*_n``                    80.3 to 111.6  first stage of each reset synchronizer
+``tx_in``, ``tx_out``          169.8, 177.8   ``u_sample_pipe``
+``scan_in``, ``scan_out``      549.3, 422.2   chain ends in the LLR queue and the output buffer
+============================== ============== ==================================================
 
 The LLR input has the fault that the output interface had: its ports meet the
 queue's gather registers and control up to 163 um away, and ``llr_first``
