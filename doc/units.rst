@@ -30,8 +30,7 @@ Wrappers
   Two flops that take ``~rst_in_n``; ``reset`` is the second flop's output
   ANDed with ``~test_mode``.
 
-``bank_sram`` (``clk``, ``enable``, ``write``, ``address[7:0]``,
-``write_data[63:0]``, ``read_data[63:0]``)
+``bank_sram`` (``clk``, ``enable``, ``write``, ``address[7:0]``, ``write_data[63:0]``, ``read_data[63:0]``)
   Instantiates ``fakeram_256x64`` as ``u_ram``. A read with ``enable`` at 1 in
   cycle ``x`` gives ``read_data`` during cycle ``x+1``. A write returns the old
   word.
