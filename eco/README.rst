@@ -85,10 +85,15 @@ Part                             State
 RTL patch, ``make b0-rtl``       Applies to ``rtl/``; ``make b0-lint`` passes
                                  on both levels
 Register model                   ``make b0-model-test`` passes
-B0 bench (``eco/bench.mk``)      ``eco/b0_bench.patch`` was written against an
-                                 earlier ``tb/ldpc_tb.sv`` and no longer
-                                 applies (two of three hunks fail); it must be
-                                 remade on the current bench
+B0 bench (``eco/bench.mk``)      ``make b0-bench`` applies the patch to a copy
+                                 of ``tb/``. On the B0 RTL ``stress_b0`` and
+                                 ``registers_b0`` pass (every core's bit set,
+                                 read and cleared, a clear in the cycle of a
+                                 set on core 2 keeps the bit) and fail on A0;
+                                 ``age_b0`` fails on both (see below). The
+                                 sign-off command's design check refuses the
+                                 B0 bench as built: 15 runs (at most 12) and
+                                 28 references inside the design
 Core ECO (``eco/eco.mk``)        Fails. The age stall joins the spill stall
                                  ahead of the read issue, a net that A0's
                                  netlist does not have, so the patch taken from
@@ -102,3 +107,19 @@ Tie wiring of A0                 ``make eco-tie-check`` passes on the layouts of
                                  with one tie wire moved from M2 to M1
 Top ECO                          Not started
 ================================ ===============================================
+
+The age stall cannot be reached
+-------------------------------
+
+No input that the specification allows holds a spill entry over two layer
+ends. The gap after a group's four reads is at least 3 cycles (smaller values
+are raised to 3), the spill registers drain their oldest entry in every
+read-free cycle, so an entry leaves by the second read-free cycle after it
+enters, and consecutive layer ends lie at least a layer (64 reads and 16 gaps,
+112 cycles) apart. The bench run ``age_b0`` follows every entry: over the
+stress table at gaps 3 to 15 and the default and chain tables at gap 3, the
+longest wait was 5 cycles and layer ends came at least 133 cycles apart. The
+age logic of B0 therefore never fires, its coverage stays open and its
+mutants would survive, and ``age_b0`` stays in as a listed miss. The
+specification's spill priority (review cases DR-3 and R-3) needs a case that
+reaches it, or a decision that it is not needed.

@@ -1,25 +1,25 @@
 --- tb/ldpc_tb.sv
 +++ tb/ldpc_tb.sv
-@@ -1762,7 +1762,8 @@
-   initial begin
+@@ -1953,7 +1953,7 @@
      wait (test_started);
-     if (!(test_name inside {"workload", "early_stop", "registers", "backpressure", "fail", "stress",
--                            "reset_dec", "reset_reg", "reset_tx", "reset_all", "framing", "chain"})) begin
-+                            "reset_dec", "reset_reg", "reset_tx", "reset_all", "framing", "chain",
-+                            "stress_b0", "registers_b0"})) begin
+     if (!(test_name inside {"workload", "early_stop", "registers", "backpressure", "fail", "stress", "reset_dec",
+                             "reset_reg", "reset_tx", "reset_all", "reset_both", "framing", "chain", "twin_column",
+-                            "core_latency"})) begin
++                            "core_latency", "stress_b0", "age_b0", "registers_b0"})) begin
        fail($sformatf("unknown test %s", test_name));
        test_done = 1'b1;
      end
-@@ -1771,6 +1772,8 @@
-   initial begin : main
-     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-     case (test_name)
-+      "stress_b0": watchdog_us = 50.0;
-+      "registers_b0": watchdog_us = 120.0;
-       "workload": watchdog_us = 45.0;
-       "framing", "fail": watchdog_us = 60.0;
-       "chain": watchdog_us = 45.0;
-@@ -1802,4 +1805,6 @@
+@@ -1966,6 +1966,9 @@
+       "framing", "fail": return 60.0;
+       "twin_column", "core_latency": return 40.0;
+       "reset_both": return 40.0;
++      "stress_b0": return 30.0;
++      "age_b0": return 150.0;
++      "registers_b0": return 120.0;
+       default: return 30.0;
+     endcase
+   endfunction
+@@ -2036,4 +2039,6 @@
      $finish;
    end
  

@@ -8,7 +8,7 @@ B0_BENCH_INPUTS := $(sort $(shell find tb eco/bench -type f)) $(B0_BENCH_PATCH)
 # Simulation of the B0 runs on an RTL copy, B0 by default
 B0_BENCH_RTL ?= $(BUILD)/b0/rtl
 B0_BENCH_WORK ?= $(BUILD)/b0/bench
-B0_BENCH_RUNS ?= +test=stress_b0 +test=registers_b0
+B0_BENCH_RUNS ?= +test=stress_b0 +test=age_b0 +test=registers_b0
 B0_BENCH_THREADS ?= 2
 B0_BENCH_MODELS := sim/ICGx1_ASAP7_75t_R.v sim/fakeram_256x64.v sim/fakeram_256x128.v
 
@@ -51,7 +51,7 @@ b0-bench-sim: b0-bench
 	@failed=0; for run in $(B0_BENCH_RUNS); do \
 	  name=$${run#+test=}; echo "b0-bench-sim: $$name"; \
 	  $(B0_BENCH_WORK)/obj/bench +verilator+seed+1 $$run +period_ns=1 > $(B0_BENCH_WORK)/$$name.log 2>&1; \
-	  grep -E '^(B0 SWEEP|BENCH FAIL)' $(B0_BENCH_WORK)/$$name.log | head -30; \
+	  grep -E '^(B0 SWEEP|B0 AGE|BENCH FAIL)' $(B0_BENCH_WORK)/$$name.log | head -30; \
 	  if grep -qx "BENCH PASS" $(B0_BENCH_WORK)/$$name.log && ! grep -q "BENCH FAIL" $(B0_BENCH_WORK)/$$name.log; \
 	  then echo "  pass"; else echo "  FAIL, see $(B0_BENCH_WORK)/$$name.log"; failed=$$((failed + 1)); fi; \
 	done; echo "b0-bench-sim: $$failed failed"; test $$failed = 0
