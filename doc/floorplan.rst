@@ -160,9 +160,9 @@ Spare groups hold 3% of the cell area, and no row of the core is more than
 25 um from the middle of a group. One group sits at the centre of each bank
 pair's channel, beside the bank pins that the spill registers drive, and a grid of 5 x 3 groups at
 32.0 x 24.5 um covers the middle band. Further groups are added where a row
-is still out of reach, measured with 4 um kept in hand. This run has 33
-groups of 47 cells, 222 um2 in all (3.2% of the cell area before placement),
-and every row lies within 21.9 um of a group.
+is still out of reach, measured with 4 um kept in hand. The build of run R11
+has 42 groups of 35 cells, 4.93 um2 each, and every row point lies within
+21.0 um of a group at placement.
 
 =========================== ===============================================
 Cell                        In each group
@@ -177,7 +177,11 @@ Cell                        In each group
 ``TIELOx1``                 1, driving every spare input
 =========================== ===============================================
 
-Sets are added until the group reaches its share of the area. Every spare
+Sets are added until the group reaches its share of the area, which is 3%
+of the placed cells times 1.20, the growth that the tree, repair and hold
+buffers bring, so that the routed core holds at least 3%. The groups come in
+whole sets, so the routed core holds 3.21%, with every row point within
+22.3 um of a group (run R11). Every spare
 input is tied to the group's own tie cell, so a metal-only change can cut it
 free. Spare flops are clocked from the ungated ``clk_dec``, take ``scan_en``,
 and are stitched into the chains like the others. The spares are placed and
@@ -416,16 +420,17 @@ Chains 16 and 17 hold the ``clk_dec`` flops of the top, cut into two strips by
 location, chain 18 the ``clk_tx`` flops and chain 19 the ``clk_reg`` flops.
 Each flop's domain is found by following its clock back to a port. The first
 stage of every synchronizer (``sync_cell`` and ``reset_sync``) is stitched
-directly ahead of its second stage, so no chain ends on one. In this run the
-chains hold 1,241, 1,242, 514 and 87 flops (run R08).
+directly ahead of its second stage, so no chain ends on one. The chains hold
+1,311, 1,312, 514 and 87 flops (run R11).
 
 The spare groups follow the core's rules, but at the top the reach sets the
 count. Over the whole band and both channels, 66 groups were needed to keep
 every row within 25 um, 11.1% of the top's own cell area. With the rows cut
 to the logic, 25 groups are placed by a sweep from west to east, the
-furthest row point is 21.0 um from a group, and the spares come to 3.25% of
-the placed cell area. The tree, repair and hold buffers then bring the share
-to 2.7% of the routed top's cell area (run R08).
+furthest row point is 21.0 um from a group. The groups are sized for 3% of
+the cell area times the growth that the tree, repair and hold buffers bring
+(1.60 at the top, 1.20 in the core), and the routed top holds 3.20% with
+every row point within 22.7 um (run R11).
 
 Placement results
 ~~~~~~~~~~~~~~~~~

@@ -19,23 +19,25 @@ clk_reg      10.0 ns     Register port front end
 The clocks are asynchronous to each other. In ``shift`` mode each runs at
 100 MHz. Port budgets count from the mean clock arrival at the block's
 registers, so the chip's tree is balanced to the block's insertion delay,
-measured on the routed top from its extracted wires (``make own-checks``,
-run R09):
+measured on the routed top from its extracted wires by the own clock-tree
+check (run R11):
 
 ============ ===================== ===================== ================
 Clock        Late at SS            Early at FF           Registers
 ============ ===================== ===================== ================
-clk_dec      584 to 637 ps, mean   265 to 291 ps, mean   2,483 of the top
-             607 ps                279 ps
-clk_tx       203 to 220 ps, mean   101 to 114 ps, mean   514
-             209 ps                106 ps
-clk_reg      192 to 194 ps, mean   86 to 88 ps, mean     87
-             193 ps                87 ps
+clk_dec      614 to 694 ps, mean   275 to 321 ps, mean   2,623 of the top
+             658 ps                303 ps
+clk_tx       203 to 223 ps, mean   99 to 118 ps, mean    514
+             210 ps                106 ps
+clk_reg      199 to 202 ps, mean   89 to 92 ps, mean     87
+             201 ps                91 ps
 ============ ===================== ===================== ================
 
 The partitions' own registers are clocked through their ``clk_dec`` pins,
-which the top's tree reaches at 301 to 330 ps (SS) and 144 to 157 ps (FF),
-with 320 ps and 121 ps inside each partition.
+which the top's tree reaches at 321 to 324 ps (SS) and 149 to 159 ps (FF),
+with 313 to 390 ps (mean 336 ps) and 142 to 179 ps inside each partition.
+The queue SRAMs' clock pins are reached at 572 to 581 ps and the output
+buffer's at 557 ps (SS).
 
 ============ ================= =========== ==========================
 Interface    Ports             Clock       Budget each way
@@ -58,8 +60,13 @@ each reset low for at least 8 cycles of its own clock. The resets may be
 asserted and released in any order and at any time, overlapping or not; what
 each does alone is in the specification. At power-up all three must be low from
 the moment the supply is valid (a power-on reset), and may then be released
-in any order. Hold the register master's own request low until
-its reset ends.
+in any order. ``clk_reg`` must run from the moment the supply is valid; where
+it starts later, hold ``rst_dec_n`` low until three ``clk_reg`` cycles after
+``clk_reg`` starts. Hold the register master's own request low until its
+reset ends. The decoder side takes no register request for 47 ``clk_dec``
+cycles after ``rst_dec_n`` rises, so a request raised then waits. The
+four-state runs of both final netlists show every control output known after
+8-cycle resets released in each order (run R11).
 
 Bring-up
 --------
@@ -85,36 +92,95 @@ inverted output.
 Chains    Scan ports          Clock      Flops    Output      Where
 ========= =================== ========== ======== =========== ======================
 0 - 15    scan_in/out[15:0]   clk_dec    2,187    inverted    Core ``k``: 4k to 4k+3
-16        scan_in/out[16]     clk_dec    1,241    inverted    Top
-17        scan_in/out[17]     clk_dec    1,242    true        Top
+16        scan_in/out[16]     clk_dec    1,311    inverted    Top
+17        scan_in/out[17]     clk_dec    1,312    true        Top
 18        scan_in/out[18]     clk_tx     514      true        Top
 19        scan_in/out[19]     clk_reg    87       inverted    Top
 ========= =================== ========== ======== =========== ======================
 
-The lengths and polarities are those of the layouts of run R08, and the scan
+The lengths and polarities are those of the layouts of run R11, and the scan
 shift simulation of the final netlists (``make scan-shift-final``) checks them
 end to end from the top's ports; the flow writes them to ``chains.txt``
 beside each placed layout.
 
 Set ``scan_mode`` and ``scan_en`` to 1 to shift; ``scan_mode`` also holds the
-synchronized resets inactive.
+synchronized resets inactive. Note that the chain ends are not placed at their
+scan pins: the first and last flops of chains 16 and 17 lie in the LLR queue
+and the output buffer, up to 549 um from their pins (run R11). Shift at
+100 MHz meets timing with that length.
 
 Power
 -----
 
-The block's supply pins are its straps on the top metal of the grid. The
-static drop limit of 3% per rail is shared as 1.0% in each partition and 2.0%
-at the top, with the SRAMs taken at 3 mW (256 x 64) and 5 mW (256 x 128). The
-chip supplies power through bumps at 50 um per rail over the block.
+The block's supply pins are the M9 straps of its grid, 2.0 um wide, a strap
+of each rail every 6.25 um (VSS at x = 5.31 + 6.25k um, VDD 3.125 um east of
+each). The chip's bumps sit at 50 um per rail in both axes, each on one of its
+rail's M9 straps and over one of its M8 rows:
+
+==== ======================== ======================== =========================
+Rail Columns (x, um)          Rows (y, um)             Edge gaps W, E, S, N (um)
+==== ======================== ======================== =========================
+VDD  8.44 to 308.44, 7        16.89 to 366.89, 8       8.4, 8.4, 16.9, 41.9
+VSS  11.56 to 311.56, 7       41.89 to 391.89, 8       11.6, 5.3, 41.9, 16.9
+==== ======================== ======================== =========================
+
+``scripts/bump_sources.py`` gives the same points to the sign-off run and the
+own drop check. The static drop limit of 3% per rail is shared as 1.0% in
+each partition and 2.0% at the top, with the SRAMs taken at 3 mW (256 x 64)
+and 5 mW (256 x 128).
+
+============================================ ================== ==================
+Drop (run R11)                               VDD                VSS
+============================================ ================== ==================
+Partition, its own sign-off run              0.34%              0.40%
+Top, sign-off run (worst at the output       1.71%              1.60%
+slice by the south pins)
+Top, at the partition pins, each             1.09%              1.55%
+partition's current shared over its pins
+Partition pins with the partition's own      1.49%              1.94%
+drop
+============================================ ================== ==================
+
+Spare cells
+-----------
+
+Each level holds spare groups for metal-only changes: 42 groups in each
+partition and 25 in the top, each group a tie cell, scan flops (``SDFHx1``)
+and sets of ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``,
+``AO22x1``, two ``INVx2`` and two ``BUFx2``. Every spare input is tied to its
+group's tie cell on M2 or above, and no tie wire uses M1, so a change can cut
+it from V1 up. The spare flops are clocked from the ungated ``clk_dec`` and
+stitched into the chains. On the final layouts of run R11 the spares take
+3.21% of the partition's cell area and 3.20% of the top's, and no row point
+is more than 22.3 um (partition) or 22.7 um (top) from a group.
+
+Revision B0
+-----------
+
+B0 is planned as a metal-only stepping of A0 and is not built yet (see
+``eco/README.rst``). At the ports and registers it changes only these:
+
+=================== ==============================================================
+Item                B0
+=================== ==============================================================
+``eco_out[0]`` of   Spill stall of the previous cycle (0 in A0)
+each partition
+SPILL_STALL         Top register 0x0003, write 1 to clear, [3:0] one bit a core,
+                    set when that core's spill stall was raised; reset 0; reads 0
+                    in A0
+Block ports         Unchanged
+=================== ==============================================================
 
 Views
 -----
 
-``make signoff`` builds the views of each level. The partition's are in
-``build/ldpc_core/final``: GDS, DEF, netlist, abstract LEF and Liberty for the
-slow, typical and fast corners, each written in a session with that corner
-alone and from constraints without a driving cell. The top's GDS, DEF and
-netlist are in ``build/ldpc_top/final``, and the sign-off command leaves each
-level's extracted SPEF for every corner in ``build/signoff/LEVEL/parasitics``.
-The SDC of each mode is in ``constraints/``. The top's own Liberty view is not
-written yet.
+``make handoff`` collects the views of each level into
+``build/handoff/A0/LEVEL``: GDS, abstract LEF, Liberty at SS, FF and TT (each
+written in a session with that corner alone, from constraints without a
+driving cell), the final netlist, SPEF at each corner, the SDC of the
+``func`` and ``shift`` modes, and the constraint files that they read. It
+checks the Liberty views against the netlist and fails on any view missing.
+The top's Liberty view times the block as a whole, with the partitions inside
+it. Its clock-to-output figures at SS (run R11) are 734 to 1,020 ps on
+``clk_dec``, 347 to 573 ps on ``clk_reg`` and 363 to 508 ps on ``clk_tx``, at
+the tables' first slew and load.

@@ -410,9 +410,10 @@ proc judge_rail {rail voltage_file} {
   verdict "$rail pins" [expr {$pin_pct <= $top_limit}] \
     [format "%.3f %% (%.2f mV) at %s, of %d partition pin loads, at most %.1f %%" \
        $pin_pct [expr {1e3 * $pin_drop}] $pin_where [dict get $rows pins] $top_limit]
-  verdict "$rail cells" [expr {$cell_pct <= $top_limit}] \
-    [format "%.3f %% (%.2f mV) at %s, of %d top pins, at most %.1f %%" \
-       $cell_pct [expr {1e3 * $cell_drop}] $cell_where [dict get $rows cells] $top_limit]
+  # Show the top's own cells without a verdict
+  # The sign-off run judges them, with the bench's activity; this run takes a default activity.
+  puts [format "ir_partitions %s cells: %.3f %% (%.2f mV) at %s, of %d top pins, judged by the sign-off run" \
+          $rail $cell_pct [expr {1e3 * $cell_drop}] $cell_where [dict get $rows cells]]
   verdict "$rail stack" [expr {$stack_pct <= $stack_limit}] \
     [format "%.3f %% = %.3f %% to the worst partition pin + %.3f %% in the partition, at most %.1f %%" \
        $stack_pct $pin_pct $partition_drop $stack_limit]
