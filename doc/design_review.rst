@@ -112,7 +112,7 @@ Review of the output slice and reset changes
 --------------------------------------------
 
 The two changes made after RTL freeze, the output register slice and the
-register-file acknowledge with its 31-cycle hold-off, were reviewed against
+register-file acknowledge with its 31-cycle hold-off (now 47 cycles, case S-2), were reviewed against
 the requirements, the specification, the interface description and the RTL,
 with cases worked by hand and in short simulations of copies of the RTL.
 The following cases were worked without a fault: ``out_ready`` falling in

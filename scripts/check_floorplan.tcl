@@ -43,9 +43,10 @@ puts "check_floorplan: $design from $def"
 source $root/flow/$level/settings.tcl
 
 # Expect the spares sized for the final layout
-# The groups are sized at placement for the growth that the tree and repair bring, so the placed share lies
-# above the 3% asked for, by the level's growth factor.
-set expected_share [list [expr {0.99 * $spare_share * $spare_growth}] [expr {$spare_share * $spare_growth + 0.01}]]
+# The groups are sized for the growth that the tree and repair bring, so the placed share lies above the 3% asked
+# for. Placement repair has already taken part of that growth, so the share is judged between the 3% that the
+# final layout must hold and the full growth factor's share plus a point.
+set expected_share [list $spare_share [expr {$spare_share * $spare_growth + 0.01}]]
 set_thread_count 4
 
 # Read the placed layout

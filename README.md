@@ -59,9 +59,10 @@ The figures come from run R11, `make signoff` in a clean clone of commit
 `6402617`; the ports check was added after that commit and run on R11's
 layouts, and the own drop check's top-cell item, which repeats what the
 sign-off command judges, was made a report after it (R11's record gives both
-results). Later commits change documents, own checks and the B0 work in
-`eco/` only. Two builds of one commit at the pinned thread counts give
-identical netlists and layouts (R10, R11). The run records in `runs/` give
+results). Later commits change documents, own checks and the B0 work
+(`eco/`, `model/registers.py` and the B0 configurations) only. Two builds of
+one commit at the pinned thread counts give identical netlists and layouts
+(R10, R11). The run records in `runs/` give
 the build of each figure; `runs/signoff.csv` holds the sign-off command's own
 figures of both levels, recorded by R11.
 
