@@ -101,7 +101,9 @@ It runs the model's self-test, the unit bench, the sign-off command's lock,
 design, bench, mutant and coverage checks on both levels, beside synthesis and
 placement of both levels, equivalence of the placed core with its RTL, the
 early sign-off of the constraints on both levels, and the floorplan and scan
-checks. `make signoff` builds both levels from a clean checkout to GDS, runs
+checks. A clean clone of commit `bd17dd3` passes it in 860 s on 8 threads,
+with the sources' checks and the layout steps run side by side (1,413 s
+before). `make signoff` builds both levels from a clean checkout to GDS, runs
 the sign-off command on the partition and then the top, and every own check
 and the hand-off; it took 97 minutes on 8 threads in R11.
 Other targets: `make cases` regenerates the test vectors from the model,
