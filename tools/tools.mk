@@ -4,6 +4,8 @@
 SYNTH_TOOL := gatesyn
 PNR := laypnr
 PNR_BATCH := $(PNR) -no_init -no_splash -exit
+# The router's own steps that the layout scripts call by hook
+CLOCK_TREE_HOOK := tools/hooks/clock_tree.tcl
 SIM := poppy
 EQUIV := eqcheck
 
