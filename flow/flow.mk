@@ -88,8 +88,8 @@ FINAL_DIR := $(BUILD)/ldpc_core/final
 ROUTE_CHAIN := 11_clock_tree:12_repair 12_repair:13_global_route 13_global_route:14_detail_route \
   14_detail_route:15_route_repair 15_route_repair:16_fill
 ROUTE_STAGES := 11_clock_tree 12_repair 13_global_route 14_detail_route 15_route_repair 16_fill
-ROUTE_INPUTS := $(CORE_SDC_FILES) flow/core/corners.tcl
-ROUTE_ENV := $(CORE_ENV) PLACE_DIR=$(CORE_DIR) FINAL_DIR=$(FINAL_DIR)
+ROUTE_INPUTS := $(CORE_SDC_FILES) flow/core/corners.tcl $(CLOCK_TREE_HOOK)
+ROUTE_ENV := $(CORE_ENV) PLACE_DIR=$(CORE_DIR) FINAL_DIR=$(FINAL_DIR) CLOCK_TREE_HOOK=$(abspath $(CLOCK_TREE_HOOK))
 KLAYOUT ?= klayout
 
 $(eval $(call stage_rules,$(ROUTE_DIR),flow/core,11_clock_tree,$(CORE_DIR)/9_place_repair.odb,$(ROUTE_INPUTS),$(ROUTE_ENV)))

@@ -133,6 +133,13 @@ foreach bank $banks {
 }
 global_connect
 
+# Even out the tree
+# The constraints are read again with the tree built, so the port budgets count from the registers' clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+source $::env(CLOCK_TREE_HOOK)
+
 # Legalize
 detailed_placement
 check_placement -verbose

@@ -88,6 +88,8 @@ set open_layers {M6}
 set clock_port clk_dec
 set clock_wire_layer M5
 set clock_max_skew 60
+# The tree is evened out on the timer after it is built, to this limit
+set clock_even_skew 40
 set bank_clock_pin clk
 set bank_clock_lead 2
 
