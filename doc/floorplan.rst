@@ -146,7 +146,11 @@ so every flop of a chain inverts. A flop without a scan twin stops the flow.
 After global placement the scan flops, spares included, are cut into four
 vertical strips of equal count, one chain each, ``scan_in[i]`` to
 ``scan_out[i]``. A chain runs down the west half of its strip and back up the
-east half in bands of 2.7 um, so both its ends lie near the pins.
+east half in bands of 2.7 um, so both its ends lie near the pins. The loop is
+then opened between the two neighbours that bring its farther end nearest its
+pin, where that gains more than the link that closes the loop. In run R12 this
+moved the ends of chain 0 from 82 to 78 um and of chain 1 from 51 to 35 um from
+their pins, and kept chains 2 and 3 (32 and 23 um).
 ``scan_out[i]`` is driven by a buffer beside the last flop, in place of the tie
 cell of the netlist. In this run the chains hold 2,461 and 2,462 flops, and
 ``chains.txt`` lists each one's length, whether it inverts an odd number of
@@ -274,6 +278,27 @@ the mouth of the vertical channel and alternate between M5 and M7. The sample
 bus lies in the mouths of the horizontal channel at one-track pitch, the bits
 alternating between M4 and M6. No pin is on a track under a strap. The top
 routes signals on M2 to M7.
+
+Placement regions keep the first stages of three interfaces beside their
+pins. Each region spans the pins plus 5 um and grows 2 um at a time from the
+edge until its rows hold its cells at a density of 0.5; the flow stops if that
+needs more than 100 um.
+
+=================== ===================================== ==================== ==============
+Region              Cells                                 Pins                 Farthest (R12)
+=================== ===================================== ==================== ==============
+``output_slice``    ``u_output_slice``                    ``out_*`` (south)    24.9 um
+``sample_input``    ``u_sample_pipe.stage_one``,          ``tx_in`` (west)     29.6 um
+                    ``u_rst_tx``                                               
+``sample_output``   ``u_sample_pipe.stage_two``           ``tx_out`` (east)    23.4 um
+=================== ===================================== ==================== ==============
+
+The register port and the ``clk_dec`` and ``clk_reg`` reset synchronizers get
+no region. Their pins are on the north edge, 75 um above the band's rows, so
+no register can come within 40 um of them. A trial region for the register
+port moved it and the register file 10 to 20 um east and left setup at
+-23.5 ps at sign-off, on a path from ``u_core0/cfg_ack`` into the register
+file, so it was not kept.
 
 Power grid
 ~~~~~~~~~~
@@ -422,6 +447,12 @@ Each flop's domain is found by following its clock back to a port. The first
 stage of every synchronizer (``sync_cell`` and ``reset_sync``) is stitched
 directly ahead of its second stage, so no chain ends on one. The chains hold
 1,311, 1,312, 514 and 87 flops (run R11).
+
+Each chain's loop is opened as in the partition. Chains 16 and 17 then begin
+and end within 6 um of their pins (up to 550 um in run R11), for 134 and 173 um
+more of chain wiring. No ``clk_tx`` or ``clk_reg`` flop lies near the south scan
+pins, so the farther ends of chains 18 and 19 stay 320 and 472 um from them
+(run R12).
 
 The spare groups follow the core's rules, but at the top the reach sets the
 count. Over the whole band and both channels, 66 groups were needed to keep

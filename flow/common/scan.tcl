@@ -118,6 +118,52 @@ proc loop_order {strip band} {
   return [concat [serpentine $west $band 1] [serpentine $east $band 0]]
 }
 
+# Open the loop beside the pins
+# A strip's loop ends where it began, so it can be opened between any two neighbours instead. The opening chosen
+# brings the farther of the two ends nearest its pin. An opening costs the link that closes the loop, so the loop
+# is opened only where that gains more than the closing link's length.
+proc open_loop {chain in_point out_point} {
+  set count [llength $chain]
+  if {$count < 2} {
+    return $chain
+  }
+  set centres {}
+  foreach inst $chain {
+    lappend centres [inst_centre $inst]
+  }
+  set closing [manhattan [lindex $centres end] [lindex $centres 0]]
+  set best 0
+  set best_cost [expr {max([manhattan $in_point [lindex $centres 0]], [manhattan [lindex $centres end] $out_point])}]
+  set kept_cost $best_cost
+  for {set index 1} {$index < $count} {incr index} {
+    set first [lindex $centres $index]
+    set last [lindex $centres [expr {$index - 1}]]
+    set cost [expr {max([manhattan $in_point $first], [manhattan $last $out_point]) + $closing}]
+    if {$cost < $best_cost} {
+      set best $index
+      set best_cost $cost
+    }
+  }
+  if {$best == 0} {
+    puts [format "loop of %d flops kept, farther end %.1f um from its pin" $count [expr {double($kept_cost) / [dbu]}]]
+    return $chain
+  }
+  set removed [manhattan [lindex $centres [expr {$best - 1}]] [lindex $centres $best]]
+  puts [format "loop of %d flops opened at flop %d, farther end %.1f um from its pin (%.1f kept), links %+.1f um" \
+          $count $best [expr {double($best_cost - $closing) / [dbu]}] [expr {double($kept_cost) / [dbu]}] \
+          [expr {double($closing - $removed) / [dbu]}]]
+  return [concat [lrange $chain $best end] [lrange $chain 0 [expr {$best - 1}]]]
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc port_centre {port_name} {
+  set box [[[block] findBTerm $port_name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Keep synchronizer stages together
 proc protect_synchronizers {chain pattern} {
   if {$pattern eq ""} {
@@ -270,8 +316,10 @@ proc stitch_scan_chains {flops chain_ids in_port out_port band sync_pattern repo
     foreach entry [lrange $keyed $first $last] {
       lappend strip [lindex $entry 1]
     }
-    set chain [protect_synchronizers [loop_order $strip $band] $sync_pattern]
     set id [lindex $chain_ids $index]
+    set loop [loop_order $strip $band]
+    set loop [open_loop $loop [port_centre "${in_port}\[$id\]"] [port_centre "${out_port}\[$id\]"]]
+    set chain [protect_synchronizers $loop $sync_pattern]
     stitch_chain $chain "${in_port}\[$id\]" "${out_port}\[$id\]"
     set parity [expr {[llength $chain] % 2 ? "odd" : "even"}]
     puts $report "$id\t[llength $chain]\t$parity\t[[lindex $chain 0] getName]\t[[lindex $chain end] getName]"

@@ -5,60 +5,107 @@ source [file dirname [info script]]/settings.tcl
 
 open_stage 6_spares
 
-# Keep the output slice beside its pins
-# The decoded-output ports sit at the foot of the vertical channel, and out_ready must meet the slice's flops
-# there. A region around the pins holds the slice's cells, sized for them at the slice density.
-set slice_lx 1e9
-set slice_ux -1e9
-set slice_y 1e9
-foreach port [[block] getBTerms] {
-  if {![regexp {^out_} [$port getName]]} {
-    continue
+# Hold a set of cells beside their pins
+# The box spans the pins along their edge, widened by the reach, and grows inward in 2 um steps until the rows
+# inside it take the cells' area at the given density. Rows count only where they lie wholly inside the box.
+proc pin_region {name pin_pattern edge cell_patterns reach density depth_limit} {
+  set pin_lx 1e9
+  set pin_ux -1e9
+  set pin_ly 1e9
+  set pin_uy -1e9
+  foreach port [[block] getBTerms] {
+    if {![regexp $pin_pattern [$port getName]]} {
+      continue
+    }
+    set box [$port getBBox]
+    set pin_lx [expr {min($pin_lx, [to_microns [$box xMin]])}]
+    set pin_ux [expr {max($pin_ux, [to_microns [$box xMax]])}]
+    set pin_ly [expr {min($pin_ly, [to_microns [$box yMin]])}]
+    set pin_uy [expr {max($pin_uy, [to_microns [$box yMax]])}]
   }
-  set box [$port getBBox]
-  set slice_lx [expr {min($slice_lx, [to_microns [$box xMin]])}]
-  set slice_ux [expr {max($slice_ux, [to_microns [$box xMax]])}]
-  set slice_y [expr {min($slice_y, [to_microns [$box yMin]])}]
-}
-set slice_cells {}
-set slice_area 0.0
-foreach inst [[block] getInsts] {
-  if {[string match "u_output_slice.*" [$inst getName]]} {
-    lappend slice_cells $inst
-    set slice_area [expr {$slice_area + [master_area [$inst getMaster]]}]
+  if {$pin_lx > $pin_ux} {
+    error "no pins match $pin_pattern for region $name"
   }
-}
-if {[llength $slice_cells] == 0} {
-  error "no cells of u_output_slice"
-}
-set slice_lx [expr {$slice_lx - $slice_reach}]
-set slice_ux [expr {$slice_ux + $slice_reach}]
-set slice_uy $slice_y
-set slice_rows 0.0
-while {$slice_rows < $slice_area / $slice_density} {
-  set slice_uy [expr {$slice_uy + 2.0}]
-  set slice_rows 0.0
-  foreach row [[block] getRows] {
-    set box [$row getBBox]
-    set lx [expr {max($slice_lx, [to_microns [$box xMin]])}]
-    set ux [expr {min($slice_ux, [to_microns [$box xMax]])}]
-    if {$ux > $lx && [to_microns [$box yMax]] <= $slice_uy} {
-      set slice_rows [expr {$slice_rows + ($ux - $lx) * [to_microns [$box dy]]}]
+  set cells {}
+  set area 0.0
+  foreach inst [[block] getInsts] {
+    foreach pattern $cell_patterns {
+      if {[regexp $pattern [$inst getName]]} {
+        lappend cells $inst
+        set area [expr {$area + [master_area [$inst getMaster]]}]
+        break
+      }
     }
   }
-  if {$slice_uy > $slice_y + 100.0} {
-    error "no room for the output slice within 100 um of its pins"
+  if {[llength $cells] == 0} {
+    error "no cells match $cell_patterns for region $name"
   }
+
+  # Grow the box away from the edge
+  switch $edge {
+    south {lassign [list [expr {$pin_lx - $reach}] $pin_ly [expr {$pin_ux + $reach}] $pin_ly] lx ly ux uy}
+    north {lassign [list [expr {$pin_lx - $reach}] $pin_uy [expr {$pin_ux + $reach}] $pin_uy] lx ly ux uy}
+    west {lassign [list $pin_lx [expr {$pin_ly - $reach}] $pin_lx [expr {$pin_uy + $reach}]] lx ly ux uy}
+    east {lassign [list $pin_ux [expr {$pin_ly - $reach}] $pin_ux [expr {$pin_uy + $reach}]] lx ly ux uy}
+    default {error "unknown edge $edge for region $name"}
+  }
+  set rows 0.0
+  set depth 0.0
+  while {$rows < $area / $density} {
+    set depth [expr {$depth + 2.0}]
+    if {$depth > $depth_limit} {
+      error [format "no room for region %s (%.1f um2 of cells) within %.0f um of its pins" $name $area $depth_limit]
+    }
+    switch $edge {
+      south {set uy [expr {$pin_ly + $depth}]}
+      north {set ly [expr {$pin_uy - $depth}]}
+      west {set ux [expr {$pin_lx + $depth}]}
+      east {set lx [expr {$pin_ux - $depth}]}
+    }
+    set rows 0.0
+    foreach row [[block] getRows] {
+      set box [$row getBBox]
+      set row_lx [to_microns [$box xMin]]
+      set row_ux [to_microns [$box xMax]]
+      set row_ly [to_microns [$box yMin]]
+      set row_uy [to_microns [$box yMax]]
+      if {$edge in {south north}} {
+        set width [expr {min($ux, $row_ux) - max($lx, $row_lx)}]
+        if {$width > 0 && $row_ly >= $ly && $row_uy <= $uy} {
+          set rows [expr {$rows + $width * ($row_uy - $row_ly)}]
+        }
+      } else {
+        set height [expr {min($uy, $row_uy) - max($ly, $row_ly)}]
+        set width [expr {min($ux, $row_ux) - max($lx, $row_lx)}]
+        if {$width > 0 && $height >= $row_uy - $row_ly} {
+          set rows [expr {$rows + $width * $height}]
+        }
+      }
+    }
+  }
+
+  set region [odb::dbRegion_create [block] $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [to_dbu $lx] [to_dbu $ly] [to_dbu $ux] [to_dbu $uy]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  puts [format "region %s: %d cells, %.1f um2, %.1f to %.1f by %.1f to %.1f um (%.1f um2 of rows)" \
+          $name [llength $cells] $area $lx $ux $ly $uy $rows]
 }
-set region [odb::dbRegion_create [block] output_slice]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [to_dbu $slice_lx] [to_dbu $slice_y] [to_dbu $slice_ux] [to_dbu $slice_uy]
-set group [odb::dbGroup_create $region output_slice]
-foreach inst $slice_cells {
-  $group addInst $inst
+
+# Keep the output slice beside its pins
+# The decoded-output ports sit at the foot of the vertical channel, and out_ready must meet the slice's flops
+# there.
+pin_region output_slice {^out_} south {^u_output_slice\.} $slice_reach $slice_density $region_depth
+
+# Keep the sample bus registers beside their pins
+# The clk_tx reset synchronizer shares the input region, so that both of its stages stay together. The north ports
+# get no region, because the band holds no rows within 74 um of their pins.
+foreach {name pins edge cells} $port_regions {
+  pin_region $name $pins $edge $cells $port_reach $port_density $region_depth
 }
-puts [format "output slice: %d cells, %.1f um2, region %.1f to %.1f by %.1f to %.1f um (%.1f um2 of rows)" \
-        [llength $slice_cells] $slice_area $slice_lx $slice_ux $slice_y $slice_uy $slice_rows]
 
 # Place for timing and routes
 global_placement -timing_driven -routability_driven \

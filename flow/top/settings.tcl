@@ -94,3 +94,11 @@ set place_padding 1
 # Output slice region: reach beyond the pins' span, and density of its rows
 set slice_reach 10.0
 set slice_density 0.5
+# Other port regions: pins, edge and cells of each, their reach and density, and the deepest any region may grow
+set port_regions {
+  sample_input {^(tx_in|rst_tx_n$)} west {{^u_sample_pipe\.stage_one\W} {^u_rst_tx\.}}
+  sample_output {^tx_out} east {{^u_sample_pipe\.stage_two\W}}
+}
+set port_reach 5.0
+set port_density 0.5
+set region_depth 100.0
