@@ -52,6 +52,11 @@ set_dont_touch $held
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 unset_dont_touch $held
+
+# Repair hold on the routed wires
+# Sign-off extracts the routed clock nets as smaller networks, which read some capture paths up to 32 ps later than
+# this extraction (R12), so hold is taken to a margin here as well as at placement.
+repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 check_placement -verbose
 puts "placement is legal"

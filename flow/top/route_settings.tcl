@@ -24,6 +24,7 @@ set partition_clock_steps 6
 set corners {ss SS ff FF}
 set setup_margin 5
 set hold_margin 20
+set routed_hold_margin 20
 set port_buffer BUFx2_ASAP7_75t_R
 
 # Repair on the routed wires
