@@ -33,17 +33,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=early_stop",
-      "+test=registers",
+      "+test=early_stop +then=twin_column",
+      "+test=registers_b0",
       "+test=backpressure",
-      "+test=fail",
-      "+test=stress",
-      "+test=reset_dec",
-      "+test=reset_reg",
-      "+test=reset_tx",
-      "+test=reset_all",
+      "+test=fail +then=chain",
+      "+test=stress_b0",
+      "+test=reset_dec +power_up=dec_first +verilator+rand+reset+2",
+      "+test=reset_reg +power_up=reg_first +verilator+rand+reset+2",
+      "+test=reset_tx +then=core_latency",
+      "+test=reset_all +then=reset_both +power_up=together +verilator+rand+reset+2",
       "+test=framing",
-      "+test=chain"
+      "+test=age_b0"
     ]
   },
   "spec": "doc/plan.rst",

@@ -14,7 +14,10 @@ Files
 File                    Contents
 ======================= =====================================================
 ``b0_rtl.patch``        Unified diff of the B0 RTL against ``rtl/``
-``b0.mk``               Make rules, included by the top Makefile
+``b0.mk``               Make rules of the B0 RTL
+``b0_bench.patch``      Diff of the B0 bench against ``tb/ldpc_tb.sv``
+``bench/b0_runs.svh``   The B0 runs, included by the patched bench
+``bench.mk``            Make rules of the B0 bench
 ``test_b0_model.py``    Test of the register model of A0 and B0
 ======================= =====================================================
 
@@ -26,9 +29,10 @@ decodes exactly as A0 does.
 Building B0
 -----------
 
-You get the B0 RTL with
+The top Makefile does not include ``b0.mk`` or ``bench.mk``, so you name them
+on the command line. You get the B0 RTL with
 
-    make b0-rtl
+    make -f Makefile -f eco/b0.mk -f eco/bench.mk b0-rtl
 
 which copies ``rtl/`` to ``build/b0/rtl`` and applies ``b0_rtl.patch``. The
 target fails when a hunk needs an offset or fuzz, because the patch must then
@@ -54,15 +58,73 @@ To change B0, run ``make b0-rtl-edit``, edit ``build/b0/edit/rtl``, and run
 ``make b0-rtl-patch``. Start from a fresh edit copy whenever ``rtl/`` has
 changed, since the patch holds every difference between the two trees.
 
-Spill stalls in the model and the bench
----------------------------------------
+The B0 bench
+------------
 
-A spill stall depends on the cycle timing of the core, which the model leaves
-out. The register model therefore takes the stalls as an input: you pass the
-cores whose ``eco_out[0]`` was 1 to ``TopRegisters.cycle()``, and
-``spill_stall_value()`` gives the read value for a set of cores that stalled.
-A bench that can't observe ``eco_out`` can rely on these facts of the A0
-bench runs on the B0 RTL (seed 1):
+``make b0-bench`` copies ``tb/`` to ``build/b0/tb``, applies
+``b0_bench.patch`` and adds ``bench/b0_runs.svh``. ``make b0-bench-sim``
+builds it on ``build/b0/rtl`` and runs ``stress_b0``, ``age_b0`` and
+``registers_b0``. You set ``B0_BENCH_RTL=rtl`` to run them on A0, and
+``B0_BENCH_DESIGN=designs/ldpc_top_b0.json`` to run the twelve runs that the
+sign-off command runs instead. The B0 design files list these runs:
+
+======================================= ======================================
+Run                                     Tests
+======================================= ======================================
+``workload``                            A0 workload
+``early_stop`` then ``twin_column``     A0 runs
+``registers_b0``                        A0 ``registers``, then the B0 status
+                                        register
+``backpressure``                        A0 run
+``fail`` then ``chain``                 A0 runs
+``stress_b0``                           A0 ``stress``, then SPILL_STALL
+``reset_dec``, ``reset_reg``            A0 runs, each with its power-up order
+``reset_tx`` then ``core_latency``      A0 runs
+``reset_all`` then ``reset_both``       A0 runs
+``framing``                             A0 run
+``age_b0``                              Spill stalls against the gap
+======================================= ======================================
+
+The bench observes the design at the top's ports alone, as the sign-off
+command requires, so it sees a spill stall only as a bit of SPILL_STALL read
+over the register port. ``stress_b0`` reads the register after the A0 stress
+run and expects bits 2 and 3, the two cores in use. ``registers_b0`` has each
+core decode a stress codeword alone and expects its bit alone, kept by writes
+of 0 and cleared by a write of 1, and a decoder reset must clear the register.
+
+For a clear in the cycle of a set, ``registers_b0`` times register accesses
+against the first beat of codeword 1 of the stress set on core 2 at gap 8,
+which decodes the same way each time. A position counts the cycles from the
+first beat to the rise of ``reg_req``. Core 2 stalls in every 100 cycles from
+about position 840 to the end of the codeword, and a register transfer takes
+100 cycles, so no stall can be read and cleared alone. Reads, each preceded by
+a clear in the quiet cycles, find the first position from which a read sees
+the first stall. Clears, each followed by a read after the last stall, find
+the last position from which a clear keeps the last stall. The earlier bench
+saw the last stall 2,414 cycles after the first on ``eco_out[0]``, so the
+clear position must be 2,413 after the read position, and the clear at it
+then falls in the cycle of the set. A clear that wins over a set gives 2,412.
+Each position is searched with one codeword a trial, and the two edges are
+printed as ``B0 SWEEP`` lines.
+
+Note that the check takes the distance between the two stalls from that
+earlier run and can't measure it at the ports. A change of the core's timing
+that moves the last stall makes the run fail, and you must then measure the
+distance again.
+
+``age_b0`` decodes one codeword a core at its own gap: the stress table at
+every gap from 3 to 15, then the default and the chain table at gap 3. It
+clears SPILL_STALL before each round and prints each core's bit after it. The
+default table at gap 3 must set every bit, which shows that the bits are read.
+An aged entry can't be told from full spill registers at the ports, so the run
+counts a bit set at a gap of 10 or more on the stress table as an aged entry.
+On B0 at seed 1 those rounds had 6 to 16 spill entries a codeword and no stall
+when the spill registers were last followed inside the core.
+
+The register model takes the stalls as an input. You pass the cores whose
+``eco_out[0]`` was 1 to ``TopRegisters.cycle()``, and ``spill_stall_value()``
+gives the read value for a set of cores that stalled. The A0 bench runs on the
+B0 RTL (seed 1) raise these stalls:
 
 ================ ==========================================================
 Run              Cores that raise a spill stall
@@ -85,15 +147,18 @@ Part                             State
 RTL patch, ``make b0-rtl``       Applies to ``rtl/``; ``make b0-lint`` passes
                                  on both levels
 Register model                   ``make b0-model-test`` passes
-B0 bench (``eco/bench.mk``)      ``make b0-bench`` applies the patch to a copy
-                                 of ``tb/``. On the B0 RTL ``stress_b0`` and
-                                 ``registers_b0`` pass (every core's bit set,
-                                 read and cleared, a clear in the cycle of a
-                                 set on core 2 keeps the bit) and fail on A0;
-                                 ``age_b0`` fails on both (see below). The
-                                 sign-off command's design check refuses the
-                                 B0 bench as built: 15 runs (at most 12) and
-                                 28 references inside the design
+B0 bench (``eco/bench.mk``)      Twelve runs at the top's ports. The sign-off
+                                 command's design check passes on both B0
+                                 configurations. On the B0 RTL every run but
+                                 ``age_b0`` passes, ``registers_b0`` with the
+                                 clear at position 3,275 meeting the last set;
+                                 ``stress_b0``, ``registers_b0`` and ``age_b0``
+                                 fail on A0. A copy of the B0 RTL whose clear
+                                 wins over the set fails ``registers_b0`` (the
+                                 clear keeps the stall up to 3,274).
+                                 ``age_b0`` fails on B0 (see below). The
+                                 twelve runs take 76 s together, over the
+                                 40 s that the sign-off command advises
 Core ECO (``eco/eco.mk``)        Fails. The age stall joins the spill stall
                                  ahead of the read issue, a net that A0's
                                  netlist does not have, so the patch taken from
@@ -116,10 +181,11 @@ ends. The gap after a group's four reads is at least 3 cycles (smaller values
 are raised to 3), the spill registers drain their oldest entry in every
 read-free cycle, so an entry leaves by the second read-free cycle after it
 enters, and consecutive layer ends lie at least a layer (64 reads and 16 gaps,
-112 cycles) apart. The bench run ``age_b0`` follows every entry: over the
-stress table at gaps 3 to 15 and the default and chain tables at gap 3, the
-longest wait was 5 cycles and layer ends came at least 133 cycles apart. The
-age logic of B0 therefore never fires, its coverage stays open and its
-mutants would survive, and ``age_b0`` stays in as a listed miss. The
+112 cycles) apart. An earlier form of ``age_b0``, which followed every entry
+inside the core, found over the stress table at gaps 3 to 15 and the default
+and chain tables at gap 3 a longest wait of 5 cycles and layer ends at least
+133 cycles apart. The age logic of B0 therefore never fires, its coverage
+stays open and its mutants would survive, and ``age_b0`` stays in as a listed
+miss. The
 specification's spill priority (review cases DR-3 and R-3) needs a case that
 reaches it, or a decision that it is not needed.

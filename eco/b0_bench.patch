@@ -15,7 +15,7 @@
        "reset_both": return 40.0;
 +      "stress_b0": return 30.0;
 +      "age_b0": return 150.0;
-+      "registers_b0": return 120.0;
++      "registers_b0": return 250.0;
        default: return 30.0;
      endcase
    endfunction
