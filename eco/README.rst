@@ -19,6 +19,12 @@ File                    Contents
 ``bench/b0_runs.svh``   The B0 runs, included by the patched bench
 ``bench.mk``            Make rules of the B0 bench
 ``test_b0_model.py``    Test of the register model of A0 and B0
+``eco.mk``              Make rules of the metal-only ECOs of both levels
+``core_b0.eco``         Hand mapping of the core's B0 logic onto spares
+``map_patch.py``        Writes the core's patch from the mapping
+``eco_route.tcl``       Wires the spares of a routed layout and routes them
+``find_patch.py``       Patch from a whole-netlist comparison (top level)
+``check_tie_wires.py``  Check that no spare tie wire lies on V0 or M1
 ======================= =====================================================
 
 The register model is ``model/registers.py``. It takes the revision as an
@@ -139,7 +145,7 @@ No run reaches the age stall.
 State
 -----
 
-B0 is not built yet. What stands and what was seen:
+B0 is built at the partition only. What stands and what was seen:
 
 ================================ ===============================================
 Part                             State
@@ -159,13 +165,12 @@ B0 bench (``eco/bench.mk``)      Twelve runs at the top's ports. The sign-off
                                  ``age_b0`` fails on B0 (see below). The
                                  twelve runs take 76 s together, over the
                                  40 s that the sign-off command advises
-Core ECO (``eco/eco.mk``)        Fails. The age stall joins the spill stall
-                                 ahead of the read issue, a net that A0's
-                                 netlist does not have, so the patch taken from
-                                 the B0 netlist needs between 97 and 466 gates,
-                                 more than the spares near the spill registers
-                                 hold; routed, it missed setup by 799 ps, failed
-                                 equivalence and rerouted 946 nets (run R10)
+Core ECO (``eco/eco.mk``)        Routed on the A0 core from 18 spare gates
+                                 and 3 spare flops; equivalence, routing and
+                                 timing pass, and only the touched nets are
+                                 rerouted. The frozen check fails on M1, which
+                                 it also counts for the new ``VIA12`` of each
+                                 rewired pin (see "Core ECO" below)
 Tie wiring of A0                 ``make eco-tie-check`` passes on the layouts of
                                  run R10: no tie wire uses V0 or M1 at either
                                  level. It fails on a copy of the core's DEF
@@ -189,3 +194,116 @@ stays open and its mutants would survive, and ``age_b0`` stays in as a listed
 miss. The
 specification's spill priority (review cases DR-3 and R-3) needs a case that
 reaches it, or a decision that it is not needed.
+
+Core ECO
+--------
+
+The core's B0 logic is mapped by hand onto the spare group nearest the spill
+registers (``spare_27``, about 5 um from them), with one gate in ``spare_05``.
+``core_b0.eco`` holds the mapping. It names the A0 signals that the patch
+reads by their function of the registers (``~second_full``, ``first_load |
+reset``), and ``map_patch.py`` finds each one in the routed A0 netlist as a
+net that carries exactly that function, by simulating both netlists on 4,096
+random states. It then simulates A0 with the patch against the netlist
+synthesized from the B0 RTL, at every register input, macro input and output,
+and writes no patch if any point differs. You build the revised core with
+
+    make -f Makefile -f eco/b0.mk -f eco/eco.mk eco-core
+
+since the top Makefile does not include the two files. The patch, its mapping
+table and its log are written to ``build/b0/ldpc_core/`` (``patch.txt``,
+``mapping.txt``, ``patch.log``).
+
+The age stall holds back the read issue at the input of the issue gate that
+carries the open state and the column waits (``_37150_/C``), which had 137 ps
+of slack in A0, so the gate keeps driving its 16 loads. The spill stall of B0
+is rebuilt beside it for the new register, and ``eco_out[0]`` moves from its
+tie cell to an inverter on that register. Every input of the age logic on the
+issue path is the register's own output. The reset inputs take the nearest
+copy, and ``write_next`` the copy that feeds the fewest gates, so that no new
+load lands on the root of the reset tree or on the issue gate's own inputs.
+
+=================== ======== ========================= =======================
+Signal              Cell     Spare                     Inputs
+=================== ======== ========================= =======================
+layer end           NOR2x1   ``spare_27_NOR2x1_15``    write_valid, write_last
+its complement      INVx2    ``spare_27_INVx2_31``
+second age or end   OAI22x1  ``spare_27_OAI22x1_17``   second age, layer end
+first age or end    NAND2x1  ``spare_27_NAND2x1_14``   first age, layer end
+second full, aged   NOR2x1   ``spare_27_NOR2x1_5``     second_full, second age
+its complement      INVx2    ``spare_27_INVx2_20``
+aged entry          OAI22x1  ``spare_27_OAI22x1_7``    read_valid, both ages
+shift in            AOI22x1  ``spare_05_AOI22x1_27``   first_from_second, reset
+first enable, low   INVx2    ``spare_27_INVx2_10``     first_load | reset
+first age D         AO22x1   ``spare_27_AO22x1_19``
+second age D        AOI22x1  ``spare_27_AOI22x1_27``   second_load | reset
+write and full      AOI22x1  ``spare_27_AOI22x1_16``   write_valid, first_full
+layer end, full     NOR2x1   ``spare_27_NOR2x1_26``    write_last
+age stall, low      NAND2x1  ``spare_27_NAND2x1_25``
+issue open of B0    AO22x1   ``spare_27_AO22x1_9``     open and column waits
+spill block of B0   OAI22x1  ``spare_27_OAI22x1_28``   second_next, write_next
+spill stall D       AO22x1   ``spare_27_AO22x1_30``    reset
+``eco_out[0]``      INVx2    ``spare_27_INVx2_11``
+first_age           SDFHx1   ``spare_27_SDFHx1_24``
+second_age          SDFHx1   ``spare_27_SDFHx1_2``
+spill_stall         SDFHx1   ``spare_27_SDFHx1_0``
+=================== ======== ========================= =======================
+
+The flops keep their A0 names, their scan input and their scan enable. The
+equivalence check pairs them with the B0 registers by function, so it needs
+no name map.
+
+``eco_route.tcl`` cuts the spare inputs from their ties, routes the touched
+nets again (incremental global route, then detailed route), and writes the
+revised core to ``build/b0/ldpc_core/final/``. The router moves untouched
+neighbours and clock wires to make room, and neither FIXED wires nor
+dont_touch stop it, so every other routed net is made special for the
+detailed route, with its shapes copied as special wires, and gets its own
+wires back afterwards. The router's last check then reports each held via as
+a cut short on its own copy. Those markers are left out of the count, and
+the sign-off command's routing check runs afresh on the result. With every
+other net held, the pins of ``spare_27_NAND2x1_4`` and of
+``spare_27_AOI22x1_6`` beside it could not be reached, so the mapping names
+other spares for those gates.
+
+The revised core was built from the clean A0 layout of run R11 and read by
+the sign-off command (``signoff/ldpc_core_b0.toml``, with ``--only``):
+
+============================== ==================== ==========================
+Figure                         A0 (R11)             B0
+============================== ==================== ==========================
+Setup at SS, flow's extraction 26.7 ps              26.7 ps
+Hold at FF, flow's extraction  13.9 ps              13.9 ps
+Worst path through the issue   110.1 ps             29.5 ps
+gate, flow's extraction
+Setup, sign-off (func, SS)     36.6 ps              36.6 ps
+Hold, sign-off (func, FF)      13.3 ps              13.3 ps
+``eco_out[0]`` output setup    (tie)                92.8 ps
+Router violations              0                    0
+Nets rerouted                  -                    38, all touched by the
+                                                    patch
+============================== ==================== ==========================
+
+Equivalence with the B0 netlist passes (8,580 of 8,580 registers' next
+states, 103 outputs, 600 macro inputs), the rtl check proves the same against
+the B0 RTL, and placement, grid, macros, routing, structure, parasitics, slack
+and electrical pass too. The clock check fails
+on the port skew at SS (54.6 ps, at most 50), as it does on A0 (54.8 ps in
+R11). The frozen check fails on M1 alone:
+
+.. code-block:: text
+
+   FAIL  frozen       6 of 7 items passed
+           fail layer/M1: 37 changes: _08411_ (VIA12 new at 30.375 72.675), ...
+   figures: cells_added=0 cells_removed=1 cells_resized=0 cells_moved=0 nets_rerouted=38
+
+No net has an M1 wire (0 um in the route) and V0 is unchanged, so these are
+the ``VIA12`` of the rewired pins and tie wires, which the check counts as M1
+because the via's bottom enclosure is drawn on M1. ``make xor``
+finds no M1 area changed (0 XOR shapes) but 18 more M1 shapes, those
+enclosures, and fails on the count. No rule that accepts a via on a spare pin
+and still holds M1 exists in either check yet. The tie cell that drove
+``eco_out[0]`` stays in place with its output open. ``make eco-core`` also
+writes the revised core's GDS, LEF and Liberty views at SS, FF and TT, which
+were not compared with A0's. The gate-level bench check and the top ECO were
+not run.

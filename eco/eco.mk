@@ -41,10 +41,15 @@ $(B0_DIR)/%/spares/netlist.v: $(B0_DIR)/rtl.done tools/eco_synth.tcl flow/core/s
 	  threads=$(ECO_THREADS) 2>&1 | tee $(dir $@)synth.log
 	mv $(dir $@)$*.v $@
 
-# Take the patch: the B0 logic that the A0 netlist lacks, as spare gates and rewired pins
-$(B0_CORE)/patch.txt: $(B0_CORE)/spares/netlist.v $(A0_CORE_FINAL)/ldpc_core.v eco/find_patch.py
-	set -o pipefail; $(PYTHON) eco/find_patch.py --liberty $(ECO_LIBERTY) --base $(A0_CORE_FINAL)/ldpc_core.v --revised $< \
-	  --top ldpc_core --hold scan_en=0 --spare-flop $(SPARE_FLOP) --out $@ 2>&1 | tee $(B0_CORE)/patch.log
+# Take the core's patch from its hand mapping onto the spares nearest the spill registers
+# The patched A0 netlist is simulated against the B0 netlist, and any differing point stops the rule.
+$(B0_CORE)/patch.txt: eco/core_b0.eco eco/map_patch.py eco/find_patch.py $(B0_CORE)/synth/ldpc_core.v \
+  $(A0_CORE_FINAL)/ldpc_core.v $(A0_CORE_FINAL)/ldpc_core.def
+	@mkdir -p $(dir $@)
+	set -o pipefail; $(PYTHON) eco/map_patch.py --liberty $(ECO_LIBERTY) --base $(A0_CORE_FINAL)/ldpc_core.v \
+	  --def $(A0_CORE_FINAL)/ldpc_core.def --revised $(B0_CORE)/synth/ldpc_core.v --mapping eco/core_b0.eco \
+	  --top ldpc_core --hold scan_en=0 --anchor 'u_spill_buffer.*full*' --out $@ --table $(B0_CORE)/mapping.txt \
+	  2>&1 | tee $(B0_CORE)/patch.log || { rm -f $@; exit 1; }
 
 $(B0_TOP)/patch.txt: $(B0_TOP)/spares/netlist.v $(A0_TOP_FINAL)/ldpc_top.v eco/find_patch.py
 	set -o pipefail; $(PYTHON) eco/find_patch.py --liberty $(ECO_LIBERTY) --base $(A0_TOP_FINAL)/ldpc_top.v --revised $< \

@@ -37,6 +37,7 @@ proc distance {a b} {
 set gates [dict create]
 set rewires {}
 set splits {}
+set fixed [dict create]
 set file [open $::env(PATCH)]
 foreach line [split [read $file] \n] {
   set words [split [string trim $line]]
@@ -55,6 +56,9 @@ foreach line [split [read $file] \n] {
     }
     split {
       lappend splits [lrange $words 1 end]
+    }
+    spare {
+      dict set fixed [lindex $words 1] [lindex $words 2]
     }
   }
 }
@@ -169,6 +173,19 @@ foreach rewire $rewires {
 set chosen [dict create]
 set mapping [open $final_dir/eco_mapping.txt w]
 puts $mapping [format "%-4s %-8s %-24s %-28s %10s %10s" gate cell register spare "to wires" "to anchor"]
+
+# Take the spares that the patch names
+dict for {id name} $fixed {
+  set cell [dict get $gates $id cell]
+  set inst [[block] findInst $name]
+  if {$inst eq "NULL" || ![dict exists $free $cell] || [lsearch -exact [dict get $free $cell] $inst] < 0} {
+    error "spare $name for gate $id is not a free $cell"
+  }
+  dict set free $cell [lsearch -all -inline -not -exact [dict get $free $cell] $inst]
+  dict set chosen $id $inst
+  puts $mapping [format "%-4s %-8s %-24s %-28s %10s %8.1f um" $id $cell [dict get $gates $id register] \
+                   $name named [distance [location $inst] $anchor]]
+}
 while {[dict size $chosen] < [dict size $gates]} {
   set best ""
   set best_count -1
@@ -352,21 +369,75 @@ dict for {name net} $touched {
 puts "[dict size $touched] nets to route again: [lsort [dict keys $touched]]"
 global_route -end_incremental
 
+# Hold the wires of every other net
+# The router moves untouched neighbours and clock wires to make room, and neither FIXED wires nor dont_touch
+# stop it. Every other routed net is therefore made special for the detailed route, with its shapes copied
+# as special wires, and gets its own wires back afterwards.
+set held {}
+set shape [odb::dbShape]
+set walker [odb::dbWireShapeItr]
+foreach net [[block] getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set copy [odb::dbSWire_create $net ROUTED]
+  $walker begin $wire
+  while {[$walker next $shape]} {
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] x y
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      odb::dbSBox_create $copy $via $x $y NONE
+    } else {
+      odb::dbSBox_create $copy [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  $net setSpecial
+  lappend held $net
+}
+puts "[llength $held] other nets held as special wires"
+
 set violations_file $final_dir/eco_route_drc.rpt
 file delete -force $violations_file
 detailed_route -output_drc $violations_file -droute_end_iter 64 -droute_time_limit $route_time_limit -verbose 1
 
+# Count the violations
+# The last check sees each held via twice, as its wire and as its copy, and reports a cut short with that
+# net alone as its source. Such a marker is left out; a short between two nets names both.
 set violations 0
+set copies 0
 if {[file exists $violations_file]} {
   set file [open $violations_file]
-  foreach line [split [read $file] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
+  set lines [split [read $file] \n]
+  close $file
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [string trim [lindex $lines $index]]
+    if {![string match "violation type:*" $line]} {
+      continue
+    }
+    set sources [regexp -all -inline {net:\S+} [lindex $lines [expr {$index + 1}]]]
+    if {$line eq "violation type: Cut Short" && [llength $sources] == 1} {
+      incr copies
+    } else {
       incr violations
     }
   }
-  close $file
 }
-puts "detailed route after the revision: $violations violations"
+puts "detailed route after the revision: $violations violations ($copies cut markers of held vias on their own copies left out)"
+
+# Give the held nets back their own wires
+foreach net $held {
+  foreach copy [$net getSWires] {
+    odb::dbSWire_destroy $copy
+  }
+  $net clearSpecial
+}
 if {$violations > 0} {
   error "$violations violations after the revision's routing, see $violations_file"
 }

@@ -1,0 +1,403 @@
+#!/usr/bin/env python3
+"""Patch from a hand mapping onto spare cells"""
+
+import argparse
+import math
+import re
+import sys
+from collections import defaultdict
+
+from find_patch import MASK, Model, Netlist, base_cell, expression, random_word, read_liberty, register_key
+
+SCAN_PINS = ("CLK", "SE", "SI")
+
+
+# Mapping file
+
+def read_mapping(path):
+    mapping = {"defines": {}, "signals": {}, "gates": {}, "flops": {}, "splits": [], "rewires": [], "ports": []}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            kind, rest = words[0], words[1:]
+            where = f"{path}:{number}"
+            if kind == "define":
+                mapping["defines"][rest[0]] = (" ".join(rest[1:]), where)
+            elif kind == "signal":
+                choice = "early"
+                if rest[1] in ("early", "near", "quiet"):
+                    choice = rest.pop(1)
+                mapping["signals"][rest[0]] = (" ".join(rest[1:]), where)
+                mapping.setdefault("choices", {})[rest[0]] = choice
+            elif kind in ("gate", "flop"):
+                pins = dict(item.split("=", 1) for item in rest[2:])
+                spare = pins.pop("spare", None)
+                key = "cell" if kind == "gate" else "register"
+                mapping[kind + "s"][rest[0]] = {key: rest[1], "pins": pins, "spare": spare, "where": where}
+            elif kind == "split":
+                mapping["splits"].append((rest[0], rest[1]))
+            elif kind == "rewire":
+                mapping["rewires"].append((rest[0], rest[1], rest[2]))
+            elif kind == "port":
+                mapping["ports"].append((rest[0], rest[1]))
+            else:
+                sys.exit(f"map_patch: {where}: unknown line kind {kind}")
+    return mapping
+
+
+def evaluate(text, names, where):
+    """Level of an expression over registers and definitions"""
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_.\[\]]*|[~&|^()]|\S", text)
+    code = []
+    for token in tokens:
+        if token in "~&|^()":
+            code.append(token)
+        elif token in names:
+            code.append(f"names[{token!r}]")
+        else:
+            sys.exit(f"map_patch: {where}: {token} is neither a register of the base nor a definition")
+    return eval(" ".join(code), {"names": names}) & MASK
+
+
+# Placement of the base
+
+def read_placement(path):
+    places = {}
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if inside:
+                match = re.match(r"\s*-\s+(\S+)\s+(\S+).*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if match:
+                    name = match.group(1).replace("\\", "")
+                    places[name] = (int(match.group(3)) / 1000.0, int(match.group(4)) / 1000.0)
+    return places
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--base", required=True, help="netlist of the routed base layout")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the routed base layout")
+    parser.add_argument("--revised", required=True, help="netlist synthesized from the revised RTL")
+    parser.add_argument("--mapping", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--hold", nargs="*", default=[], help="PORT=0|1 held in function")
+    parser.add_argument("--anchor", required=True, help="instances that the spares are taken near, * allowed")
+    parser.add_argument("--skip", nargs="*", default=["scan_out*"], help="outputs not compared")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--table", required=True, help="mapping table to write")
+    arguments = parser.parse_args()
+
+    mapping = read_mapping(arguments.mapping)
+    library = read_liberty(arguments.liberty)
+    holds = {}
+    for item in arguments.hold:
+        port, level = item.split("=")
+        holds[port] = MASK if level == "1" else 0
+
+    # Read both netlists
+    print(f"map_patch: reading {arguments.base}", flush=True)
+    base_netlist = Netlist(arguments.base, arguments.top)
+    base = Model(base_netlist, library, holds)
+    print(f"map_patch: base: {len(base.gates)} gates, {len(base.registers)} registers", flush=True)
+    revised = Model(Netlist(arguments.revised, arguments.top), library, holds)
+    print(f"map_patch: revised {arguments.revised}: {len(revised.gates)} gates, {len(revised.registers)} registers",
+          flush=True)
+    places = read_placement(arguments.def_file)
+
+    # Evaluate the definitions and signals on the registers' sampled states
+    names = {}
+    for name in base.registers:
+        key = register_key(name)
+        names[key] = random_word(f"register:{key}")
+    for name, (text, where) in mapping["defines"].items():
+        names[name] = evaluate(text, names, where)
+    signal_levels = {}
+    for name, (text, where) in mapping["signals"].items():
+        signal_levels[name] = evaluate(text, names, where)
+
+    # Locate the anchor
+    pattern = re.compile("^" + re.escape(arguments.anchor).replace(r"\*", ".*") + "$")
+    anchor_places = [place for name, place in places.items() if pattern.match(name)]
+    if not anchor_places:
+        sys.exit(f"map_patch: no instance matches {arguments.anchor}")
+    anchor = (sum(x for x, y in anchor_places) / len(anchor_places), sum(y for x, y in anchor_places) / len(anchor_places))
+    print(f"map_patch: anchor {arguments.anchor}: {len(anchor_places)} instances around "
+          f"({anchor[0]:.1f}, {anchor[1]:.1f}) um")
+
+    def gap(place):
+        return math.hypot(place[0] - anchor[0], place[1] - anchor[1])
+
+    # Logic depth of each net of the base
+    depth = defaultdict(int)
+    for item in base.order:
+        if isinstance(item, tuple):
+            depth[item[1]] = depth[base.assigned[item[1]]]
+            continue
+        pins, outputs, compiled = base.gates[item]
+        level = 1 + max((depth[net] for pin, net in pins.items() if pin not in outputs), default=0)
+        for net in outputs.values():
+            depth[net] = level
+
+    # Gates behind each net, up to a register or a port
+    behind = defaultdict(int)
+    for item in reversed(base.order):
+        if isinstance(item, tuple):
+            source = base.assigned[item[1]]
+            behind[source] = max(behind[source], behind[item[1]])
+            continue
+        pins, outputs, compiled = base.gates[item]
+        level = 1 + max((behind[net] for net in outputs.values()), default=0)
+        for pin, net in pins.items():
+            if pin not in outputs:
+                behind[net] = max(behind[net], level)
+
+    # Find each signal's net
+    # Of the nets that carry a signal, the shallowest is read, since the copies behind buffers arrive later,
+    # and of those the one driven nearest the anchor. A signal marked near takes the nearest copy instead,
+    # which keeps new loads off the root of a tree such as the reset's, and one marked quiet takes the copy
+    # with the fewest gates behind it, which keeps a slow load off the copies that feed long paths. A split or rewired net must be the root of its copies,
+    # since the change must reach every copy.
+    by_level = defaultdict(list)
+    for net, level in base.value.items():
+        if net in base.ties or net.startswith("1'b") or level in (0, MASK):
+            continue
+        by_level[level].append(net)
+    split_targets = {target for target, gate in mapping["splits"]}
+    rewired = {output for output, pin_signal, gate in mapping["rewires"]}
+    pin_signals = {pin_signal for output, pin_signal, gate in mapping["rewires"]}
+    signal_nets = {}
+    for name, level in signal_levels.items():
+        nets = by_level.get(level, [])
+        if not nets:
+            sys.exit(f"map_patch: no net of the base carries {name} ({mapping['signals'][name][1]})")
+        if name in pin_signals:
+            continue
+        if name in split_targets or name in rewired:
+            roots = []
+            for net in nets:
+                driver = base.driver.get(net)
+                inputs = []
+                if driver and driver[0] in base.gates:
+                    pins, outputs, compiled = base.gates[driver[0]]
+                    inputs = [other for pin, other in pins.items() if pin not in outputs]
+                if not any(other in nets for other in inputs):
+                    roots.append(net)
+            if len(roots) != 1:
+                sys.exit(f"map_patch: split signal {name} has {len(roots)} root nets: {roots[:6]}")
+            signal_nets[name] = roots[0]
+        else:
+            def rank(net):
+                driver = base.driver.get(net)
+                place = places.get(driver[0]) if driver else None
+                distance = gap(place) if place else 1e9
+                if mapping["choices"][name] == "near":
+                    return (distance, depth[net], net)
+                if mapping["choices"][name] == "quiet":
+                    return (behind[net], distance, net)
+                return (depth[net], distance, net)
+            signal_nets[name] = min(nets, key=rank)
+        print(f"map_patch: signal {name}: net {signal_nets[name]} at depth {depth[signal_nets[name]]} "
+              f"({len(nets)} nets carry it)")
+
+    # Find the rewired pins: the input of the signal's driver that carries the pin's signal
+    rewire_pins = []
+    for output, pin_signal, gate in mapping["rewires"]:
+        driver = base.driver.get(signal_nets[output])
+        if not driver or driver[0] not in base.gates:
+            sys.exit(f"map_patch: the net of {output} has no gate as its driver")
+        pins, outputs, compiled = base.gates[driver[0]]
+        matching = [pin for pin, net in pins.items() if pin not in outputs and base.value[net] == signal_levels[pin_signal]]
+        if len(matching) != 1:
+            sys.exit(f"map_patch: {len(matching)} inputs of {driver[0]} carry {pin_signal}")
+        signal_nets[pin_signal] = pins[matching[0]]
+        rewire_pins.append((driver[0], matching[0], pins[matching[0]], gate))
+        print(f"map_patch: rewire {driver[0]}/{matching[0]} from {pin_signal} ({pins[matching[0]]}) to {gate}")
+
+    # Check that no net the patch reads lies behind a changed net, whose level the patch changes
+    for target in split_targets | rewired:
+        behind = base.fanout(signal_nets[target])
+        for name, net in signal_nets.items():
+            if name != target and net in behind:
+                sys.exit(f"map_patch: signal {name} ({net}) lies behind the split net {signal_nets[target]}")
+
+    # Free spares, by group
+    free = defaultdict(list)
+    for name, (cell, pins) in base_netlist.instances.items():
+        match = re.match(r"^(spare_\d+)_([A-Za-z0-9]+)_\d+$", name)
+        if not match:
+            continue
+        kind = library[base_cell(cell)]
+        tied = all(re.match(r"^spare_\d+_tie_low$", net) for pin, net in pins.items()
+                   if pin in kind["inputs"] and pin not in SCAN_PINS)
+        if tied and name in places:
+            free[match.group(2)].append((gap(places[name]), name, match.group(1)))
+    for cell in free:
+        free[cell].sort()
+
+    # Take each gate's spare from the nearest group that still has one of its type
+    group_gaps = defaultdict(lambda: 1e9)
+    for cell, items in free.items():
+        for distance, name, group in items:
+            group_gaps[group] = min(group_gaps[group], distance)
+    chosen = {}
+    cells_of = {}
+    for name, gate in mapping["gates"].items():
+        cells_of[name] = gate["cell"]
+    for name in mapping["flops"]:
+        cells_of[name] = "SDFHx1"
+    # A gate may name its spare, to spread the pins of a crowded group
+    named = {}
+    for kind in ("gates", "flops"):
+        for name, item in mapping[kind].items():
+            if item["spare"]:
+                named[name] = item["spare"]
+    for name, spare in named.items():
+        picks = [item for item in free.get(cells_of[name], []) if item[1] == spare]
+        if not picks:
+            sys.exit(f"map_patch: {spare} is not a free {cells_of[name]} for {name}")
+        free[cells_of[name]].remove(picks[0])
+        chosen[name] = picks[0]
+    for name, cell in cells_of.items():
+        if name in chosen:
+            continue
+        if not free.get(cell):
+            sys.exit(f"map_patch: no free spare {cell} left for {name}")
+        pick = min(free[cell], key=lambda item: (group_gaps[item[2]], item[0], item[1]))
+        free[cell].remove(pick)
+        chosen[name] = pick
+
+    # Sources of the gate inputs
+    def source(text, where):
+        if text == "tie":
+            return ("tie", "0")
+        if text.startswith("old:"):
+            signal = text[4:]
+            if signal not in split_targets:
+                sys.exit(f"map_patch: {where}: {signal} is not split")
+            return ("old", signal_nets[signal])
+        if text in cells_of:
+            return ("gate", text)
+        if text in signal_nets:
+            return ("net", signal_nets[text])
+        sys.exit(f"map_patch: {where}: {text} is neither a gate, a flop nor a signal")
+
+    inputs = {}
+    for name, gate in mapping["gates"].items():
+        kind = library[gate["cell"]]
+        if sorted(gate["pins"]) != sorted(kind["inputs"]):
+            sys.exit(f"map_patch: {gate['where']}: {gate['cell']} has inputs {kind['inputs']}")
+        inputs[name] = {pin: source(text, gate["where"]) for pin, text in gate["pins"].items()}
+    for name, flop in mapping["flops"].items():
+        if sorted(flop["pins"]) != ["D"]:
+            sys.exit(f"map_patch: {flop['where']}: a spare flop takes D alone, scan stays as it is")
+        inputs[name] = {"D": source(flop["pins"]["D"], flop["where"])}
+
+    # Simulate the patched base
+    levels = {}
+    flop_states = {}
+    for name, flop in mapping["flops"].items():
+        flop_states[name] = random_word(f"register:{flop['register']}")
+        levels[name] = ~flop_states[name] & MASK
+
+    def level_of(item, trail=()):
+        kind, value = item
+        if kind == "tie":
+            return 0
+        if kind in ("net", "old"):
+            return base.value[value]
+        if value in levels:
+            return levels[value]
+        if value in trail:
+            sys.exit(f"map_patch: gates {list(trail)} form a loop")
+        gate = mapping["gates"][value]
+        kind_of = library[gate["cell"]]
+        pins = {pin: level_of(inputs[value][pin], trail + (value,)) for pin in inputs[value]}
+        output, function = next(iter(kind_of["outputs"].items()))
+        compiled = eval("lambda v, MASK=MASK: " + expression(function))
+        levels[value] = compiled(pins) & MASK
+        return levels[value]
+
+    for name in mapping["gates"]:
+        level_of(("gate", name))
+    overrides = {}
+    for target, gate in mapping["splits"]:
+        overrides[signal_nets[target]] = levels[gate]
+    for instance, pin, old_net, gate in rewire_pins:
+        pins, outputs, compiled = base.gates[instance]
+        inputs_now = {other: base.value[net] for other, net in pins.items() if other not in outputs}
+        inputs_now[pin] = levels[gate]
+        for output, net in outputs.items():
+            overrides[net] = compiled[output](inputs_now) & MASK
+    trial = base.simulate(overrides)
+
+    # Compare every register input, macro input and output with the revised netlist
+    skipped = [re.compile("^" + re.escape(item).replace(r"\*", ".*") + "$") for item in arguments.skip]
+    base_points = base.points()
+    ports = dict(mapping["ports"])
+    flop_keys = {flop["register"]: name for name, flop in mapping["flops"].items()}
+    compared = 0
+    differing = []
+    for point, (owner, net) in sorted(revised.points().items()):
+        key, pin = point
+        if key == "port" and any(item.match(pin) for item in skipped):
+            continue
+        if key == "port" and pin in ports:
+            mine = levels[ports[pin]]
+        elif key in flop_keys:
+            mine = level_of(inputs[flop_keys[key]][pin]) if pin in inputs[flop_keys[key]] else None
+        elif point in base_points:
+            mine = trial[base_points[point][1]]
+        else:
+            sys.exit(f"map_patch: {key}/{pin} of the revised netlist is neither in the base nor in the mapping")
+        compared += 1
+        if mine is None or mine != revised.value[net]:
+            differing.append(f"{key}/{pin}")
+    print(f"map_patch: {compared} points compared with the revised netlist over {MASK.bit_length()} samples, "
+          f"{len(differing)} differ")
+    if differing:
+        sys.exit(f"map_patch: the patched base differs from the revised netlist at {differing[:10]}")
+
+    # Write the patch
+    with open(arguments.out, "w") as handle:
+        for target, gate in mapping["splits"]:
+            handle.write(f"split {signal_nets[target]} {gate}\n")
+        for name in cells_of:
+            if name in mapping["gates"]:
+                output = next(iter(library[cells_of[name]]["outputs"]))
+                register = "-"
+            else:
+                output, register = "QN", mapping["flops"][name]["register"]
+            pins = " ".join(f"{pin}={kind}:{value}" for pin, (kind, value) in sorted(inputs[name].items()))
+            handle.write(f"gate {name} {cells_of[name]} {output} {register} {pins}\n")
+            handle.write(f"spare {name} {chosen[name][1]}\n")
+        for instance, pin, old_net, gate in rewire_pins:
+            handle.write(f"rewire {instance} {pin} {old_net} gate:{gate}\n")
+        for port, gate in mapping["ports"]:
+            handle.write(f"rewire port {port} {port} gate:{gate}\n")
+
+    with open(arguments.table, "w") as handle:
+        handle.write(f"{'gate':<16} {'cell':<8} {'spare':<22} {'group':<9} {'to anchor':>9}  inputs\n")
+        for name in cells_of:
+            distance, spare, group = chosen[name]
+            pins = " ".join(f"{pin}={value}" for pin, (kind, value) in sorted(inputs[name].items()))
+            handle.write(f"{name:<16} {cells_of[name]:<8} {spare:<22} {group:<9} {distance:7.1f} um  {pins}\n")
+    counts = defaultdict(int)
+    for name, cell in cells_of.items():
+        counts[cell] += 1
+    groups = sorted({group for distance, spare, group in chosen.values()})
+    print(f"map_patch: {len(cells_of)} spares ({', '.join(f'{n} {c}' for c, n in sorted(counts.items()))}) "
+          f"in {', '.join(groups)}, written to {arguments.out}")
+    print(open(arguments.table).read(), end="")
+
+
+if __name__ == "__main__":
+    main()
