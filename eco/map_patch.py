@@ -175,6 +175,7 @@ def main():
     rewired = {output for output, pin_signal, gate in mapping["rewires"]}
     pin_signals = {pin_signal for output, pin_signal, gate in mapping["rewires"]}
     signal_nets = {}
+    signal_roots = {}
     for name, level in signal_levels.items():
         nets = by_level.get(level, [])
         if not nets:
@@ -191,9 +192,11 @@ def main():
                     inputs = [other for pin, other in pins.items() if pin not in outputs]
                 if not any(other in nets for other in inputs):
                     roots.append(net)
-            if len(roots) != 1:
+            # Repair may copy the gate of a rewired signal, and each copy's root is then rewired alike.
+            if len(roots) != 1 and not (name in rewired and name not in split_targets and roots):
                 sys.exit(f"map_patch: split signal {name} has {len(roots)} root nets: {roots[:6]}")
             signal_nets[name] = roots[0]
+            signal_roots[name] = sorted(roots)
         else:
             def rank(net):
                 driver = base.driver.get(net)
@@ -211,23 +214,26 @@ def main():
     # Find the rewired pins: the input of the signal's driver that carries the pin's signal
     rewire_pins = []
     for output, pin_signal, gate in mapping["rewires"]:
-        driver = base.driver.get(signal_nets[output])
-        if not driver or driver[0] not in base.gates:
-            sys.exit(f"map_patch: the net of {output} has no gate as its driver")
-        pins, outputs, compiled = base.gates[driver[0]]
-        matching = [pin for pin, net in pins.items() if pin not in outputs and base.value[net] == signal_levels[pin_signal]]
-        if len(matching) != 1:
-            sys.exit(f"map_patch: {len(matching)} inputs of {driver[0]} carry {pin_signal}")
-        signal_nets[pin_signal] = pins[matching[0]]
-        rewire_pins.append((driver[0], matching[0], pins[matching[0]], gate))
-        print(f"map_patch: rewire {driver[0]}/{matching[0]} from {pin_signal} ({pins[matching[0]]}) to {gate}")
+        for root in signal_roots[output]:
+            driver = base.driver.get(root)
+            if not driver or driver[0] not in base.gates:
+                sys.exit(f"map_patch: the net of {output} has no gate as its driver")
+            pins, outputs, compiled = base.gates[driver[0]]
+            matching = [pin for pin, net in pins.items()
+                        if pin not in outputs and base.value[net] == signal_levels[pin_signal]]
+            if len(matching) != 1:
+                sys.exit(f"map_patch: {len(matching)} inputs of {driver[0]} carry {pin_signal}")
+            signal_nets.setdefault(pin_signal, pins[matching[0]])
+            rewire_pins.append((driver[0], matching[0], pins[matching[0]], gate))
+            print(f"map_patch: rewire {driver[0]}/{matching[0]} from {pin_signal} ({pins[matching[0]]}) to {gate}")
 
     # Check that no net the patch reads lies behind a changed net, whose level the patch changes
     for target in split_targets | rewired:
-        behind = base.fanout(signal_nets[target])
-        for name, net in signal_nets.items():
-            if name != target and net in behind:
-                sys.exit(f"map_patch: signal {name} ({net}) lies behind the split net {signal_nets[target]}")
+        for root in signal_roots[target]:
+            behind = base.fanout(root)
+            for name, net in signal_nets.items():
+                if name != target and net in behind:
+                    sys.exit(f"map_patch: signal {name} ({net}) lies behind the split net {root}")
 
     # Free spares, by group
     free = defaultdict(list)
