@@ -20,24 +20,24 @@ The clocks are asynchronous to each other. In ``shift`` mode each runs at
 100 MHz. Port budgets count from the mean clock arrival at the block's
 registers, so the chip's tree is balanced to the block's insertion delay,
 measured on the routed top from its extracted wires by the own clock-tree
-check (run R11):
+check (run R13):
 
 ============ ===================== ===================== ================
 Clock        Late at SS            Early at FF           Registers
 ============ ===================== ===================== ================
-clk_dec      614 to 694 ps, mean   275 to 321 ps, mean   2,623 of the top
-             658 ps                303 ps
-clk_tx       203 to 223 ps, mean   99 to 118 ps, mean    514
-             210 ps                106 ps
-clk_reg      199 to 202 ps, mean   89 to 92 ps, mean     87
-             201 ps                91 ps
+clk_dec      639 to 703 ps, mean   296 to 339 ps, mean   2,623 of the top
+             668 ps                320 ps
+clk_tx       294 to 311 ps, mean   141 to 151 ps, mean   514
+             302 ps                146 ps
+clk_reg      226 to 229 ps, mean   99 to 104 ps, mean    87
+             228 ps                103 ps
 ============ ===================== ===================== ================
 
 The partitions' own registers are clocked through their ``clk_dec`` pins,
-which the top's tree reaches at 321 to 324 ps (SS) and 149 to 159 ps (FF),
-with 313 to 390 ps (mean 336 ps) and 142 to 179 ps inside each partition.
-The queue SRAMs' clock pins are reached at 572 to 581 ps and the output
-buffer's at 557 ps (SS).
+which the top's tree reaches at 331 to 341 ps (SS) and 157 to 173 ps (FF),
+with 327 to 383 ps (mean 361 ps) and 146 to 176 ps inside each partition.
+The queue SRAMs' clock pins are reached at 599 to 681 ps and the output
+buffer's at 575 ps (SS).
 
 ============ ================= =========== ==========================
 Interface    Ports             Clock       Budget each way
@@ -66,7 +66,7 @@ it starts later, hold ``rst_dec_n`` low until three ``clk_reg`` cycles after
 reset ends. The decoder side takes no register request for 47 ``clk_dec``
 cycles after ``rst_dec_n`` rises, so a request raised then waits. The
 four-state runs of both final netlists show every control output known after
-8-cycle resets released in each order (run R11).
+8-cycle resets released in each order (run R13).
 
 Bring-up
 --------
@@ -98,16 +98,18 @@ Chains    Scan ports          Clock      Flops    Output      Where
 19        scan_in/out[19]     clk_reg    87       inverted    Top
 ========= =================== ========== ======== =========== ======================
 
-The lengths and polarities are those of the layouts of run R11, and the scan
+The lengths and polarities are those of the layouts of run R13, and the scan
 shift simulation of the final netlists (``make scan-shift-final``) checks them
 end to end from the top's ports; the flow writes them to ``chains.txt``
 beside each placed layout.
 
 Set ``scan_mode`` and ``scan_en`` to 1 to shift; ``scan_mode`` also holds the
-synchronized resets inactive. Note that the chain ends are not placed at their
-scan pins: the first and last flops of chains 16 and 17 lie in the LLR queue
-and the output buffer, up to 549 um from their pins (run R11). Shift at
-100 MHz meets timing with that length.
+synchronized resets inactive. Chains 16 and 17 begin and end in the output
+slice, within 6 um of their scan pins. Chains 18 and 19 hold the ``clk_tx``
+and ``clk_reg`` flops, none of which lie near the south scan pins, so their
+ends are up to 472 um away, and chains 0 to 15 pass from the block's scan pins
+straight to the partitions' (run R13). Shift at 100 MHz meets timing with
+those lengths.
 
 Power
 -----
@@ -130,14 +132,14 @@ each partition and 2.0% at the top, with the SRAMs taken at 3 mW (256 x 64)
 and 5 mW (256 x 128).
 
 ============================================ ================== ==================
-Drop (run R11)                               VDD                VSS
+Drop (run R13)                               VDD                VSS
 ============================================ ================== ==================
-Partition, its own sign-off run              0.34%              0.40%
-Top, sign-off run (worst at the output       1.71%              1.60%
+Partition, its own sign-off run              0.34%              0.41%
+Top, sign-off run (worst at the output       1.52%              1.31%
 slice by the south pins)
-Top, at the partition pins, each             1.09%              1.55%
+Top, at the partition pins, each             1.14%              1.54%
 partition's current shared over its pins
-Partition pins with the partition's own      1.49%              1.94%
+Partition pins with the partition's own      1.56%              1.96%
 drop
 ============================================ ================== ==================
 
@@ -150,14 +152,16 @@ and sets of ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``,
 ``AO22x1``, two ``INVx2`` and two ``BUFx2``. Every spare input is tied to its
 group's tie cell on M2 or above, and no tie wire uses M1, so a change can cut
 it from V1 up. The spare flops are clocked from the ungated ``clk_dec`` and
-stitched into the chains. On the final layouts of run R11 the spares take
-3.21% of the partition's cell area and 3.20% of the top's, and no row point
-is more than 22.3 um (partition) or 22.7 um (top) from a group.
+stitched into the chains. On the final layouts of run R13 the spares take
+3.23% of the partition's cell area and 2.84% of the top's, under the top's
+3% share because of the hold buffers added on its routed wires, and no row
+point is more than 22.3 um (partition) or 22.7 um (top) from a group.
 
 Revision B0
 -----------
 
-B0 is planned as a metal-only stepping of A0 and is not built yet (see
+B0 is a metal-only stepping of A0. Its partition is built by ECO on the A0
+partition but is not signed off (run R14), and its top is not built yet (see
 ``eco/README.rst``). At the ports and registers it changes only these:
 
 =================== ==============================================================
@@ -181,6 +185,6 @@ driving cell), the final netlist, SPEF at each corner, the SDC of the
 ``func`` and ``shift`` modes, and the constraint files that they read. It
 checks the Liberty views against the netlist and fails on any view missing.
 The top's Liberty view times the block as a whole, with the partitions inside
-it. Its clock-to-output figures at SS (run R11) are 734 to 1,020 ps on
-``clk_dec``, 347 to 573 ps on ``clk_reg`` and 363 to 508 ps on ``clk_tx``, at
+it. Its clock-to-output figures at SS (run R13) are 757 to 1,016 ps on
+``clk_dec``, 338 to 667 ps on ``clk_reg`` and 393 to 727 ps on ``clk_tx``, at
 the tables' first slew and load.

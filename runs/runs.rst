@@ -28,12 +28,15 @@ R11    ldpc_core  clean sign-off  +36.6    0       +13.3  0          0     23,33
 R11    ldpc_top   clean sign-off  +0.7     0       +13.8  0          0     129,531      ``r11_clean_signoff.rst``
 R12    ldpc_core  timing, clocks  +37.8    0       +10.5  0          0     23,337       ``r12_port_skew.rst``
 R12    ldpc_top   timing, clocks  +20.7    0       +15.1  0          0     129,531      ``r12_port_skew.rst``
+R13    ldpc_core  signed off      +37.8    0       +10.5  0          0     23,337       ``r13_clean_signoff.rst``
+R13    ldpc_top   signed off      +20.7    0       +15.1  0          0     129,531      ``r13_clean_signoff.rst``
+R14    B0 core    ECO, sign-off   -4.9     -22.1   +10.4  0          0     23,337       ``r14_b0_core.rst``
 ====== ========== =============== ======== ======= ====== ========== ===== ============ ================================
 
 Synthesis slacks are with ideal clocks and fan-out wires before repair; placed
 slacks with ideal clocks after repair. The top's area is its core area with the
 four partitions. R04's slacks are on global-route estimates after the
 clock tree, since extraction refuses a layout with shorts; R05's and R08's are
-extracted by the flow, R07's, R09's, R11's and R12's are the sign-off command's, R10's
+extracted by the flow, R07's and R09's and those from R11 on are the sign-off command's, R10's
 the flow's on the extracted wires of the kept layout. DRC counts
 are the router's. From R07 on the area is the die's.
