@@ -70,7 +70,20 @@ placement for a growth of 1.60: the top's other cells grew 1.73 times. A
 trial with the growth set to 1.85 put 25 cells in each group (3.89 um2
 against an aim of 3.60 um2, since a group grows by whole cells) and read
 3.68%, over the 3.5% bound, and the changed placement left setup at -51.2 ps
-after the route repair in the flow. It was not kept. The groups need a size
-that lands between the bounds, and a placement that still meets timing.
+after the route repair in the flow. A second trial at 1.75 put 23 cells in
+each group (3.46 um2) and read 3.24%, with setup +17.3 ps and hold +20.7 ps in
+the flow, and the top's other own checks passed as in R13 (ports aside). Flat
+timing then missed in func mode at SS, on a path that R13 met by 2.9 ps:
+
+.. code-block:: text
+
+   Startpoint: out_ready (input port clocked by clk_dec)
+   Endpoint: u_output_slice.out_data[7]$_DFFE_PP_
+   -7.0   slack (VIOLATED)
+
+That trial was not kept either, and its sign-off run was stopped after flat
+timing had failed. The input path from ``out_ready`` into the output slice has
+too little margin for the placement's changes, which makes it the next
+target ahead of the spares.
 
 The ports check is the known miss of ``signoff/pending``.
