@@ -166,11 +166,15 @@ B0 bench (``eco/bench.mk``)      Twelve runs at the top's ports. The sign-off
                                  twelve runs take 76 s together, over the
                                  40 s that the sign-off command advises
 Core ECO (``eco/eco.mk``)        Routed on the A0 core from 18 spare gates
-                                 and 3 spare flops; equivalence, routing and
-                                 timing pass, and only the touched nets are
-                                 rerouted. The frozen check fails on M1, which
-                                 it also counts for the new ``VIA12`` of each
-                                 rewired pin (see "Core ECO" below)
+                                 and 3 spare flops, only the touched nets
+                                 rerouted. On R11's A0 equivalence, routing
+                                 and timing pass. On R13's A0, where repair
+                                 copied the issue gate, equivalence, routing,
+                                 LVS and DRC pass and setup misses by 4.9 ps
+                                 through the copy (run R14). The frozen check
+                                 fails on M1, which it also counts for the new
+                                 ``VIA12`` of each rewired pin (see "Core ECO"
+                                 below)
 Tie wiring of A0                 ``make eco-tie-check`` passes on the layouts of
                                  run R10: no tie wire uses V0 or M1 at either
                                  level. It fails on a copy of the core's DEF
