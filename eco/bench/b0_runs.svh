@@ -29,7 +29,7 @@
   end
 
   // ---------------------------------------------------------------------
-  // B0 helpers
+  // B0 tasks
 
   task automatic b0_write_gap(input int core, input int gap);
     reg_write(core_address(core, CORE_MODE), (32'(gap) << 8) | (32'd8 << 4) | 32'd1);
