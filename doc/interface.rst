@@ -55,7 +55,51 @@ is 64 beats. ``llr_ready`` depends only on the queue state, never on
 * A beat with ``llr_first`` in the middle of a codeword drops the partial
   codeword and starts a new one in the same queue slot.
 * The queue holds eleven codewords. While eleven are held and no codeword is
-  being received, ``llr_ready`` is 0.
+  being received, the queue is not ready, and ``llr_ready`` is 0 from one
+  cycle later.
+
+``llr_valid``, ``llr_first`` and ``llr_data`` go only into the registers of a
+two-entry input slice, and ``llr_ready`` comes straight from a
+register of that slice. The slice holds a pin register and a skid entry and
+passes the beats to the queue in order. ``llr_ready`` is the queue's ready of
+the previous cycle, so it depends on the queue alone.
+
+============================================== =========================
+Step                                           Latency in ``clk_dec``
+============================================== =========================
+Beat transferred at the pins to the queue      1 cycle, when the slice
+taking it                                      holds no older beat and
+                                               the queue is ready
+Queue ready or not ready to ``llr_ready``      1 cycle
+Slice throughput with the queue ready          One beat a cycle
+============================================== =========================
+
+Because ``llr_ready`` follows the queue one cycle late, the pins can take up
+to two beats that the queue refuses, and the slice holds them. The queue's
+ready falls at the edge at which it takes the last beat of its eleventh
+codeword, and ``llr_ready`` falls at the next edge. Where that beat passes
+straight through the slice, ``llr_ready`` therefore falls at the second rising
+edge after the beat transferred at the pins, and a sender that keeps
+``llr_valid`` at 1 transfers two more beats. The first goes to the skid entry
+when the queue refuses it, and the second stays in the pin register, which
+loads only while ``llr_ready`` is 1. The skid entry is empty whenever
+``llr_ready`` is 1, so no third beat can arrive while both entries are full,
+and nothing is lost. Once a codeword has left the queue, the queue takes the
+skid entry first and then the pin register, one a cycle, and ``llr_ready``
+rises one cycle after the queue is ready again.
+
+The queue applies its drop and restart rules to the beats as they leave the
+slice. The order of the beats and their ``llr_first`` bits are kept, so every
+beat has the same outcome as if it had reached the queue at the pins. A beat
+held in the slice while the queue is full is the first beat of the next
+codeword or a beat that the queue drops.
+
+The decoder reset empties the slice along with the queue. ``llr_ready`` is 0
+from the third rising edge of ``clk_dec`` after ``rst_dec_n`` falls until the
+fourth rising edge after ``rst_dec_n`` rises, one cycle longer than the
+queue's own ready. A beat that transferred at the pins before the reset acted
+and was still in the slice is lost, together with the partial codeword it
+belongs to. The register and sample resets do not touch the slice.
 
 Decoded output
 ~~~~~~~~~~~~~~
@@ -136,8 +180,31 @@ The port is a four-phase handshake on ``clk_reg``. The master raises
 ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds
 them until ``reg_ack`` is 1. ``reg_rdata`` is valid while ``reg_ack`` is 1.
 The master then lowers ``reg_req`` and the block lowers ``reg_ack``. A new
-request may be raised once ``reg_ack`` is 0. An access takes about 10 cycles of
+request may be raised once ``reg_ack`` is 0. An access takes about 12 cycles of
 ``clk_reg`` for a top register and a few more for a core register.
+
+``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` go only into registers
+by the pins, which load at every rising edge of ``clk_reg`` and have no reset.
+``reg_ack`` and ``reg_rdata`` come from registers. The port therefore sees
+each change of ``reg_req`` one cycle after the edge that samples it, and the
+fields it holds for the decoder side are those sampled at the same edge as
+the request.
+
+=============================================== ==========================
+Step                                            Latency in ``clk_reg``
+=============================================== ==========================
+Edge that first samples ``reg_req`` at 1 to     1 cycle
+the held request seen by the decoder side
+Edge that first samples ``reg_req`` at 1 to     4 cycles, top register
+``reg_ack`` at 1
+Edge that first samples ``reg_req`` at 0 to     4 cycles
+``reg_ack`` at 0
+=============================================== ==========================
+
+Each figure is one cycle more than without the pin registers. The edges of
+``reg_ack`` pass the acknowledge synchronizer, whose first stage can miss a
+change, so either edge can come one cycle later. A core register takes
+longer.
 
 * ``reg_ack`` falls within three cycles of ``clk_reg`` after ``rst_reg_n``
   falls, because the reset passes its synchronizer first. A master must hold
@@ -146,6 +213,11 @@ request may be raised once ``reg_ack`` is 0. An access takes about 10 cycles of
   that is still high then is performed; a write that the decoder side had
   already done before the reset is therefore done again with the same data,
   and the target holds the new value.
+* The pin registers keep sampling through every reset. The port takes no
+  request while its own reset is applied, so the first request after it is
+  taken in the first cycle after the synchronized reset ends at the earliest,
+  from the value sampled at the edge before. No stale request can be taken
+  from them, because they follow ``reg_req`` every cycle.
 * During ``rst_dec_n`` a request waits. The decoder side performs it 47
   cycles of ``clk_dec`` after the reset ends; a write to a register that the
   reset cleared is then applied to the cleared register.
@@ -182,7 +254,13 @@ bit per rising edge of its clock from ``scan_in[i]`` to ``scan_out[i]``.
 ASAP7 scan flops have only an inverted output, so a chain inverts an odd or
 even number of times as the chain table in ``doc/integration.rst`` states.
 Chains 0 to 15 run through the cores (four each, core ``k`` holding chains
-``4k`` to ``4k+3``) and chains 16 to 19 through the top.
+``4k`` to ``4k+3``) and chains 16 to 19 through the top. Each of chains 0 to
+15 has one register at its input pin and one at its output pin, which load at
+every edge of ``clk_dec`` in every mode, so it is two flops longer than the
+core's chain and inverts as often. The scan pins of chain 18 (``clk_tx``) lie
+beside the sample bus, ``scan_in[18]`` on the west edge and ``scan_out[18]`` on
+the east, and those of chain 19 (``clk_reg``) among the register port's pins on
+the north edge.
 
 Register map
 ------------
@@ -263,7 +341,9 @@ Codeword ready and several cores free            Lowest-numbered ready core
 No core enabled                                  Codewords wait in the queue
 Output held (``out_ready`` 0)                    Reorder slots, cores, queue fill;
                                                  ``llr_ready`` 0; nothing lost
-Queue full                                       ``llr_ready`` 0
+Queue full                                       ``llr_ready`` 0 one cycle later;
+                                                 up to two beats wait in the
+                                                 input slice
 ``llr_first`` in mid-codeword                    Partial codeword dropped, new one
                                                  starts in the same slot
 Decoder reset during output                      Codeword cut, slice emptied;

@@ -282,7 +282,9 @@ for one, and allocates it the next of sixteen reorder slots in arrival order.
 ``output_buffer`` writes the decoded words into its 256 x 64 SRAM at ``16 slot
 + word`` and sends the slots in order. ``output_slice``, a two-entry register
 slice by the south pins, drives the decoded-output ports from its registers and
-takes ``out_ready`` into its registers alone.
+takes ``out_ready`` into its registers alone. ``input_slice``, a two-entry
+register slice by the north pins, does the same for the LLR input ahead of the
+queue, and the register port registers its request and fields at its pins.
 
 Clocks, resets and modes
 ------------------------
@@ -452,7 +454,7 @@ reason from a sign-off report, a review case or a failing test, given in its
 commit and in the design review table, and the runs that it touches are
 repeated.
 
-Two changes have been made since the freeze:
+Four changes have been made since the freeze:
 
 ================================= =============================================
 Change                            Reason
@@ -480,10 +482,37 @@ reset                             keeps ``reg_ack`` unknown when both resets
                                   value made the state unknown. With all three
                                   the synthesized top passes the four-state
                                   simulation with an 8-cycle decoder reset.
+LLR input slice and register      The ports check on the signed-off top (run
+port input registers              R13) finds the LLR input meeting the queue's
+(``input_slice``, between the     gather registers up to 133 um from its pins,
+``llr_*`` ports and               and ``llr_first`` and ``llr_valid`` meeting
+``u_llr_queue``; pin registers    logic before any register. ``reg_req`` meets
+in ``register_port``)             the port's take logic before a register, and
+                                  ``reg_we``, ``reg_addr`` and ``reg_wdata``
+                                  reach their held registers through it. The
+                                  target is that every port meets a register
+                                  beside its pin (the README's state table,
+                                  row "Registers at the ports"). Each input
+                                  bit now goes into a slice or pin register
+                                  through at most one gate, and ``llr_ready``
+                                  comes from a register. The LLR input gains
+                                  one cycle of latency and the register port
+                                  one ``clk_reg`` cycle on each edge of
+                                  ``reg_req``.
+Scan port registers               The same check finds ``scan_in`` and
+(``scan_in_stage`` and            ``scan_out`` of chains 0 to 15 running
+``scan_out_stage`` in             straight to the partitions' scan pins, up to
+``ldpc_top``)                     422 um from the south pins (run R13). Each
+                                  of these chains now has a register at its
+                                  input pin and one at its output pin, which
+                                  load at every ``clk_dec`` edge in every mode,
+                                  so the chains are two flops longer. The
+                                  scan pins of the ``clk_tx`` and ``clk_reg``
+                                  chains move beside their flops.
 ================================= =============================================
 
-Both changes touch the top only, so the top's runs from placement to sign-off
-and the flat timing must be repeated on them.
+All four changes touch the top only, so the top's runs from placement to
+sign-off and the flat timing must be repeated on them.
 
 Revision B0
 -----------

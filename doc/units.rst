@@ -147,7 +147,7 @@ Top (``ldpc_top``)
 ------------------
 
 ``ldpc_top`` holds ``u_rst_dec``, ``u_rst_tx``, ``u_rst_reg`` (``reset_sync``),
-``u_register_port``, ``u_register_file``, ``u_llr_queue`` (with ``u_ram0`` to
+``u_register_port``, ``u_register_file``, ``u_input_slice``, ``u_llr_queue`` (with ``u_ram0`` to
 ``u_ram3``), ``u_symbol_converter``, ``u_dispatcher``, ``u_output_buffer``
 (with ``u_ram``), ``u_output_slice``, ``u_sample_pipe`` and ``u_core0`` to
 ``u_core3``. Each
@@ -157,13 +157,18 @@ chains 16 to 19 are the top's own, stitched after placement (``scan_out``
 16 to 19 are 0 in the RTL).
 
 ``register_port`` (``clk_reg``)
-  Takes a request when ``reg_req`` is 1, ``reg_ack`` is 0, and the internal
-  request and the synchronized acknowledge are both 0. Loads the held
-  ``we``, ``address`` and ``write_data`` registers (no reset) only then, raises
-  ``request``, waits for the synchronized acknowledge, loads ``reg_rdata`` from
-  the decoder side's held read data, raises ``reg_ack``; lowers ``request``
-  when ``reg_req`` falls and ``reg_ack`` when the synchronized acknowledge
-  falls.
+  Registers ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` at every
+  edge in pin registers without reset (``pin_request``, ``pin_we``,
+  ``pin_address``, ``pin_write_data``), and no other logic reads the ports.
+  Takes a request when ``pin_request`` is 1, ``reg_ack`` is 0, and the
+  internal request and the synchronized acknowledge are both 0. Loads the held
+  ``we``, ``address`` and ``write_data`` registers (no reset) from the pin
+  registers only then, raises ``request``, waits for the synchronized
+  acknowledge, loads ``reg_rdata`` from the decoder side's held read data,
+  raises ``reg_ack``; lowers ``request`` when ``reg_ack`` is 1 and
+  ``pin_request`` is 0, and ``reg_ack`` when the synchronized acknowledge
+  falls. A request sampled at the edge that starts cycle ``x`` raises
+  ``request`` at the edge that ends it when the port is free.
 
 ``register_file`` (``clk_dec``)
   Synchronizes ``request``, performs the access (top register, or a
@@ -173,6 +178,25 @@ chains 16 to 19 are the top's own, stitched after placement (``scan_out``
   while that request is 1, and a reset keeps it until the request falls. The
   state resets to idle, and no request is taken during reset or in the 47
   cycles after it (``hold_off``, six bits).
+
+``input_slice``
+  Two-entry register slice between the ``llr_*`` ports and ``llr_queue``: a
+  pin register and a skid entry of 161 bits each (``llr_data`` and
+  ``llr_first``) and four control flops, 326 flops in all. ``llr_data`` and
+  ``llr_first`` reach only the pin register, through its load enable, which
+  is ``in_ready``. ``llr_valid`` reaches only ``pin_arrived``, through an AND
+  with ``in_ready``. ``in_ready`` (the ``llr_ready`` port) is a register that
+  takes the queue's ready (``out_ready``) at every edge, and 0 in reset. The
+  queue sees the skid entry while it is full and the pin register otherwise
+  (``out_valid``, ``out_first``, ``out_data``). A beat that transfers at the
+  edge that starts cycle ``x`` is offered to the queue in cycle ``x``, and
+  taken at the edge that ends it if the skid entry is empty and the queue is
+  ready. A beat that the queue refuses while the skid entry is empty moves to
+  the skid entry. While the skid entry is full the pin register holds its
+  beat, and ``in_ready`` is 0, because the skid entry fills only when the
+  queue refused a beat in the previous cycle. With the queue ready the slice
+  passes one beat a cycle. The decoder reset empties both entries and holds
+  ``in_ready`` at 0.
 
 ``llr_queue``
   As in the specification; eleven slots of 22 rows; row writes have priority

@@ -94,7 +94,7 @@ Revision B0 on the frozen RTL, written by make b0-rtl-patch (diff -ruN rtl/ agai
          for (bank = 0; bank < 8; bank = bank + 1) begin : g_bank
 --- rtl/top/ldpc_top.v
 +++ rtl/top/ldpc_top.v
-@@ -98,6 +98,7 @@
+@@ -101,6 +101,7 @@
      wire [31:0]  cfg_wdata;
      wire [3:0]   cfg_ack;
      wire [127:0] cfg_rdata;
@@ -102,7 +102,7 @@ Revision B0 on the frozen RTL, written by make b0-rtl-patch (diff -ruN rtl/ agai
  
      register_port u_register_port (
          .clk         (clk_reg),
-@@ -127,6 +128,7 @@
+@@ -130,6 +131,7 @@
          .read_data   (file_read_data),
          .queued      (queued),
          .slots_used  (slots_used),
@@ -110,7 +110,7 @@ Revision B0 on the frozen RTL, written by make b0-rtl-patch (diff -ruN rtl/ agai
          .cfg_req     (cfg_req),
          .cfg_we      (cfg_we),
          .cfg_addr    (cfg_addr),
-@@ -210,11 +212,13 @@
+@@ -234,11 +236,13 @@
      wire [255:0] hd_data;
      wire [3:0]   hd_last;
      wire [3:0]   hd_fail;

@@ -45,6 +45,9 @@ module ldpc_top (
     reg  core_reset_stage1;
     reg  core_reset_stage2;
     wire core_rst_n;
+    reg  [15:0] scan_in_stage;
+    reg  [15:0] scan_out_stage;
+    wire [15:0] partition_scan_out;
 
     reset_sync u_rst_dec (
         .clk       (clk_dec),
@@ -135,6 +138,27 @@ module ldpc_top (
         .cfg_rdata   (cfg_rdata)
     );
 
+    // Register the LLR input at its pins.
+    // The queue's gather registers spread over the north band, so every
+    // input bit meets a slice register first and llr_ready leaves from one.
+    wire         slice_valid;
+    wire         slice_ready;
+    wire         slice_first;
+    wire [159:0] slice_data;
+
+    input_slice u_input_slice (
+        .clk       (clk_dec),
+        .reset     (reset_dec),
+        .in_valid  (llr_valid),
+        .in_ready  (llr_ready),
+        .in_first  (llr_first),
+        .in_data   (llr_data),
+        .out_valid (slice_valid),
+        .out_ready (slice_ready),
+        .out_first (slice_first),
+        .out_data  (slice_data)
+    );
+
     // Input queue and conversion
     wire         available;
     wire [7:0]   read_base;
@@ -151,10 +175,10 @@ module ldpc_top (
         .clk          (clk_dec),
         .reset        (reset_dec),
         .scan_en      (scan_en),
-        .llr_valid    (llr_valid),
-        .llr_ready    (llr_ready),
-        .llr_first    (llr_first),
-        .llr_data     (llr_data),
+        .llr_valid    (slice_valid),
+        .llr_ready    (slice_ready),
+        .llr_first    (slice_first),
+        .llr_data     (slice_data),
         .available    (available),
         .read_base    (read_base),
         .read_request (read_request),
@@ -233,8 +257,8 @@ module ldpc_top (
         .cfg_ack   (cfg_ack[0]),
         .cfg_rdata (cfg_rdata[31:0]),
         .scan_en   (scan_en),
-        .scan_in   (scan_in[3:0]),
-        .scan_out  (scan_out[3:0]),
+        .scan_in   (scan_in_stage[3:0]),
+        .scan_out  (partition_scan_out[3:0]),
         .eco_in    (2'b00),
         .eco_out   (eco_out[1:0])
     );
@@ -257,8 +281,8 @@ module ldpc_top (
         .cfg_ack   (cfg_ack[1]),
         .cfg_rdata (cfg_rdata[63:32]),
         .scan_en   (scan_en),
-        .scan_in   (scan_in[7:4]),
-        .scan_out  (scan_out[7:4]),
+        .scan_in   (scan_in_stage[7:4]),
+        .scan_out  (partition_scan_out[7:4]),
         .eco_in    (2'b00),
         .eco_out   (eco_out[3:2])
     );
@@ -281,8 +305,8 @@ module ldpc_top (
         .cfg_ack   (cfg_ack[2]),
         .cfg_rdata (cfg_rdata[95:64]),
         .scan_en   (scan_en),
-        .scan_in   (scan_in[11:8]),
-        .scan_out  (scan_out[11:8]),
+        .scan_in   (scan_in_stage[11:8]),
+        .scan_out  (partition_scan_out[11:8]),
         .eco_in    (2'b00),
         .eco_out   (eco_out[5:4])
     );
@@ -305,8 +329,8 @@ module ldpc_top (
         .cfg_ack   (cfg_ack[3]),
         .cfg_rdata (cfg_rdata[127:96]),
         .scan_en   (scan_en),
-        .scan_in   (scan_in[15:12]),
-        .scan_out  (scan_out[15:12]),
+        .scan_in   (scan_in_stage[15:12]),
+        .scan_out  (partition_scan_out[15:12]),
         .eco_in    (2'b00),
         .eco_out   (eco_out[7:6])
     );
@@ -354,6 +378,17 @@ module ldpc_top (
         .out_last  (out_last),
         .out_fail  (out_fail)
     );
+
+    // Register the partitions' scan ports at the south pins.
+    // Chains 0 to 15 run through the partitions, up to 420 um from the scan
+    // pins, so each gets one register at its input pin and one at its output
+    // pin. Both load at every edge, in every mode, and lengthen the chain by two.
+    always @(posedge clk_dec) begin
+        scan_in_stage <= scan_in[15:0];
+        scan_out_stage <= partition_scan_out;
+    end
+
+    assign scan_out[15:0] = scan_out_stage;
 
     // Top chains, stitched after placement
     assign scan_out[19:16] = 4'd0;

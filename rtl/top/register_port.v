@@ -19,9 +19,25 @@ module register_port (
     input  wire [31:0] read_data
 );
 
-    wire acknowledge_sync;
-    wire take;
-    wire answer;
+    reg         pin_request;
+    reg         pin_we;
+    reg  [15:0] pin_address;
+    reg  [31:0] pin_write_data;
+
+    wire        acknowledge_sync;
+    wire        take;
+    wire        answer;
+
+    // Register the master's fields at the pins.
+    // These flops load every cycle and have no reset, so that no port meets
+    // logic first. The master holds reg_req low through its own reset, and
+    // the port takes nothing during reset_reg.
+    always @(posedge clk) begin
+        pin_request <= reg_req;
+        pin_we <= reg_we;
+        pin_address <= reg_addr;
+        pin_write_data <= reg_wdata;
+    end
 
     sync_cell u_sync_acknowledge (
         .clk (clk),
@@ -30,7 +46,7 @@ module register_port (
     );
 
     // Take a request only once the decoder side is idle again
-    assign take = ~reset & reg_req & ~reg_ack & ~request & ~acknowledge_sync;
+    assign take = ~reset & pin_request & ~reg_ack & ~request & ~acknowledge_sync;
     assign answer = request & acknowledge_sync & ~reg_ack;
 
     always @(posedge clk) begin
@@ -40,7 +56,7 @@ module register_port (
         end else begin
             if (take) begin
                 request <= 1'b1;
-            end else if (reg_ack & ~reg_req) begin
+            end else if (reg_ack & ~pin_request) begin
                 request <= 1'b0;
             end
             if (answer) begin
@@ -54,9 +70,9 @@ module register_port (
     // Held fields, read by the decoder side while request is 1
     always @(posedge clk) begin
         if (take) begin
-            we <= reg_we;
-            address <= reg_addr;
-            write_data <= reg_wdata;
+            we <= pin_we;
+            address <= pin_address;
+            write_data <= pin_write_data;
         end
     end
 
