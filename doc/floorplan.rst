@@ -255,10 +255,11 @@ away.
 
 Rows are kept only where the top's logic goes: a 16 um strip along the
 band's foot, the two queue channels, the horizontal channel and the vertical
-channel south of it. The band above the strip and the vertical channel north
-of the horizontal one hold no rows. The kept rows cover 9,805 um2, which the
-top's planned cells fill to 18%, and this is what lets 3% of spare cells
-reach every row (run R08).
+channel south of it, and a strip of 10.8 um along the north edge in the two
+pin stretches, under the LLR and register pins. The rest of the band and the
+vertical channel north of the horizontal one hold no rows. The kept rows cover
+11,963 um2, which the top's planned cells fill to about 16%, and this is what
+lets 3% of spare cells reach every row (run R08, north strip from run R15).
 
 Pins
 ~~~~
@@ -279,26 +280,34 @@ bus lies in the mouths of the horizontal channel at one-track pitch, the bits
 alternating between M4 and M6. No pin is on a track under a strap. The top
 routes signals on M2 to M7.
 
-Placement regions keep the first stages of three interfaces beside their
-pins. Each region spans the pins plus 5 um and grows 2 um at a time from the
-edge until its rows hold its cells at a density of 0.5; the flow stops if that
-needs more than 100 um.
+Placement regions keep the first registers of every interface beside their
+pins. Each region spans the pins plus 5 um (10 um for the output slice) and
+grows 2 um at a time from the edge until its rows hold its cells at a density
+of 0.5; the flow stops if that needs more than 100 um.
 
-=================== ===================================== ==================== ==============
-Region              Cells                                 Pins                 Farthest (R12)
-=================== ===================================== ==================== ==============
-``output_slice``    ``u_output_slice``                    ``out_*`` (south)    24.9 um
-``sample_input``    ``u_sample_pipe.stage_one``,          ``tx_in`` (west)     29.6 um
-                    ``u_rst_tx``                                               
-``sample_output``   ``u_sample_pipe.stage_two``           ``tx_out`` (east)    23.4 um
-=================== ===================================== ==================== ==============
+=================== ===================================== ======================= ==============
+Region              Cells                                 Pins                    Farthest (R15)
+=================== ===================================== ======================= ==============
+``output_slice``    ``u_output_slice``                    ``out_*`` (south)       30.8 um
+``scan_ports``      ``scan_in_stage``, ``scan_out_stage`` ``scan_*[15:0]``        16.2 um
+                                                          (south)
+``sample_input``    ``u_sample_pipe.stage_one``,          ``tx_in``, ``rst_tx_n`` 28.5 um
+                    ``u_rst_tx``                          (west)
+``sample_output``   ``u_sample_pipe.stage_two``           ``tx_out`` (east)       23.1 um
+``llr_input``       ``u_input_slice``, ``u_rst_dec``      ``llr_*``,              30.9 um
+                                                          ``rst_dec_n`` (north)
+``register_port``   ``u_register_port``, ``u_rst_reg``    ``reg_*``,              23.7 um
+                                                          ``rst_reg_n`` (north)
+=================== ===================================== ======================= ==============
 
-The register port and the ``clk_dec`` and ``clk_reg`` reset synchronizers get
-no region. Their pins are on the north edge, 75 um above the band's rows, so
-no register can come within 40 um of them. A trial region for the register
-port moved it and the register file 10 to 20 um east and left setup at
--23.5 ps at sign-off, on a path from ``u_core0/cfg_ack`` into the register
-file, so it was not kept.
+The figures are the ports check's farthest cell of each group on the routed
+top of run R15. The scan pins of the ``clk_tx`` chain lie beside the sample
+bus (``scan_in[18]`` west, ``scan_out[18]`` east) and those of the ``clk_reg``
+chain among the register pins, so that the chain ends lie within the regions.
+Before the north strip, the register port and the reset synchronizers stood
+75 um below their pins, and a region for the register port that reached down
+to the band's foot moved the register file with it and cost 23.5 ps of setup
+(run R12).
 
 Power grid
 ~~~~~~~~~~

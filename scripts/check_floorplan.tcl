@@ -23,16 +23,18 @@ set rules(core,pins) {{.*} north}
 set rules(core,bank_orient) {MY R0}
 set rules(core,bank_channel) {13.0 15.0}
 set rules(core,chains) {0 1 2 3}
+set rules(core,partition_chains) {}
 set rules(core,chain_flops) {1500 2500}
 set rules(top,utilization) {0.0 0.54}
 set rules(top,pins) {
-  {^(llr_|reg_|clk_dec|clk_reg|rst_dec_n|rst_reg_n)} north
+  {^(llr_|reg_|clk_dec|clk_reg|rst_dec_n|rst_reg_n|scan_(in|out)\[19\])} north
+  {^(tx_in|clk_tx|rst_tx_n|scan_in\[18\])} west
+  {^(tx_out|scan_out\[18\])} east
   {^(out_|scan_)} south
-  {^(tx_in|clk_tx|rst_tx_n)} west
-  {^tx_out} east
 }
 set rules(top,channels) {10.0 12.0}
 set rules(top,chains) {16 17 18 19}
+set rules(top,partition_chains) {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
 set rules(top,chain_flops) {1 100000}
 set expected_reach 25.0
 set expected_kinds {SDFH NAND2 NOR2 AOI22 OAI22 XOR2 AO22 INV BUF}
@@ -410,6 +412,66 @@ if {$level eq "core" && [llength $lengths] > 1} {
   if {$spread > 0.02 * [tcl::mathfunc::max {*}$lengths]} {
     lappend faults "chain lengths differ by $spread"
   }
+}
+# Trace the partitions' chains through the registers at their scan pins
+# Each passes one register from scan_in to a partition's scan input, and one from the same partition's scan
+# output to scan_out.
+proc partition_pin {net} {
+  set level [list $net]
+  while {[llength $level] > 0} {
+    set next {}
+    foreach net $level {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$inst getMaster] isBlock]} {
+          return $iterm
+        }
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set level $next
+  }
+  return ""
+}
+foreach id $rules($level,partition_chains) {
+  set bterm [$block findBTerm "scan_in\[$id\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend faults "no scan_in\[$id\]"
+    continue
+  }
+  set next [chain_next [$bterm getNet]]
+  if {[llength $next] != 1 || [lindex $next 0 0] ne "flop" || ![regexp $scan_port_registers [[lindex $next 0 1] getName]]} {
+    lappend faults "scan_in\[$id\] meets no single scan port register"
+    continue
+  }
+  set entry [lindex $next 0 1]
+  dict set seen [$entry getName] $id
+  set pin [partition_pin [[$entry findITerm QN] getNet]]
+  if {$pin eq "" || ![regexp {^scan_in\[(\d+)\]$} [[$pin getMTerm] getName] -> port]} {
+    lappend faults "[$entry getName] reaches no partition scan input"
+    continue
+  }
+  set partition [$pin getInst]
+  set inner [[$partition findITerm "scan_out\[$port\]"] getNet]
+  set next [chain_next $inner]
+  if {[llength $next] != 1 || [lindex $next 0 0] ne "flop" || ![regexp $scan_port_registers [[lindex $next 0 1] getName]]} {
+    lappend faults "[$partition getName] scan_out\[$port\] meets no single scan port register"
+    continue
+  }
+  set exit [lindex $next 0 1]
+  dict set seen [$exit getName] $id
+  set next [chain_next [[$exit findITerm QN] getNet]]
+  if {[llength $next] != 1 || [lindex $next 0 0] ne "port" || [lindex $next 0 1] != $id} {
+    lappend faults "[$exit getName] does not drive scan_out\[$id\] alone"
+    continue
+  }
+  lappend table "$id:[$partition getName]/$port+2"
 }
 if {[dict size $seen] != $scan_flops} {
   lappend faults "[dict size $seen] of $scan_flops scan flops are in chains"

@@ -46,17 +46,37 @@ def strip_empty_cells(netlist, path):
     return count
 
 
+# Read the registers that each partition chain passes at the top's pins
+def read_stages(path):
+    stages = {}
+    with open(path) as table:
+        for line in table:
+            fields = line.split("\t")
+            if fields[0] != "stages":
+                continue
+            if len(fields) != 4 or not all(field.strip().isdigit() for field in fields[1:]):
+                fail(f"unparsed stage line in {path}: {line.strip()}")
+            stages[int(fields[1])] = (int(fields[2]), int(fields[3]))
+    return stages
+
+
 # Number the partitions' chains after the top's own: core k carries chains k*n to k*n+n-1
-def expand_chains(top_chains, core_chains, cores, width):
+def expand_chains(top_chains, core_chains, cores, width, stages):
     per_core = len(core_chains)
     if sorted(chain["id"] for chain in core_chains) != list(range(per_core)):
         fail("the core chain table is not numbered from 0")
     chains = []
     for index, instance in enumerate(cores):
         for chain in core_chains:
+            chain_id = index * per_core + chain["id"]
+            if chain_id not in stages:
+                fail(f"no stage line for partition chain {chain_id} in the top's chain table")
+            before, after = stages[chain_id]
             chains.append({
-                "id": index * per_core + chain["id"],
-                "length": chain["length"],
+                "id": chain_id,
+                "length": chain["length"] + before + after,
+                "before": before,
+                "after": after,
                 "inverted": chain["inverted"],
                 "first": f"{instance}/{chain['first']}",
                 "last": f"{instance}/{chain['last']}",
@@ -172,20 +192,25 @@ def check_links(chain, cores, patterns, words, core_in, core_out, core_width):
     bit = chain["core"] * core_width + chain["port"]
     messages = []
 
-    # Compare the partition's scan_in with the pattern one cycle on, since it is sampled before the drive
+    # Compare the partition's scan_in with the pattern one cycle on, since it is sampled before the drive. A
+    # register at the top's pin loads that drive at the next edge, before the sample, so only a second register
+    # would add a cycle.
     bits = patterns[chain["id"]]
+    delay = max(1, chain["before"])
     column = [word[bit] for word in core_in]
-    if column[1:1 + len(bits)] != bits:
-        messages.append(f"{instance}.scan_in[{chain['port']}] carries {find_source(column, patterns, 1)}, "
-                        f"not scan_in[{chain['id']}]")
+    if column[delay:delay + len(bits)] != bits:
+        messages.append(f"{instance}.scan_in[{chain['port']}] carries {find_source(column, patterns, delay)}, "
+                        f"not scan_in[{chain['id']}] {chain['before']} cycles late")
 
-    # Compare the top's scan_out with the partition's in every cycle
-    inner = [word[bit] for word in core_out]
-    outer = [word[chain["id"]] for word in words]
+    # Compare the top's scan_out with the partition's, as many cycles late as registers lie between them. The
+    # registers' first load comes from before the first sample, so those cycles are left out.
+    after = chain["after"]
+    inner = [word[bit] for word in core_out][after:len(core_out) - after]
+    outer = [word[chain["id"]] for word in words][2 * after:]
     if inner != outer:
         wrong = sum(a != b for a, b in zip(inner, outer))
         messages.append(f"scan_out[{chain['id']}] differs from {instance}.scan_out[{chain['port']}] "
-                        f"in {wrong} of {len(inner)} cycles")
+                        f"{after} cycles before in {wrong} of {len(inner)} cycles")
     return messages
 
 
@@ -223,7 +248,7 @@ def main():
     cores = core_instances(args.netlist, args.core_module)
     if not cores:
         fail(f"no {args.core_module} in {args.netlist}")
-    chains = expand_chains(top_chains, core_chains, cores, width)
+    chains = expand_chains(top_chains, core_chains, cores, width, read_stages(args.chains))
     step(f"{len(chains)} chains, {len(cores)} partitions ({', '.join(cores)}) of {core_width} chains each")
     for chain in chains:
         step(f"chain {chain['id']}: {chain['length']} flops, "

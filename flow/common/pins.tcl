@@ -1,7 +1,9 @@
 # Pin placement
 
 # Collect grouped ports
-proc pin_group_ports {groups} {
+# A port named in the exclusion list is left out where a wider pattern matches it, so that single bits of a bus
+# can be placed elsewhere.
+proc pin_group_ports {groups {excluded {}}} {
   set collected {}
   foreach {group members} $groups {
     set bterms {}
@@ -10,7 +12,12 @@ proc pin_group_ports {groups} {
       if {[llength $found] == 0} {
         error "no port $member"
       }
-      lappend bterms {*}$found
+      foreach bterm $found {
+        set name [$bterm getName]
+        if {$name ni $excluded || $name eq [string map {\\ {}} $member]} {
+          lappend bterms $bterm
+        }
+      }
     }
     lappend collected $group $bterms
   }

@@ -121,12 +121,42 @@ foreach {west east} {0 1 2 3} {
 set kept_spans [lsort -real -index 0 $kept_spans]
 set cut_lx $core_lx
 set band_cut_ly [expr {$band_ly + $band_row_depth}]
+set north_cut_uy [expr {$core_uy - $north_row_depth}]
 foreach span [concat $kept_spans [list [list $core_ux $core_ux]]] {
   lassign $span span_lx span_ux
   if {$span_lx > $cut_lx} {
-    cut_rows_in $cut_lx $band_cut_ly $span_lx $core_uy
+    cut_rows_in $cut_lx $band_cut_ly $span_lx $north_cut_uy
   }
   set cut_lx $span_ux
+}
+
+# Keep a strip of rows under the north pins
+# The LLR and register ports sit in the stretches between the band's SRAMs, so their first registers need rows
+# along the north edge there. The strip is cut everywhere else.
+set band_boxes {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $partition_master} {
+    set box [$inst getBBox]
+    lappend band_boxes [list [to_microns [$box xMin]] [to_microns [$box xMax]]]
+  }
+}
+set band_boxes [lsort -real -index 0 $band_boxes]
+set north_spans {}
+set cut_lx $core_lx
+foreach box [concat $band_boxes [list [list $core_ux $core_ux]]] {
+  lassign $box box_lx box_ux
+  if {$box_lx - $cut_lx > 2 * $queue_channel} {
+    lappend north_spans [list [expr {$cut_lx + $bank_halo}] [expr {$box_lx - $bank_halo}]]
+  }
+  set cut_lx [expr {max($cut_lx, $box_ux)}]
+}
+set cut_lx $core_lx
+foreach span [concat [lsort -real -index 0 [concat $kept_spans $north_spans]] [list [list $core_ux $core_ux]]] {
+  lassign $span span_lx span_ux
+  if {$span_lx > $cut_lx} {
+    cut_rows_in $cut_lx $north_cut_uy $span_lx $core_uy
+  }
+  set cut_lx [expr {max($cut_lx, $span_ux)}]
 }
 cut_rows_in $core_lx [lindex $rows 1] $core_ux $band_ly
 
@@ -156,6 +186,8 @@ set summary [open $results_dir/rows.txt w]
 foreach {label value} [list \
     "band rows up to y (um)" [format %.3f $band_cut_ly] \
     "rows kept in the band above that (x spans, um)" $kept_spans \
+    "rows kept along the north edge from y (um)" [format %.3f $north_cut_uy] \
+    "north strip spans (um)" $north_spans \
     "row area kept, halos cut (um2)" [format %.1f $kept_area] \
     "planned cells over the kept rows" [format "%.1f %%" [expr {100 * $planned_share}]]] {
   puts $summary "$label\t$value"

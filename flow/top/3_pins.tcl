@@ -56,14 +56,20 @@ puts [format "band stretches %s, vertical channel %.3f to %.3f, horizontal chann
 
 # Place the north pins
 set straps [dict create M5 $m5_strap M6 $m6_strap M7 $m7_strap]
-set north [pin_group_ports $north_groups]
+set moved_bits {}
+foreach member [concat {*}[dict values $north_groups] $west_ports $east_ports] {
+  if {[regexp {^(\w+)\\\[(\d+)\\\]$} $member -> base bit]} {
+    lappend moved_bits "$base\[$bit\]"
+  }
+}
+set north [pin_group_ports $north_groups $moved_bits]
 foreach {group bterms} $north stretch [lrange $stretches 0 1] {
   lassign $stretch lx ux
   place_pin_row [list $group $bterms] north M5 $lx $ux $straps $core_lx $pin_pitch_tracks $pin_group_gap
 }
 
 # Place the south pins
-place_pin_row [pin_group_ports $south_groups] south {M5 M7} $vertical_lx $vertical_ux $straps $core_lx \
+place_pin_row [pin_group_ports $south_groups $moved_bits] south {M5 M7} $vertical_lx $vertical_ux $straps $core_lx \
   $pin_pitch_tracks $pin_group_gap
 
 # Place the sample bus

@@ -100,9 +100,9 @@ proc pin_region {name pin_pattern edge cell_patterns reach density depth_limit} 
 # there.
 pin_region output_slice {^out_} south {^u_output_slice\.} $slice_reach $slice_density $region_depth
 
-# Keep the sample bus registers beside their pins
-# The clk_tx reset synchronizer shares the input region, so that both of its stages stay together. The north ports
-# get no region, because the band holds no rows within 74 um of their pins.
+# Keep the other port registers beside their pins
+# The clk_tx reset synchronizer shares the sample input's region, so that both of its stages stay together. The
+# north ports take the strip of rows along the north edge.
 foreach {name pins edge cells} $port_regions {
   pin_region $name $pins $edge $cells $port_reach $port_density $region_depth
 }

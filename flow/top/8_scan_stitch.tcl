@@ -7,12 +7,31 @@ source [file dirname [info script]]/settings.tcl
 open_stage 7_global_place
 
 # Sort flops by clock
+# The scan port registers take their data net on their scan input as well.
 set domains [dict create]
+set port_registers 0
+set stages [dict create]
 foreach inst [[block] getInsts] {
   if {[is_scan_flop [$inst getMaster]]} {
     $inst setDoNotTouch 0
+    if {[regexp $scan_port_registers [$inst getName]]} {
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} {
+        $si disconnect
+      }
+      $si connect [[$inst findITerm D] getNet]
+      incr port_registers
+      if {[regexp {scan_(in|out)_stage\W+(\d+)} [$inst getName] -> side chain]} {
+        dict incr stages "$chain $side"
+      }
+      continue
+    }
     dict lappend domains [clock_port $inst] $inst
   }
+}
+puts "$port_registers scan port registers sample their data net in shift mode too"
+if {$port_registers != 32} {
+  error "expected 32 scan port registers, found $port_registers"
 }
 foreach clock [dict keys $domains] {
   if {![dict exists $scan_domains $clock]} {
@@ -26,6 +45,14 @@ puts $report "chain\tflops\tinversions\tfirst\tlast"
 foreach {clock chains} $scan_domains {
   stitch_scan_chains [dict get $domains $clock] $chains $scan_in_port $scan_out_port $scan_band \
     $sync_first_stage $report
+}
+# List the registers that each partition chain passes at the top's pins
+foreach key [lsort -dictionary [dict keys $stages]] {
+  lassign $key chain side
+  if {$side eq "in"} {
+    set out [expr {[dict exists $stages "$chain out"] ? [dict get $stages "$chain out"] : 0}]
+    puts $report "stages\t$chain\t[dict get $stages $key]\t$out"
+  }
 }
 close $report
 

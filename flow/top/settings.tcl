@@ -32,6 +32,8 @@ set partition_halo 1.08
 set tap_distance 25.0
 # Rows kept along the band's foot, up to this depth
 set band_row_depth 16.0
+# Rows kept along the north edge between the band's SRAMs, under the north pins, up to this depth
+set north_row_depth 10.8
 set growth_margin 0.15
 set target_utilization 0.54
 
@@ -40,14 +42,15 @@ set pin_pitch_tracks {4 3 2 1}
 set pin_group_gap 1.0
 set north_groups {
   llr   {clk_dec rst_dec_n llr_valid llr_ready llr_first llr_data}
-  reg   {clk_reg rst_reg_n reg_req reg_we reg_addr reg_wdata reg_ack reg_rdata}
+  reg   {clk_reg rst_reg_n reg_req reg_we reg_addr reg_wdata reg_ack reg_rdata {scan_in\[19\]} {scan_out\[19\]}}
 }
 set south_groups {
   out   {out_valid out_ready out_last out_fail out_data}
   test  {scan_en scan_mode scan_in scan_out}
 }
-set west_ports {clk_tx rst_tx_n tx_in}
-set east_ports {tx_out}
+# The clk_tx and clk_reg chains have their scan pins beside their flops, the other chains on the south edge.
+set west_ports {clk_tx rst_tx_n tx_in {scan_in\[18\]}}
+set east_ports {tx_out {scan_out\[18\]}}
 set side_layers {M4 M6}
 
 # Power grid
@@ -75,12 +78,15 @@ set scan_domains {clk_dec {16 17} clk_tx {18} clk_reg {19}}
 set scan_band 2.7
 set scan_out_buffer BUFx2_ASAP7_75t_R
 set sync_first_stage {(^|\.)(u_sync_[a-z_]+|u_rst_[a-z]+)\.first\$}
+# Registers at the partitions' scan pins: each samples one scan port or partition scan output in every mode, so
+# its scan input takes the same net as its data input and it joins no chain of the top.
+set scan_port_registers {^scan_(in|out)_stage\W}
 
 # Spare cells
 set spare_share 0.03
-# The clock tree and repair grow the other cells' area after the spares are placed (1.53 times in R09),
-# so the groups are sized for the final layout, which must hold at least the 3% share.
-set spare_growth 1.60
+# The clock tree and repair grow the other cells' area after the spares are placed (1.73 times in R13, most of it
+# hold buffers), so the groups are sized for the final layout, which must hold at least the 3% share.
+set spare_growth 1.75
 set spare_reach 25.0
 set spare_flops 4
 set spare_set {NAND2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1 AO22x1 INVx2 INVx2 BUFx2 BUFx2}
@@ -98,6 +104,9 @@ set slice_density 0.5
 set port_regions {
   sample_input {^(tx_in|rst_tx_n$)} west {{^u_sample_pipe\.stage_one\W} {^u_rst_tx\.}}
   sample_output {^tx_out} east {{^u_sample_pipe\.stage_two\W}}
+  llr_input {^(llr_|rst_dec_n$)} north {{^u_input_slice\.} {^u_rst_dec\.}}
+  scan_ports {^scan_(in|out)\[([0-9]|1[0-5])\]$} south {{^scan_(in|out)_stage\W}}
+  register_port {^(reg_|rst_reg_n$)} north {{^u_register_port\.} {^u_rst_reg\.}}
 }
 set port_reach 5.0
 set port_density 0.5
