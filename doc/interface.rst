@@ -90,16 +90,20 @@ rises one cycle after the queue is ready again.
 
 The queue applies its drop and restart rules to the beats as they leave the
 slice. The order of the beats and their ``llr_first`` bits are kept, so every
-beat has the same outcome as if it had reached the queue at the pins. A beat
-held in the slice while the queue is full is the first beat of the next
-codeword or a beat that the queue drops.
+beat has the same outcome as if it had reached the queue at the pins. The
+beats held in the slice while the queue is full are the next beats in order
+(with codewords sent back to back, beats 0 and 1 of the twelfth), and the
+queue treats them like any other beat once a slot is free.
 
 The decoder reset empties the slice along with the queue. ``llr_ready`` is 0
-from the third rising edge of ``clk_dec`` after ``rst_dec_n`` falls until the
-fourth rising edge after ``rst_dec_n`` rises, one cycle longer than the
-queue's own ready. A beat that transferred at the pins before the reset acted
-and was still in the slice is lost, together with the partial codeword it
-belongs to. The register and sample resets do not touch the slice.
+while the synchronized decoder reset is applied, that is from the second
+rising edge of ``clk_dec`` after ``rst_dec_n`` falls, and stays 0 until the
+fourth rising edge after ``rst_dec_n`` rises, so no beat transfers while the
+logic behind the pins is in reset. ``llr_ready`` is the slice's ready
+register gated by that reset, one gate between register and pin. A beat that
+transferred at the pins before the reset acted and was still in the slice is
+lost, together with the partial codeword it belongs to. The register and
+sample resets do not touch the slice.
 
 Decoded output
 ~~~~~~~~~~~~~~

@@ -311,12 +311,13 @@ clears the registers behind a closed gate. What each reset does alone:
 ============ ==========================================================
 Reset        Effect
 ============ ==========================================================
-rst_dec_n    Clears the cores, queue, converter, dispatcher, output
-             buffer and register file. Codewords in the block are lost,
-             core enables and refused flags clear, tables keep their
-             contents. After it, the LLR input drops beats until one with
-             ``llr_first``. A register request waits until 31
-             cycles after it ends.
+rst_dec_n    Clears the cores, input slice, queue, converter,
+             dispatcher, output buffer, output slice and register file.
+             Codewords in the block are lost, core enables and refused
+             flags clear, tables keep their contents. ``llr_ready`` is 0
+             while it is applied. After it, the LLR input drops beats
+             until one with ``llr_first``. A register request waits until
+             47 cycles after it ends.
 rst_tx_n     Clears both sample stages to 0.
 rst_reg_n    Clears the register port front end. ``reg_ack`` falls and a
              new request is taken only after the synchronized acknowledge
@@ -439,7 +440,7 @@ port reset of only 4 cycles lets a stale acknowledge reach the idle port,
 which the 8-cycle minimum excludes. The model leaves out the configuration
 handshake to the cores and the power-up values of the registers without
 reset. Its register file has no state beyond the acknowledge, which rises
-only with the synchronized request, as in the RTL. The RTL's wait of 31
+only with the synchronized request, as in the RTL. The RTL's wait of 47
 cycles after the decoder reset behaves like a longer reset, and the model's
 resets may last any number of cycles beyond 8.
 
@@ -498,7 +499,10 @@ in ``register_port``)             the port's take logic before a register, and
                                   comes from a register. The LLR input gains
                                   one cycle of latency and the register port
                                   one ``clk_reg`` cycle on each edge of
-                                  ``reg_req``.
+                                  ``reg_req``. ``llr_ready`` is gated by the
+                                  decoder reset, so that no beat transfers
+                                  while the logic is in reset (review case
+                                  T-5).
 Scan port registers               The same check finds ``scan_in`` and
 (``scan_in_stage`` and            ``scan_out`` of chains 0 to 15 running
 ``scan_out_stage`` in             straight to the partitions' scan pins, up to

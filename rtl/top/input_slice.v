@@ -5,7 +5,7 @@ module input_slice (
     input  wire         reset,
 
     input  wire         in_valid,
-    output reg          in_ready,
+    output wire         in_ready,
     input  wire         in_first,
     input  wire [159:0] in_data,
 
@@ -15,6 +15,7 @@ module input_slice (
     output wire [159:0] out_data
 );
 
+    reg          ready;
     reg  [159:0] pin_data;
     reg          pin_first;
     reg          pin_arrived;
@@ -25,16 +26,23 @@ module input_slice (
 
     wire         pin_valid;
 
+    // Refuse beats while the reset is applied.
+    // The ready register falls only at the edge at which the reset acts, so
+    // without the gate the pins could take a beat in the cycle before it.
+    assign in_ready = ready & ~reset;
+
     // Flag a beat taken at the pins.
     // This flop has no reset so that in_valid meets a single gate. in_ready
-    // is 0 from the first edge of a reset, which clears the flag at the next.
+    // is 0 while the reset is applied, which clears the flag.
     always @(posedge clk) begin
         pin_arrived <= in_valid & in_ready;
     end
 
-    // Load the pin register while the queue was ready
+    // Load the pin register while the queue was ready.
+    // The reset gate is left out here, so that the pin's gate drives only
+    // the pin and the arrival flag.
     always @(posedge clk) begin
-        if (in_ready) begin
+        if (ready) begin
             pin_data <= in_data;
             pin_first <= in_first;
         end
@@ -43,17 +51,17 @@ module input_slice (
     assign pin_valid = pin_arrived | pin_held;
 
     // Move the beats.
-    // in_ready is the queue's ready of the previous cycle, so the skid entry
+    // ready is the queue's ready of the previous cycle, so the skid entry
     // is empty whenever the pins take a beat. A beat that the queue refuses
     // goes to the skid entry, and the pin register keeps the one beat that
-    // may still arrive before in_ready falls.
+    // may still arrive before ready falls.
     always @(posedge clk) begin
         if (reset) begin
-            in_ready <= 1'b0;
+            ready <= 1'b0;
             skid_valid <= 1'b0;
             pin_held <= 1'b0;
         end else begin
-            in_ready <= out_ready;
+            ready <= out_ready;
             skid_valid <= ~out_ready & (skid_valid | pin_valid);
             pin_held <= skid_valid & pin_valid;
         end
