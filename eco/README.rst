@@ -165,16 +165,14 @@ B0 bench (``eco/bench.mk``)      Twelve runs at the top's ports. The sign-off
                                  ``age_b0`` fails on B0 (see below). The
                                  twelve runs take 76 s together, over the
                                  40 s that the sign-off command advises
-Core ECO (``eco/eco.mk``)        Routed on the A0 core from 18 spare gates
-                                 and 3 spare flops, only the touched nets
-                                 rerouted. On R11's A0 equivalence, routing
-                                 and timing pass. On R13's A0, where repair
-                                 copied the issue gate, equivalence, routing,
-                                 LVS and DRC pass and setup misses by 4.9 ps
-                                 through the copy (run R14). The frozen check
-                                 fails on M1, which it also counts for the new
-                                 ``VIA12`` of each rewired pin (see "Core ECO"
-                                 below)
+Core ECO (``eco/eco.mk``)        Routed on the A0 core of run R13 from 22
+                                 spare gates and 3 spare flops, only the
+                                 touched nets rerouted (run R14 and its second
+                                 mapping). Equivalence, routing, LVS, DRC and
+                                 timing pass (setup +37.8 ps, hold +10.4 ps at
+                                 sign-off). The frozen check fails on M1,
+                                 which it also counts for the new ``VIA12`` of
+                                 each rewired pin (see "Core ECO" below)
 Tie wiring of A0                 ``make eco-tie-check`` passes on the layouts of
                                  run R10: no tie wire uses V0 or M1 at either
                                  level. It fails on a copy of the core's DEF
@@ -203,14 +201,16 @@ Core ECO
 --------
 
 The core's B0 logic is mapped by hand onto the spare group nearest the spill
-registers (``spare_27``, about 5 um from them), with one gate in ``spare_05``.
-``core_b0.eco`` holds the mapping. It names the A0 signals that the patch
-reads by their function of the registers (``~second_full``, ``first_load |
-reset``), and ``map_patch.py`` finds each one in the routed A0 netlist as a
-net that carries exactly that function, by simulating both netlists on 4,096
-random states. It then simulates A0 with the patch against the netlist
-synthesized from the B0 RTL, at every register input, macro input and output,
-and writes no patch if any point differs. You build the revised core with
+registers (``spare_27``, about 5 um from them). The gates that open the read
+issue sit in ``spare_04``, about 8 um from the issue gates, and ``shift_in``
+takes a gate in ``spare_05``. ``core_b0.eco`` holds the mapping. It names the
+A0 signals that the patch reads by their function of the registers
+(``~second_full``, ``first_load | reset``), and ``map_patch.py`` finds each one
+in the routed A0 netlist as a net that carries exactly that function, by
+simulating both netlists on 4,096 random states. It then simulates A0 with the
+patch against the netlist synthesized from the B0 RTL, at every register
+input, macro input and output, and writes no patch if any point differs. You
+build the revised core with
 
     make -f Makefile -f eco/b0.mk -f eco/eco.mk eco-core
 
@@ -219,34 +219,52 @@ table and its log are written to ``build/b0/ldpc_core/`` (``patch.txt``,
 ``mapping.txt``, ``patch.log``).
 
 The age stall holds back the read issue at the input of the issue gate that
-carries the open state and the column waits (``_37150_/C``), which had 137 ps
-of slack in A0, so the gate keeps driving its 16 loads. The spill stall of B0
-is rebuilt beside it for the new register, and ``eco_out[0]`` moves from its
-tie cell to an inverter on that register. Every input of the age logic on the
-issue path is the register's own output. The reset inputs take the nearest
-copy, and ``write_next`` the copy that feeds the fewest gates, so that no new
-load lands on the root of the reset tree or on the issue gate's own inputs.
+carries the open state and the column waits (``_37150_/C``), so the gate keeps
+driving its 16 loads. Repair on the A0 core copied that gate
+(``remap3692``), and the patch rewires the same input of every copy. The two
+issue gates lie about 30 um from ``spare_27``, so the open state is gated in
+``spare_04`` beside them (an inverter and a NOR2), and the stall crosses from
+``spare_27`` on an ``INVx2``. No x1 gate drives the long wire, and the open
+state does not travel to ``spare_27`` and back. The stall reads
+``first_full`` through its own inverter on the register rather than through
+A0's copy, which drives 14 loads. The second age register drives the aged
+term alone, and a buffer beside it feeds the two next states.
+
+The spill stall of B0 is rebuilt beside the age logic for the new register,
+and ``eco_out[0]`` moves from its tie cell to an inverter on that register.
+Every input of the age logic on the issue path is a register's own output or
+an inverter on it. The reset inputs take the nearest copy, and ``write_next``
+the copy that feeds the fewest gates, so that no new load lands on the root of
+the reset tree or on the issue gates' own inputs.
 
 =================== ======== ========================= =======================
 Signal              Cell     Spare                     Inputs
 =================== ======== ========================= =======================
-layer end           NOR2x1   ``spare_27_NOR2x1_15``    write_valid, write_last
+layer end           NOR2x1   ``spare_27_NOR2x1_5``     write_valid, write_last
 its complement      INVx2    ``spare_27_INVx2_31``
-second age or end   OAI22x1  ``spare_27_OAI22x1_17``   second age, layer end
+second age copy     BUFx2    ``spare_27_BUFx2_12``     second age
+second age or end   OAI22x1  ``spare_27_OAI22x1_17``   second age copy, layer
+                                                       end
 first age or end    NAND2x1  ``spare_27_NAND2x1_14``   first age, layer end
-second full, aged   NOR2x1   ``spare_27_NOR2x1_5``     second_full, second age
+second full, aged   NOR2x1   ``spare_27_NOR2x1_15``    second_full, second age
 its complement      INVx2    ``spare_27_INVx2_20``
 aged entry          OAI22x1  ``spare_27_OAI22x1_7``    read_valid, both ages
 shift in            AOI22x1  ``spare_05_AOI22x1_27``   first_from_second, reset
 first enable, low   INVx2    ``spare_27_INVx2_10``     first_load | reset
 first age D         AO22x1   ``spare_27_AO22x1_19``
-second age D        AOI22x1  ``spare_27_AOI22x1_27``   second_load | reset
-write and full      AOI22x1  ``spare_27_AOI22x1_16``   write_valid, first_full
+second age D        AOI22x1  ``spare_27_AOI22x1_27``   second age copy,
+                                                       second_load | reset
+first full copy     INVx2    ``spare_27_INVx2_21``     first_full
+write and full      AOI22x1  ``spare_27_AOI22x1_16``   write_valid, first full
+                                                       copy
 layer end, full     NOR2x1   ``spare_27_NOR2x1_26``    write_last
 age stall, low      NAND2x1  ``spare_27_NAND2x1_25``
-issue open of B0    AO22x1   ``spare_27_AO22x1_9``     open and column waits
+age stall           INVx2    ``spare_27_INVx2_32``
+issue open, low     INVx2    ``spare_04_INVx2_32``     open and column waits
+issue open of B0    NOR2x1   ``spare_04_NOR2x1_26``    issue open low, age
+                                                       stall
 spill block of B0   OAI22x1  ``spare_27_OAI22x1_28``   second_next, write_next
-spill stall D       AO22x1   ``spare_27_AO22x1_30``    reset
+spill stall D       AO22x1   ``spare_27_AO22x1_9``     reset
 ``eco_out[0]``      INVx2    ``spare_27_INVx2_11``
 first_age           SDFHx1   ``spare_27_SDFHx1_24``
 second_age          SDFHx1   ``spare_27_SDFHx1_2``
@@ -270,44 +288,62 @@ other net held, the pins of ``spare_27_NAND2x1_4`` and of
 ``spare_27_AOI22x1_6`` beside it could not be reached, so the mapping names
 other spares for those gates.
 
-The revised core was built from the clean A0 layout of run R11 and read by
-the sign-off command (``signoff/ldpc_core_b0.toml``, with ``--only``):
+The revised core was built from the clean A0 layout of run R13 and read by
+the sign-off command (``signoff/ldpc_core_b0.toml``). The earlier mapping,
+which gated the open state in ``spare_27`` with one ``AO22x1`` for both issue
+gates, is run R14:
 
 ============================== ==================== ==========================
-Figure                         A0 (R11)             B0
+Figure                         Earlier mapping      This mapping
 ============================== ==================== ==========================
-Setup at SS, flow's extraction 26.7 ps              26.7 ps
-Hold at FF, flow's extraction  13.9 ps              13.9 ps
-Worst path through the issue   110.1 ps             29.5 ps
-gate, flow's extraction
-Setup, sign-off (func, SS)     36.6 ps              36.6 ps
-Hold, sign-off (func, FF)      13.3 ps              13.3 ps
-``eco_out[0]`` output setup    (tie)                92.8 ps
+Worst path through the issue   -31.2 ps             33.9 ps
+gates, flow's extraction
+Setup, sign-off (func, SS)     -4.9 ps, through     37.8 ps, an A0 path in
+                               ``remap3692``        ``u_lane2``
+Hold, sign-off (func, FF)      10.4 ps              10.4 ps
+Setup, sign-off (func, FF)     224.7 ps             228.2 ps
+Hold, sign-off (func, SS)      26.6 ps              28.3 ps
+Spare gates and flops          18 and 3             22 and 3
 Router violations              0                    0
-Nets rerouted                  -                    38, all touched by the
+Nets rerouted                  38                   43, all touched by the
                                                     patch
 ============================== ==================== ==========================
 
-Equivalence with the B0 netlist passes (8,580 of 8,580 registers' next
-states, 103 outputs, 600 macro inputs), the rtl check proves the same against
-the B0 RTL, and placement, grid, macros, routing, structure, parasitics, slack
-and electrical pass too. The clock check fails
-on the port skew at SS (54.6 ps, at most 50), as it does on A0 (54.8 ps in
-R11). The frozen check fails on M1 alone:
+The worst path of the earlier mapping ran from ``first_full`` through A0's
+copy of it (89 ps, 70 um of wire to 14 loads) and four spare gates to the
+``AO22x1``, which took 89 ps to drive 33 um to the issue gates. The path
+through the issue gates that now limits starts at ``write_valid`` and ends at
+``remap3692/B`` at 745.6 ps (cell delays at SS on the flow's extraction):
+
+========================== ========= ========== ==============================
+Stage                      Delay     Wire       Note
+========================== ========= ========== ==============================
+``_34451_`` (A0 inverter)  35.7 ps   29.8 um    write_valid, two loads
+``spare_27_AOI22x1_16``    51.2 ps   7.9 um
+``spare_27_NOR2x1_26``     33.4 ps   2.9 um
+``spare_27_NAND2x1_25``    61.4 ps   5.1 um     three loads
+``spare_27_INVx2_32``      46.1 ps   29.5 um    to ``spare_04``
+``spare_04_NOR2x1_26``     41.0 ps   11.0 um    both issue gates
+========================== ========= ========== ==============================
+
+Equivalence with the B0 netlist passes, the rtl check proves the same against
+the B0 RTL, and placement, size, structure, grid, design, LVS, crossings,
+macros, electrical, parasitics, slack, corners, exceptions, constraints,
+clocks, SDC, routing, IR and DRC pass too. The frozen check fails on M1 alone:
 
 .. code-block:: text
 
    FAIL  frozen       6 of 7 items passed
-           fail layer/M1: 37 changes: _08411_ (VIA12 new at 30.375 72.675), ...
-   figures: cells_added=0 cells_removed=1 cells_resized=0 cells_moved=0 nets_rerouted=38
+           fail layer/M1: 40 changes: _08394_ (VIA12 new at 27.729 75.951), ...
 
-No net has an M1 wire (0 um in the route) and V0 is unchanged, so these are
-the ``VIA12`` of the rewired pins and tie wires, which the check counts as M1
-because the via's bottom enclosure is drawn on M1. ``make xor``
-finds no M1 area changed (0 XOR shapes) but 18 more M1 shapes, those
-enclosures, and fails on the count. No rule that accepts a via on a spare pin
-and still holds M1 exists in either check yet. The tie cell that drove
+No net has an M1 wire and V0 is unchanged, so these are the ``VIA12`` of the
+rewired pins and tie wires, which the check counts as M1 because the via's
+bottom enclosure is drawn on M1. No rule that accepts a via on a spare pin and
+still holds M1 exists in either check yet. The bench, coverage, mutant and
+gate-level checks fail on ``age_b0`` alone, the listed miss of the B0 bench
+(see "The age stall cannot be reached"), and the record check fails because
+no run with ``--record`` has written a B0 row. The tie cell that drove
 ``eco_out[0]`` stays in place with its output open. ``make eco-core`` also
 writes the revised core's GDS, LEF and Liberty views at SS, FF and TT, which
-were not compared with A0's. The gate-level bench check and the top ECO were
-not run.
+were not compared with A0's. The layout XOR of this mapping and the top ECO
+were not run.

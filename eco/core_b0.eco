@@ -19,7 +19,7 @@ signal reset                near reset
 signal reset_n              near ~reset
 signal read_valid           read_valid
 signal write_valid          write_valid
-signal first_full           first_full
+signal first_full_n         ~first_full
 signal read_valid_n         ~read_valid
 signal write_valid_n        ~write_valid
 signal write_last_n         ~write_last
@@ -41,12 +41,14 @@ signal issue_open           u_sequencer.open & ~(u_sequencer.entry_select[0] & u
 # the pins at the group's west end, where the router found no room for them with every other wire held
 # (spare_27_NAND2x1_4 can't reach its pins there, nor spare_27_AOI22x1_6 beside it). An OAI22 with
 # its inputs paired stands for the missing NAND2, and shift_in, which has slack to spare, goes to the
-# next group.
-gate layer_end       NOR2x1  A=write_valid_n B=write_last_n
+# next group. The second age register drives the aged term alone, and a buffer beside it feeds the
+# next states, because the register's load sets the delay of the age stall.
+gate layer_end       NOR2x1  A=write_valid_n B=write_last_n spare=spare_27_NOR2x1_5
 gate layer_end_n     INVx2   A=layer_end
-gate second_held     OAI22x1 A1=second_age_n A2=second_age_n B1=layer_end_n B2=layer_end_n spare=spare_27_OAI22x1_17
+gate second_age_copy BUFx2   A=second_age_n spare=spare_27_BUFx2_12
+gate second_held     OAI22x1 A1=second_age_copy A2=second_age_copy B1=layer_end_n B2=layer_end_n spare=spare_27_OAI22x1_17
 gate first_held      NAND2x1 A=first_age_n B=layer_end_n
-gate second_aged     NOR2x1  A=second_full_n B=second_age_n spare=spare_27_NOR2x1_5
+gate second_aged     NOR2x1  A=second_full_n B=second_age_n spare=spare_27_NOR2x1_15
 gate second_aged_n   INVx2   A=second_aged
 gate aged            OAI22x1 A1=read_valid_n A2=first_age_n B1=read_valid B2=second_aged_n
 
@@ -56,14 +58,20 @@ gate aged            OAI22x1 A1=read_valid_n A2=first_age_n B1=read_valid B2=sec
 gate shift_in        AOI22x1 A1=first_from_second_n A2=first_from_second_n B1=reset B2=reset spare=spare_05_AOI22x1_27
 gate first_enable_n  INVx2   A=first_enable
 gate first_age_d     AO22x1  A1=shift_in A2=second_held B1=first_enable_n B2=first_held
-gate second_age_d    AOI22x1 A1=second_age_n A2=layer_end_n B1=second_enable B2=second_enable
+gate second_age_d    AOI22x1 A1=second_age_copy A2=layer_end_n B1=second_enable B2=second_enable
 
 # Age stall, and the read issue of B0
-# The layer end is taken apart here to keep the late write_last two gates from the issue.
-gate valid_full_n    AOI22x1 A1=write_valid A2=first_full B1=tie B2=tie spare=spare_27_AOI22x1_16
+# The layer end is taken apart here to keep the late write_last two gates from the issue. The stall
+# takes first_full from its own inverter on the register, since A0's copy drives 14 loads. The open
+# state is gated in spare_04 beside the issue gates, and the stall crosses the 30 um from spare_27 on
+# an INVx2, so that no x1 gate drives the long wire and the open state does not travel there and back.
+gate first_full_copy INVx2   A=first_full_n spare=spare_27_INVx2_21
+gate valid_full_n    AOI22x1 A1=write_valid A2=first_full_copy B1=tie B2=tie spare=spare_27_AOI22x1_16
 gate ended_full      NOR2x1  A=write_last_n B=valid_full_n spare=spare_27_NOR2x1_26
 gate age_stall_n     NAND2x1 A=ended_full B=aged spare=spare_27_NAND2x1_25
-gate issue_open_b0   AO22x1  A1=issue_open A2=age_stall_n B1=tie B2=tie
+gate age_stall       INVx2   A=age_stall_n spare=spare_27_INVx2_32
+gate issue_open_n    INVx2   A=issue_open spare=spare_04_INVx2_32
+gate issue_open_b0   NOR2x1  A=issue_open_n B=age_stall spare=spare_04_NOR2x1_26
 
 # Registered spill stall on eco_out[0]
 gate spill_block_b0  OAI22x1 A1=second_next_n A2=write_next_n B1=age_stall_n B2=age_stall_n

@@ -87,3 +87,49 @@ Every layer through M1 has an empty XOR, and V0 and every layer under it
 have the same shapes. M1 holds 18 more shapes, the M1 enclosures of the new
 vias, which lie inside the spare pins, and the check fails on the count as it
 was written to. Above M1, M2 to M5 and V1 to V4 changed.
+
+Second mapping: setup closed
+----------------------------
+
+The failing path (flow timing at SS, -31.2 ps at ``remap3692/B``) spent most
+of its time in two stages: A0's inverter copy of ``first_full``
+(``rebuffer3515``, 89 ps, 70 um of wire to 14 loads, 150 ps of slew into the
+next gate) and the ``AO22x1`` that drove 33 um back to both issue gates
+(89 ps). Moving the last two gates alone would have handed the long wire to
+an x1 NAND2, so each trial took one stage at its cause. Each trial adds to
+the one before, on the same A0 core, and was judged by the sign-off command's
+timing check alone.
+
+===== ========================================================= ============== ========== ========
+Trial Change                                                    Worst ECO path Setup SS   Hold FF
+                                                                (flow)         (sign-off) (sign-off)
+===== ========================================================= ============== ========== ========
+R14   First mapping                                             -31.2 ps       -4.9 ps    +10.4 ps
+B     ``first_full`` read through its own ``INVx2`` on the       +2.6 ps       +30.4 ps   +10.4 ps
+      register
+C     A ``BUFx2`` beside the ``second_age`` flop feeds its      +13.7 ps       +34.0 ps   +10.4 ps
+      other loads, two NOR2s swap places
+D     The open state gated beside the issue gates in            +33.9 ps       +37.8 ps   +10.4 ps
+      ``spare_04`` (INVx2, NOR2), the stall carried there on an
+      ``INVx2``
+===== ========================================================= ============== ========== ========
+
+Mapping D is kept: 22 spare gates and 3 spare flops, 43 nets rerouted with
+no violation, and ``map_patch.py`` compared 9,348 points with none
+different. The worst setup path of the B0 core is now an A0 path in
+``u_lane2`` (+37.8 ps, as in A0). A copy of the mapping with the stall's
+polarity inverted stopped ``map_patch.py`` with 141 points different and no
+patch written.
+
+The full sign-off of the B0 core on mapping D (``signoff run
+signoff/ldpc_core_b0.toml``, 58 minutes at 4 threads) ends:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ldpc_core_b0 (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, frozen, record
+
+Timing, equivalence, rtl, LVS, DRC, routing and IR pass. The frozen check
+fails on 40 new ``VIA12`` counted as M1 changes, the bench and the checks
+that run it fail on ``age_b0`` alone (the age stall is unreachable, see
+``eco/README.rst``), and the record check finds no B0 row in
+``runs/signoff.csv``. The layout XOR of mapping D was not run.

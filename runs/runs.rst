@@ -31,6 +31,7 @@ R12    ldpc_top   timing, clocks  +20.7    0       +15.1  0          0     129,5
 R13    ldpc_core  signed off      +37.8    0       +10.5  0          0     23,337       ``r13_clean_signoff.rst``
 R13    ldpc_top   signed off      +20.7    0       +15.1  0          0     129,531      ``r13_clean_signoff.rst``
 R14    B0 core    ECO, sign-off   -4.9     -22.1   +10.4  0          0     23,337       ``r14_b0_core.rst``
+R14    B0 core    second mapping  +37.8    0       +10.4  0          0     23,337       ``r14_b0_core.rst``
 ====== ========== =============== ======== ======= ====== ========== ===== ============ ================================
 
 Synthesis slacks are with ideal clocks and fan-out wires before repair; placed
