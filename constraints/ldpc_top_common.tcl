@@ -38,7 +38,7 @@ port_budget $outside 400 {llr_valid llr_first llr_data[*]} {llr_ready}
 port_budget $outside 500 {out_ready} {out_valid out_data[*] out_last out_fail}
 
 # Decoder clock: scan chains 0 to 17
-# Chains 0 to 15 pass straight to the cores, which take 60% of the period from their pins.
+# Chains 0 to 15 meet a register at each scan pin, and their other ends lie in the cores.
 set scan_inputs {}
 set scan_outputs {}
 for {set chain 0} {$chain < 18} {incr chain} {

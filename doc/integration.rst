@@ -91,25 +91,25 @@ inverted output.
 ========= =================== ========== ======== =========== ======================
 Chains    Scan ports          Clock      Flops    Output      Where
 ========= =================== ========== ======== =========== ======================
-0 - 15    scan_in/out[15:0]   clk_dec    2,187    inverted    Core ``k``: 4k to 4k+3
-16        scan_in/out[16]     clk_dec    1,311    inverted    Top
-17        scan_in/out[17]     clk_dec    1,312    true        Top
+0 - 15    scan_in/out[15:0]   clk_dec    2,189    inverted    Core ``k``: 4k to 4k+3
+16        scan_in/out[16]     clk_dec    1,484    true        Top
+17        scan_in/out[17]     clk_dec    1,485    inverted    Top
 18        scan_in/out[18]     clk_tx     514      true        Top
-19        scan_in/out[19]     clk_reg    87       inverted    Top
+19        scan_in/out[19]     clk_reg    137      inverted    Top
 ========= =================== ========== ======== =========== ======================
 
-The lengths and polarities are those of the layouts of run R13, and the scan
+The lengths and polarities are those of the layouts of run R15, and the scan
 shift simulation of the final netlists (``make scan-shift-final``) checks them
 end to end from the top's ports; the flow writes them to ``chains.txt``
-beside each placed layout.
+beside each placed layout. Each of chains 0 to 15 is the core's chain of 2,187
+flops with one register at the top's input pin and one at its output pin.
 
 Set ``scan_mode`` and ``scan_en`` to 1 to shift; ``scan_mode`` also holds the
-synchronized resets inactive. Chains 16 and 17 begin and end in the output
-slice, within 6 um of their scan pins. Chains 18 and 19 hold the ``clk_tx``
-and ``clk_reg`` flops, none of which lie near the south scan pins, so their
-ends are up to 472 um away, and chains 0 to 15 pass from the block's scan pins
-straight to the partitions' (run R13). Shift at 100 MHz meets timing with
-those lengths.
+synchronized resets inactive. Chains 0 to 17 have their scan pins on the south
+edge, chain 18 has ``scan_in[18]`` on the west edge and ``scan_out[18]`` on the
+east edge beside the sample bus, and chain 19 has its pins among the register
+port's on the north edge. Every chain begins and ends within 40 um of its scan
+pins (run R15). Shift at 100 MHz meets timing with those lengths.
 
 Power
 -----

@@ -16,6 +16,20 @@ check_placement -verbose
 puts "placement is legal"
 check_port_buffers
 
+# Drop the placement regions
+# They hold the port registers during placement and every legalization, and no later step moves a cell. OpenROAD's
+# check_placement stops with a vector range error on the regions in the north strip (run R15), so the final
+# database keeps none and is checked for legality as a whole.
+set dropped 0
+foreach region [[block] getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+  incr dropped
+}
+puts "$dropped placement regions dropped"
+
 # Report and save
 report_design_area
 report_utilization

@@ -41,6 +41,41 @@ proc pin_region {name pin_pattern edge cell_patterns reach density depth_limit} 
     error "no cells match $cell_patterns for region $name"
   }
 
+  # Add the cells between the pins and their registers
+  # Synthesis names the gates of a flattened module by number, so the patterns find only its registers, and a
+  # buffer or gate between a pin and its register could be placed anywhere. The cells on each pin's net are added,
+  # and behind a buffer or inverter those on its other net, as the ports check follows them.
+  set gates 0
+  set nets {}
+  foreach port [[block] getBTerms] {
+    if {[regexp $pin_pattern [$port getName]] && [$port getNet] ne "NULL"} {
+      lappend nets [$port getNet]
+    }
+  }
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || [lsearch -exact $cells $inst] >= 0} {
+          continue
+        }
+        lappend cells $inst
+        set area [expr {$area + [master_area $master]}]
+        incr gates
+        if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+          foreach other [$inst getITerms] {
+            if {$other ne $iterm && [$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+
   # Grow the box away from the edge
   switch $edge {
     south {lassign [list [expr {$pin_lx - $reach}] $pin_ly [expr {$pin_ux + $reach}] $pin_ly] lx ly ux uy}
@@ -91,8 +126,8 @@ proc pin_region {name pin_pattern edge cell_patterns reach density depth_limit} 
   foreach inst $cells {
     $group addInst $inst
   }
-  puts [format "region %s: %d cells, %.1f um2, %.1f to %.1f by %.1f to %.1f um (%.1f um2 of rows)" \
-          $name [llength $cells] $area $lx $ux $ly $uy $rows]
+  puts [format "region %s: %d cells (%d between pins and registers), %.1f um2, %.1f to %.1f by %.1f to %.1f um (%.1f um2 of rows)" \
+          $name [llength $cells] $gates $area $lx $ux $ly $uy $rows]
 }
 
 # Keep the output slice beside its pins

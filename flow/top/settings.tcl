@@ -81,6 +81,8 @@ set sync_first_stage {(^|\.)(u_sync_[a-z_]+|u_rst_[a-z]+)\.first\$}
 # Registers at the partitions' scan pins: each samples one scan port or partition scan output in every mode, so
 # its scan input takes the same net as its data input and it joins no chain of the top.
 set scan_port_registers {^scan_(in|out)_stage\W}
+# Flops within this distance of a shared pair of scan pins are dealt out among the chains that end there
+set scan_end_reach 30.0
 
 # Spare cells
 set spare_share 0.03
