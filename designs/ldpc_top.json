@@ -64,7 +64,8 @@
       "+test=reset_tx +then=core_latency",
       "+test=reset_all +then=reset_both +power_up=together +verilator+rand+reset+2",
       "+test=framing",
-      "+test=chain"
+      "+test=chain",
+      "+test=input_slice +then=register_restart"
     ]
   },
   "spec": "doc/plan.rst",

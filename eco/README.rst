@@ -103,7 +103,7 @@ against the first beat of codeword 1 of the stress set on core 2 at gap 8,
 which decodes the same way each time. A position counts the cycles from the
 first beat to the rise of ``reg_req``. Core 2 stalls in every 100 cycles from
 about position 840 to the end of the codeword, and a register transfer takes
-100 cycles, so no stall can be read and cleared alone. Reads, each preceded by
+about 140 cycles, so no stall can be read and cleared alone. Reads, each preceded by
 a clear in the quiet cycles, find the first position from which a read sees
 the first stall. Clears, each followed by a read after the last stall, find
 the last position from which a clear keeps the last stall. The earlier bench
@@ -157,11 +157,11 @@ B0 bench (``eco/bench.mk``)      Twelve runs at the top's ports. The sign-off
                                  command's design check passes on both B0
                                  configurations. On the B0 RTL every run but
                                  ``age_b0`` passes, ``registers_b0`` with the
-                                 clear at position 3,275 meeting the last set;
+                                 clear at position 3,266 meeting the last set;
                                  ``stress_b0``, ``registers_b0`` and ``age_b0``
                                  fail on A0. A copy of the B0 RTL whose clear
                                  wins over the set fails ``registers_b0`` (the
-                                 clear keeps the stall up to 3,274).
+                                 clear loses the last stall at 3,266).
                                  ``age_b0`` fails on B0 (see below). The
                                  twelve runs take 76 s together, over the
                                  40 s that the sign-off command advises

@@ -472,9 +472,12 @@ module ldpc_tb;
         fail("reg_ack fell while reg_req was still 1");
 
       // A request that waited through a decoder reset is taken 47 clk_dec cycles after the reset ends,
-      // and its acknowledge then passes the two-flop synchronizer
+      // and its acknowledge then passes the two-flop synchronizer.
+      // The port holds a request one clk_reg cycle after the edge that samples reg_req. Where rst_dec_n fell
+      // before that, the decoder reset acts no later than the synchronized request arrives, so the request
+      // must wait. A request held earlier may have been answered before the reset acted.
       if (reg_ack === 1'b1 && ack_before === 1'b0 && rst_dec_n === 1'b1 && dec_release_at > req_rose_at
-          && $realtime - dec_fall_at > 3.5 * reg_period) begin
+          && dec_fall_at <= req_rose_at + reg_period) begin
         waits_checked++;
         if ($realtime - dec_release_at < wait_shortest) wait_shortest = $realtime - dec_release_at;
         if ($realtime - dec_release_at < 47.0 * dec_period + reg_period)
@@ -527,6 +530,10 @@ module ldpc_tb;
     job_first.push_back(with_first);
   endtask
 
+  task automatic pause_sender(input int cycles);
+    send(-1, cycles, 0, 1'b0);
+  endtask
+
   task automatic send_set(input int set, input int count, input int start = 0);
     for (int i = 0; i < count; i++) send(set * 16 + (start + i) % set_size(set));
   endtask
@@ -552,6 +559,15 @@ module ldpc_tb;
         last_beat = job_end.pop_front();
         marked = job_first.pop_front();
         sender_busy = 1'b1;
+
+        // A negative job holds llr_valid at 0 for job_begin cycles
+        if (id < 0) repeat (first_beat) begin
+          llr_valid = 1'b0;
+          llr_first = 1'($urandom_range(1));
+          llr_data = random_beat();
+          @(posedge clk_dec);
+          #(dec_skew);
+        end
         for (int beat = first_beat; beat < last_beat; beat++) begin
           while ($urandom_range(99) >= valid_percent) begin
             llr_valid = 1'b0;
@@ -1034,11 +1050,14 @@ module ldpc_tb;
     for (int i = 0; i < 27; i++) send(SET_ES * 16 + quick[i % 13]);
     setup_cores(4'b1111, TABLE_DEFAULT, 1'b1, 1'b1, 1'b0);
 
-    // Check the full queue
+    // Check the full queue.
+    // llr_ready follows the queue one cycle late, so a sender that keeps llr_valid at 1 transfers two beats
+    // of the twelfth codeword after the eleventh ends, and the input slice holds them.
     wait (beats_taken >= 11 * BEATS);
     wait_dec(300);
-    if (beats_taken != 11 * BEATS)
-      fail($sformatf("%0d beats taken with no core enabled, expected %0d (eleven codewords)", beats_taken, 11 * BEATS));
+    if (beats_taken != 11 * BEATS + 2)
+      fail($sformatf("%0d beats taken with no core enabled, expected %0d (eleven codewords and two beats in the input slice)",
+                     beats_taken, 11 * BEATS + 2));
     if (llr_ready !== 1'b0) fail("llr_ready is 1 with eleven codewords queued");
     reg_expect(TOP_STATUS, 32'd11, "top STATUS with eleven codewords queued and no core enabled");
     if (words_taken != 0 || out_valid !== 1'b0) fail("output appeared with no core enabled");
@@ -1064,9 +1083,11 @@ module ldpc_tb;
         quiet = 0;
       end
     end
-    // Accept one codeword counted twice, holding a slot while still in transfer from the queue
-    if (beats_taken != 27 * BEATS && beats_taken != 26 * BEATS)
-      fail($sformatf("%0d beats taken with the block full, expected 26 or 27 codewords (16 slots and 11 queued)", beats_taken));
+    // Accept one codeword counted twice, holding a slot while still in transfer from the queue; with 26 codewords
+    // in the block the input slice holds two beats of the last one
+    if (beats_taken != 27 * BEATS && beats_taken != 26 * BEATS + 2)
+      fail($sformatf("%0d beats taken with the block full, expected 27 codewords or 26 and two beats (16 slots and 11 queued)",
+                     beats_taken));
     for (int k = 0; k < 4; k++) begin
       reg_read(core_address(k, CORE_STATUS), value);
       note($sformatf("core %0d STATUS %h with the block full", k, value));
@@ -1953,7 +1974,7 @@ module ldpc_tb;
     wait (test_started);
     if (!(test_name inside {"workload", "early_stop", "registers", "backpressure", "fail", "stress", "reset_dec",
                             "reset_reg", "reset_tx", "reset_all", "reset_both", "framing", "chain", "twin_column",
-                            "core_latency"})) begin
+                            "core_latency", "input_slice", "register_restart"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
     end
@@ -1962,10 +1983,13 @@ module ldpc_tb;
 
   function automatic real test_budget_us(input string name);
     case (name)
-      "workload", "chain", "registers", "backpressure", "reset_dec", "reset_reg", "reset_all": return 45.0;
+      "workload", "chain", "registers", "backpressure", "reset_reg", "reset_all": return 45.0;
+      "reset_dec": return 55.0;
       "framing", "fail": return 60.0;
       "twin_column", "core_latency": return 40.0;
       "reset_both": return 40.0;
+      "input_slice": return 60.0;
+      "register_restart": return 30.0;
       default: return 30.0;
     endcase
   endfunction

@@ -10,7 +10,9 @@
   // first stall 871 cycles after the first beat and the last at 3,285, with none before the first or in the 250
   // cycles after the last.
   localparam int B0_STALL_DISTANCE = 3285 - 871;
-  localparam int B0_READ_CLEAR = 600;
+  // The clear before a read must end before the read's position, so the two lie more than one access apart
+  // (about 140 cycles since the register port registers its pins)
+  localparam int B0_READ_CLEAR = 500;
   localparam int B0_FIRST_FROM = 720;
   localparam int B0_FIRST_TO = 1000;
   localparam int B0_LAST_FROM = 3150;
