@@ -63,9 +63,8 @@
       "+test=reset_reg +power_up=reg_first +verilator+rand+reset+2",
       "+test=reset_tx +then=core_latency",
       "+test=reset_all +then=reset_both +power_up=together +verilator+rand+reset+2",
-      "+test=framing",
-      "+test=chain",
-      "+test=input_slice +then=register_restart"
+      "+test=framing +then=input_slice,register_restart",
+      "+test=chain"
     ]
   },
   "spec": "doc/plan.rst",
