@@ -177,7 +177,13 @@ Tie wiring of A0                 ``make eco-tie-check`` passes on the layouts of
                                  run R10: no tie wire uses V0 or M1 at either
                                  level. It fails on a copy of the core's DEF
                                  with one tie wire moved from M2 to M1
-Top ECO                          Not started
+Top ECO (``eco/eco.mk``)         Mapped by ``top_b0.eco`` onto 37 spares of
+                                 the A0 top of run R13 and routed with 0
+                                 violations; equivalence, routing, LVS and
+                                 DRC pass. Sign-off fails frozen (V1 counted
+                                 as M1), electrical and slack (both from the
+                                 first B0 core's views). Not yet run on the
+                                 A0 top of run R16 (see "Top ECO" below)
 ================================ ===============================================
 
 The age stall cannot be reached
@@ -347,3 +353,131 @@ no run with ``--record`` has written a B0 row. The tie cell that drove
 writes the revised core's GDS, LEF and Liberty views at SS, FF and TT, which
 were not compared with A0's. The layout XOR of this mapping and the top ECO
 were not run.
+
+Top ECO
+-------
+
+The top's B0 logic is mapped onto spares of the A0 top by ``top_b0.eco``,
+through the same ``map_patch.py`` as the core's. Nothing in the mapping
+names an instance or net that synthesis or placement made. The A0 nets that
+the patch reads are found by their function of the registers (``start``,
+the upper address bits at zero, ``~u_register_port.we``) or by a partition
+pin (``u_core0.eco_out[0]``), the four changed register inputs by the
+register's RTL name (``feed u_register_file.read_data[0] D ...``), and each
+spare as the nearest free one of its type to the low read-data registers, to
+a gate placed before it, to a signal's driver or to the middle of two. An
+address decode is rare in uniform samples, so ``bias`` lines sample the
+address's upper bits, the wait after reset, the state, the acknowledge and
+the reset near their idle levels. The patched A0 top is then simulated
+against the netlist synthesized from the B0 RTL at every register input,
+macro input and output, and no patch is written if any point differs. You
+build the revised top with
+
+    make -f Makefile -f eco/b0.mk -f eco/eco.mk eco-top
+
+which takes the routed A0 top from ``build/ldpc_top/final`` and the B0
+core's LEF and Liberty views from ``build/b0/ldpc_core/final``, and writes
+``patch.txt``, ``mapping.txt`` and ``patch.log`` to ``build/b0/ldpc_top/``
+and the revised top, its SPEF and GDS to ``build/b0/ldpc_top/final/``.
+
+SPILL_STALL is added to ``read_data`` by an OR at each of the four low
+registers' inputs, which A0 loads with 0 for a read of 0x0003. Every read
+path of A0 is critical, so the OR takes the net ahead of the hold buffers
+that repair put before the register, and those seven buffers are left with
+no load. The two new gates give the hold margin back. The start signal
+arrives late, so the address and write enable are decoded apart and start
+joins last, through one buffer on A0's own start net. The groups have one
+AO22 each, so the four sticky bits lie in four groups. Each partition's
+``eco_out[0]`` drives a buffer beside its pin, and the far partition's wire
+is buffered again where the channel between the partitions begins.
+
+========================= ======= ==================================== ===========================================
+Signal                    Cell    Spare                                Inputs
+========================= ======= ==================================== ===========================================
+read data, old, bits 2, 3 INVx2   spare_18_INVx2_10, _11               read_data[2], [3] ahead of the hold buffers
+read data, old, bits 0, 1 NOR2x1  spare_18_NOR2x1_5, _15               read_data[0], [1], inputs paired
+read data D, bits 2, 3    OAI22x1 spare_18_OAI22x1_17, _7              old data, read of 0x0003, bit
+read data D, bits 0, 1    AOI22x1 spare_18_AOI22x1_6, _16              old data, read of 0x0003, bit
+start, buffered           AO22x1  spare_18_AO22x1_9                    start, one pair tied
+read of 0x0003, low       NAND2x1 spare_18_NAND2x1_4                   start, read of 0x0003
+address 0x0003, low       NAND2x1 spare_18_NAND2x1_14                  upper bits zero, low bits three
+address 0x0003            INVx2   spare_16_INVx2_10
+write to 0x0003, low      NAND2x1 spare_16_NAND2x1_14                  address 0x0003, we
+low bits three            OAI22x1 spare_20_OAI22x1_17                  address[1:0], paired
+read of 0x0003            OAI22x1 spare_16_OAI22x1_7                   address 0x0003, we, paired
+clear                     AOI22x1 spare_16_AOI22x1_16                  ~start, write to 0x0003, paired
+clear, east and west      BUFx2   spare_16_BUFx2_12, _13
+bit D, cores 3, 1, 0, 2   AO22x1  spare_20, 22, 16, 10                 ~reset, kept bit, stall
+kept bit                  AOI22x1 same groups                          bit, clear, write data
+spill_seen                SDFHx1  same groups                          bit D
+write data 1, bit 1       BUFx2   spare_20_BUFx2_12, spare_22_BUFx2_12 for the far eastern bit
+stall at the pins         BUFx2   spare_07, 21, 06, 22                 eco_out[0] of cores 0 to 3
+stall of core 0           BUFx2   spare_08_BUFx2_12                    its pin buffer
+========================= ======= ==================================== ===========================================
+
+The mapping takes 37 spares and rewires the D input of ``read_data[0]`` to
+``read_data[3]``. The flops keep their A0 names, scan input and scan enable,
+and the equivalence check pairs them with ``spill_seen`` by function.
+
+With every other net held, the router could not reach the output pins of
+four spares at the west end of ``spare_20``, next to the group's tie wire.
+``top_b0.eco`` lists them under ``avoid``. These names belong to this A0
+top. A rebuilt top gives them to other cells, so you must check the list
+again after a rebuild, as you must check the mapping's timing.
+
+The revised top was built from the clean A0 build of both levels and from
+the B0 core that ``make eco-core`` builds on it, and read by the sign-off
+command (``signoff/ldpc_top_b0.toml``, with ``--only``). The A0 sign-off
+figures are those of run R13 in the README, which were not run again here:
+
+============================== ==================== ==========================
+Figure                         A0                   B0
+============================== ==================== ==========================
+Setup at SS, flow's extraction 26.7 ps              25.8 ps
+Hold at FF, flow's extraction  19.9 ps              19.9 ps
+Setup, sign-off (func, SS)     20.7 ps (R13)        20.9 ps, an A0 read path
+Hold, sign-off (func, FF)      15.1 ps (R13)        15.3 ps
+Worst path of the patch        -                    64.9 ps sign-off, 36.3 ps
+                                                    flow, register port to
+                                                    ``spill_seen[1]``
+``eco_out[0]`` pin slew        (open)               355 to 386 ps, at most 320
+Router violations              0                    0
+Nets rerouted                  -                    68, all touched by the
+                                                    patch
+============================== ==================== ==========================
+
+Equivalence with the B0 netlist passes (3,152 of 3,152 registers' next
+states, 357 outputs, 1,107 macro inputs), and routing, LVS, DRC, clocks,
+parasitics, corners, sdc, constrained and exceptions pass. Three checks fail:
+
+.. code-block:: text
+
+   FAIL  frozen       6 of 7 items passed
+           fail layer/M1: 63 changes: _00221_ (VIA12 new at 247.023 324.729), ...
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 8 pins over; worst spare_22_BUFx2_13/A 0.3859 ns (at most 0.32), ...
+   FAIL  slack        35 of 36 items passed
+           fail min_period/func/SS: -0.031153 ns (at least 0), u_core0/clk_dec; ...
+
+The frozen check counts each new ``VIA12`` as an M1 change, as at the core.
+No touched net has an M1 wire in the DEF, ``check_tie_wires.py`` finds no tie
+wire on V0 or M1, and ``make xor`` (with ``XOR_FLOW_LAYERS`` naming 32/0 as
+well, see below) finds every layer through M1 the same in area, with 102 more
+M1 shapes, the enclosures of the new vias of both levels (the core's alone
+were 18 in R14). The slew misses are
+at the four ``eco_out[0]`` pins and the buffers beside them: the B0 core's
+view gives the pin 309 ps of slew with no load at all, so the top can't meet
+the limit there, and the core must drive its pin harder. The ``min_period``
+miss is the B0 core's own setup miss, carried by its view on the clock pin.
+
+``make xor`` stops on the top as written, because the top's DEF regions are
+streamed to 32/0, which ``XOR_FLOW_LAYERS`` does not list. It ran with
+``XOR_FLOW_LAYERS="31/0=placement_regions 32/0=placement_regions"`` on the
+command line. The sign-off command's ir check stopped on
+``signoff/ldpc_top_b0.toml``, whose supply sources were an older copy of the
+A0 configuration's and lay on no M9 strap; they are now the A0
+configuration's, and the check was not run again. A whole run of the same
+configuration also passes the bench runs on the synthesized and the final B0
+netlists from every start but ``age_b0``, which fails on both as it does on
+the RTL. The four-state and scan checks on the B0 top and the own checks were
+not run.

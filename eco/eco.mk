@@ -19,7 +19,8 @@ SPARE_FLOP = $(shell sed -n 's/^set spare_flop //p' flow/core/settings.tcl)
 .PHONY: eco-core eco-top eco-tie-check b0-synth-core b0-synth-top
 
 eco-core: $(B0_CORE)/synth/ldpc_core.v $(B0_CORE_FINAL)/ldpc_core.gds $(foreach corner,ss ff tt,$(B0_CORE_FINAL)/ldpc_core_$(corner).lib)
-eco-top: $(B0_TOP)/synth/ldpc_top.v $(B0_TOP_FINAL)/ldpc_top.gds
+eco-top: $(B0_TOP)/synth/ldpc_top.v $(B0_TOP_FINAL)/ldpc_top.def $(B0_TOP_FINAL)/ldpc_top.v $(B0_TOP_FINAL)/ldpc_top.spef \
+  $(B0_TOP_FINAL)/ldpc_top.gds
 b0-synth-core: $(B0_CORE)/synth/ldpc_core.v
 b0-synth-top: $(B0_TOP)/synth/ldpc_top.v
 
@@ -28,7 +29,7 @@ eco-tie-check: $(A0_CORE_FINAL)/ldpc_core.def $(A0_TOP_FINAL)/ldpc_top.def
 	$(PYTHON) eco/check_tie_wires.py $(A0_CORE_FINAL)/ldpc_core.def --layers V0 M1
 	$(PYTHON) eco/check_tie_wires.py $(A0_TOP_FINAL)/ldpc_top.def --layers V0 M1
 
-# Synthesize B0: the reference netlist, and one on the spare types alone from which the patch is taken
+# Synthesize B0: the reference netlist, and one on the spare types alone for a whole-netlist patch by find_patch.py
 $(B0_CORE)/synth/ldpc_core.v: $(B0_DIR)/rtl.done tools/synth.tcl $(CORE_SDC_FILES)
 	$(call synthesize,ldpc_core,$(B0_CORE)/synth,rtl=$(B0_DIR)/rtl)
 
@@ -51,9 +52,18 @@ $(B0_CORE)/patch.txt: eco/core_b0.eco eco/map_patch.py eco/find_patch.py $(B0_CO
 	  --top ldpc_core --hold scan_en=0 --anchor 'u_spill_buffer.*full*' --out $@ --table $(B0_CORE)/mapping.txt \
 	  2>&1 | tee $(B0_CORE)/patch.log || { rm -f $@; exit 1; }
 
-$(B0_TOP)/patch.txt: $(B0_TOP)/spares/netlist.v $(A0_TOP_FINAL)/ldpc_top.v eco/find_patch.py
-	set -o pipefail; $(PYTHON) eco/find_patch.py --liberty $(ECO_LIBERTY) --base $(A0_TOP_FINAL)/ldpc_top.v --revised $< \
-	  --top ldpc_top --hold scan_en=0 scan_mode=0 --spare-flop $(SPARE_FLOP) --out $@ 2>&1 | tee $(B0_TOP)/patch.log
+# Take the top's patch from its mapping onto the spares nearest the low read-data registers
+# The register names are the RTL's, so the mapping finds them again in a rebuilt A0 top.
+TOP_ANCHOR := $(foreach bit,0 1 2 3,'u_register_file.read_data[$(bit)]*')
+
+# The partition's LEF places the buffers beside its eco_out[0] pins.
+$(B0_TOP)/patch.txt: eco/top_b0.eco eco/map_patch.py eco/find_patch.py $(B0_TOP)/synth/ldpc_top.v \
+  $(A0_TOP_FINAL)/ldpc_top.v $(A0_TOP_FINAL)/ldpc_top.def $(B0_CORE_FINAL)/ldpc_core.lef
+	@mkdir -p $(dir $@)
+	set -o pipefail; $(PYTHON) eco/map_patch.py --liberty $(ECO_LIBERTY) --base $(A0_TOP_FINAL)/ldpc_top.v \
+	  --def $(A0_TOP_FINAL)/ldpc_top.def --revised $(B0_TOP)/synth/ldpc_top.v --mapping eco/top_b0.eco \
+	  --top ldpc_top --hold scan_en=0 scan_mode=0 --anchor $(TOP_ANCHOR) --lef $(B0_CORE_FINAL)/ldpc_core.lef \
+	  --out $@ --table $(B0_TOP)/mapping.txt 2>&1 | tee $(B0_TOP)/patch.log || { rm -f $@; exit 1; }
 
 # Wire the spares of the routed A0 core and route the touched nets
 $(B0_CORE_FINAL)/ldpc_core.odb: $(B0_CORE)/patch.txt $(A0_CORE_FINAL)/ldpc_core.odb $(ECO_SCRIPTS) \
@@ -93,12 +103,12 @@ $(B0_TOP_FINAL)/ldpc_top.odb: $(B0_TOP)/patch.txt $(A0_TOP_FINAL)/ldpc_top.def $
 	@mkdir -p $(dir $@)
 	@echo "layout $(dir $@) eco_route"
 	@LEVEL=top BASE_LAYOUT=$(A0_TOP_FINAL)/ldpc_top.def PATCH=$< FINAL_DIR=$(dir $@) RESULTS_DIR=$(dir $@) \
-	  ANCHOR='u_register_file.*' PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(ECO_THREADS) SDC=$(TOP_SDC) \
+	  ANCHOR='u_register_file.read_data*' PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(ECO_THREADS) SDC=$(TOP_SDC) \
 	  CORE_LEF=$(B0_CORE_FINAL)/ldpc_core.lef CORE_LIB=$(B0_CORE_FINAL)/ldpc_core_ss.lib \
 	  CORE_LIB_SS=$(B0_CORE_FINAL)/ldpc_core_ss.lib CORE_LIB_FF=$(B0_CORE_FINAL)/ldpc_core_ff.lib \
 	  $(PNR_BATCH) eco/eco_route.tcl > $(dir $@)eco_route.log 2>&1 || { tail -30 $(dir $@)eco_route.log; rm -f $@; exit 1; }
 
-$(B0_TOP_FINAL)/ldpc_top.def $(B0_TOP_FINAL)/ldpc_top.v: $(B0_TOP_FINAL)/ldpc_top.odb
+$(B0_TOP_FINAL)/ldpc_top.def $(B0_TOP_FINAL)/ldpc_top.v $(B0_TOP_FINAL)/ldpc_top.spef: $(B0_TOP_FINAL)/ldpc_top.odb
 	@test -f $@
 
 $(B0_TOP_FINAL)/ldpc_top.gds: $(B0_TOP_FINAL)/ldpc_top.def flow/top/16_stream.py $(B0_CORE_FINAL)/ldpc_core.gds

@@ -120,6 +120,18 @@ proc base_net {name} {
   return $net
 }
 
+# Find an instance of the base by its netlist name
+# A DEF keeps the escapes of a bus bit in an instance name, such as a register's.
+proc base_inst {name} {
+  foreach form [list $name [string map {[ \\[ ] \\]} $name]] {
+    set inst [[block] findInst $form]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  error "no instance $name in the base layout"
+}
+
 # Places that each gate is wired to
 proc net_places {net} {
   set places {}
@@ -163,7 +175,7 @@ foreach rewire $rewires {
     set box [$bterm getBBox]
     dict lappend neighbours $value sink:[expr {([$box xMin] + [$box xMax]) / 2}]:[expr {([$box yMin] + [$box yMax]) / 2}]
   } else {
-    dict lappend neighbours $value sink:[join [location [[block] findInst $owner]] :]
+    dict lappend neighbours $value sink:[join [location [base_inst $owner]] :]
   }
 }
 
@@ -343,7 +355,7 @@ foreach rewire $rewires {
   if {$owner eq "port"} {
     continue
   }
-  set iterm [[[block] findInst $owner] findITerm $pin]
+  set iterm [[base_inst $owner] findITerm $pin]
   dict set touched [[$iterm getNet] getName] [$iterm getNet]
   $iterm disconnect
   set net [source_net $source]

@@ -15,7 +15,8 @@ SCAN_PINS = ("CLK", "SE", "SI")
 # Mapping file
 
 def read_mapping(path):
-    mapping = {"defines": {}, "signals": {}, "gates": {}, "flops": {}, "splits": [], "rewires": [], "ports": []}
+    mapping = {"defines": {}, "signals": {}, "gates": {}, "flops": {}, "splits": [], "rewires": [], "ports": [],
+               "feeds": [], "bias": {}, "avoid": set()}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split("#", 1)[0].split()
@@ -34,14 +35,25 @@ def read_mapping(path):
             elif kind in ("gate", "flop"):
                 pins = dict(item.split("=", 1) for item in rest[2:])
                 spare = pins.pop("spare", None)
+                near = pins.pop("near", None)
                 key = "cell" if kind == "gate" else "register"
-                mapping[kind + "s"][rest[0]] = {key: rest[1], "pins": pins, "spare": spare, "where": where}
+                mapping[kind + "s"][rest[0]] = {key: rest[1], "pins": pins, "spare": spare,
+                                                "near": near.split(",") if near else [], "where": where}
             elif kind == "split":
                 mapping["splits"].append((rest[0], rest[1]))
             elif kind == "rewire":
                 mapping["rewires"].append((rest[0], rest[1], rest[2]))
             elif kind == "port":
                 mapping["ports"].append((rest[0], rest[1]))
+            elif kind == "avoid":
+                mapping["avoid"].update(rest)
+            elif kind == "feed":
+                mapping["feeds"].append((rest[0], rest[1], rest[2], where))
+            elif kind == "bias":
+                share = rest[0].split("/")
+                for name in rest[1:]:
+                    for key in expand_bits(name):
+                        mapping["bias"][key] = (int(share[0]), int(share[1]))
             else:
                 sys.exit(f"map_patch: {where}: unknown line kind {kind}")
     return mapping
@@ -59,6 +71,79 @@ def evaluate(text, names, where):
         else:
             sys.exit(f"map_patch: {where}: {token} is neither a register of the base nor a definition")
     return eval(" ".join(code), {"names": names}) & MASK
+
+
+def expand_bits(name):
+    """Register keys of NAME[high:low], or NAME itself"""
+    match = re.match(r"^(.*)\[(\d+):(\d+)\]$", name)
+    if not match:
+        return [name]
+    high, low = int(match.group(2)), int(match.group(3))
+    step = -1 if high >= low else 1
+    return [f"{match.group(1)}[{bit}]" for bit in range(high, low + step, step)]
+
+
+def state_word(key, bias):
+    """Sampled state of a register; a biased one is 1 in SHARE of the samples"""
+    if key not in bias:
+        return random_word(f"register:{key}")
+    ones, total = bias[key]
+    rounds = total.bit_length() - 1
+    if total != 1 << rounds or ones not in (1, total - 1):
+        sys.exit(f"map_patch: bias {ones}/{total} of {key} is neither 1/2^k nor 1 - 1/2^k")
+    word = MASK
+    for round_number in range(rounds):
+        word &= random_word(f"register:{key}/bias{round_number}")
+    return word if ones == 1 else ~word & MASK
+
+
+def apply_bias(model, bias):
+    """Sample the biased registers of a model afresh and evaluate it again"""
+    if not bias:
+        return
+    sources = dict(model.sources)
+    for name, (kind, pins, outputs) in model.registers.items():
+        key = register_key(name)
+        if key not in bias or not kind["ff"]:
+            continue
+        (first, second), next_state = kind["ff"]
+        stored = eval("lambda v, MASK=MASK: " + expression(next_state))(
+            defaultdict(int, {"D": state_word(key, bias)})) & MASK
+        levels = {first: stored, second: ~stored & MASK}
+        for pin, net in outputs.items():
+            sources[net] = eval("lambda v, MASK=MASK: " + expression(kind["outputs"][pin]))(levels) & MASK
+    model.value = sources
+    model.evaluate()
+
+
+def cell_drivers(netlist, library):
+    """Cell type and pins of each net's driving cell, or the net assigned to it"""
+    drivers = {left: (None, right) for left, right in netlist.assigns}
+    for name, (cell, pins) in netlist.instances.items():
+        kind = library.get(base_cell(cell))
+        if kind:
+            for pin in kind["outputs"]:
+                if pin in pins:
+                    drivers[pins[pin]] = (kind, pins)
+    return drivers
+
+
+def clock_root(drivers, net):
+    """Port or undriven net at the root of a clock net, through buffers and clock gates"""
+    for step in range(256):
+        if net not in drivers:
+            return net
+        kind, pins = drivers[net]
+        if kind is None:
+            net = pins
+            continue
+        if "CLK" in kind["inputs"]:
+            net = pins["CLK"]
+        elif len(kind["inputs"]) == 1:
+            net = pins[kind["inputs"][0]]
+        else:
+            return net
+    return net
 
 
 # Placement of the base
@@ -81,6 +166,62 @@ def read_placement(path):
     return places
 
 
+def read_orientations(path):
+    """Origin and orientation of each macro placed in a DEF"""
+    placed = {}
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            match = re.match(r"\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", line)
+            if inside and match:
+                placed[match.group(1).replace("\\", "")] = (match.group(2), int(match.group(3)) / 1000.0,
+                                                            int(match.group(4)) / 1000.0, match.group(5))
+    return placed
+
+
+def read_macro_pins(paths):
+    """Size of each LEF macro and the middle of each pin's first shape"""
+    macros = {}
+    for path in paths:
+        macro = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = macros.setdefault(words[1], {"size": None, "pins": {}})
+                elif words[0] == "SIZE" and macro is not None:
+                    macro["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN" and macro is not None:
+                    pin = words[1]
+                elif words[0] == "RECT" and pin and pin not in macro["pins"]:
+                    x1, y1, x2, y2 = (float(word) for word in words[1:5])
+                    macro["pins"][pin] = ((x1 + x2) / 2, (y1 + y2) / 2)
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+    return macros
+
+
+def macro_pin_place(placed, macros, instance, pin):
+    """Place of a pin of a placed macro"""
+    master, x, y, orientation = placed[instance]
+    if master not in macros or pin not in macros[master]["pins"]:
+        sys.exit(f"map_patch: no LEF shape of {master} pin {pin}")
+    width, height = macros[master]["size"]
+    pin_x, pin_y = macros[master]["pins"][pin]
+    flips = {"N": (pin_x, pin_y), "FS": (pin_x, height - pin_y), "S": (width - pin_x, height - pin_y),
+             "FN": (width - pin_x, pin_y)}
+    if orientation not in flips:
+        sys.exit(f"map_patch: orientation {orientation} of {instance} is not handled")
+    return (x + flips[orientation][0], y + flips[orientation][1])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--liberty", nargs="+", required=True)
@@ -90,10 +231,11 @@ def main():
     parser.add_argument("--mapping", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--hold", nargs="*", default=[], help="PORT=0|1 held in function")
-    parser.add_argument("--anchor", required=True, help="instances that the spares are taken near, * allowed")
+    parser.add_argument("--anchor", nargs="+", required=True, help="instances that the spares are taken near, * allowed")
     parser.add_argument("--skip", nargs="*", default=["scan_out*"], help="outputs not compared")
     parser.add_argument("--out", required=True)
     parser.add_argument("--table", required=True, help="mapping table to write")
+    parser.add_argument("--lef", nargs="*", default=[], help="LEF of macros whose pins a spare is taken near")
     arguments = parser.parse_args()
 
     mapping = read_mapping(arguments.mapping)
@@ -108,16 +250,34 @@ def main():
     base_netlist = Netlist(arguments.base, arguments.top)
     base = Model(base_netlist, library, holds)
     print(f"map_patch: base: {len(base.gates)} gates, {len(base.registers)} registers", flush=True)
-    revised = Model(Netlist(arguments.revised, arguments.top), library, holds)
+    revised_netlist = Netlist(arguments.revised, arguments.top)
+    revised = Model(revised_netlist, library, holds)
     print(f"map_patch: revised {arguments.revised}: {len(revised.gates)} gates, {len(revised.registers)} registers",
           flush=True)
     places = read_placement(arguments.def_file)
 
+    # Sample rare conditions more often
+    # A biased register is 1 in a given share of the samples, so that a decode of many of them is seen in both
+    # netlists often enough to be told from other nets and compared.
+    bias = mapping["bias"]
+    if bias:
+        for key in sorted(bias):
+            if not any(register_key(name) == key for name in base.registers):
+                sys.exit(f"map_patch: biased register {key} is not in the base")
+        apply_bias(base, bias)
+        apply_bias(revised, bias)
+        print(f"map_patch: {len(bias)} registers biased, both netlists evaluated again", flush=True)
+
     # Evaluate the definitions and signals on the registers' sampled states
+    # The outputs of macros and partitions are named INSTANCE.PIN.
     names = {}
     for name in base.registers:
         key = register_key(name)
-        names[key] = random_word(f"register:{key}")
+        names[key] = state_word(key, bias)
+    for name, pins in base.sinks.items():
+        for pin, net in pins.items():
+            if base.driver.get(net) == (name, pin):
+                names.setdefault(f"{name}.{pin}", base.value[net])
     for name, (text, where) in mapping["defines"].items():
         names[name] = evaluate(text, names, where)
     signal_levels = {}
@@ -125,12 +285,12 @@ def main():
         signal_levels[name] = evaluate(text, names, where)
 
     # Locate the anchor
-    pattern = re.compile("^" + re.escape(arguments.anchor).replace(r"\*", ".*") + "$")
-    anchor_places = [place for name, place in places.items() if pattern.match(name)]
+    patterns = [re.compile("^" + re.escape(item).replace(r"\*", ".*") + "$") for item in arguments.anchor]
+    anchor_places = [place for name, place in places.items() if any(pattern.match(name) for pattern in patterns)]
     if not anchor_places:
-        sys.exit(f"map_patch: no instance matches {arguments.anchor}")
+        sys.exit(f"map_patch: no instance matches {' '.join(arguments.anchor)}")
     anchor = (sum(x for x, y in anchor_places) / len(anchor_places), sum(y for x, y in anchor_places) / len(anchor_places))
-    print(f"map_patch: anchor {arguments.anchor}: {len(anchor_places)} instances around "
+    print(f"map_patch: anchor {' '.join(arguments.anchor)}: {len(anchor_places)} instances around "
           f"({anchor[0]:.1f}, {anchor[1]:.1f}) um")
 
     def gap(place):
@@ -227,6 +387,42 @@ def main():
             rewire_pins.append((driver[0], matching[0], pins[matching[0]], gate))
             print(f"map_patch: rewire {driver[0]}/{matching[0]} from {pin_signal} ({pins[matching[0]]}) to {gate}")
 
+    # Find the register pins that a gate feeds instead of their A0 net
+    register_instances = defaultdict(list)
+    for name in base.registers:
+        register_instances[register_key(name)].append(name)
+
+    def register_pin(register, pin, where):
+        instances = register_instances.get(register, [])
+        if len(instances) != 1:
+            sys.exit(f"map_patch: {where}: {len(instances)} registers of the base are {register}")
+        pins = base.netlist.instances[instances[0]][1]
+        if pin not in pins:
+            sys.exit(f"map_patch: {where}: {instances[0]} has no pin {pin}")
+        return instances[0], pins[pin]
+
+    def buffered_root(net):
+        """The net that a chain of buffers ending at this net starts from"""
+        for step in range(64):
+            driver = base.driver.get(net)
+            if not driver or driver[0] not in base.gates:
+                return net
+            pins, outputs, compiled = base.gates[driver[0]]
+            inputs = [pin for pin in pins if pin not in outputs]
+            function = library[base_cell(base.netlist.instances[driver[0]][0])]["outputs"][driver[1]]
+            if len(inputs) != 1 or function != inputs[0]:
+                return net
+            net = pins[inputs[0]]
+        return net
+
+    feed_pins = []
+    fed_points = {}
+    for register, pin, gate, where in mapping["feeds"]:
+        instance, net = register_pin(register, pin, where)
+        feed_pins.append((instance, pin, net, gate))
+        fed_points[(register, pin)] = gate
+        print(f"map_patch: feed {instance}/{pin} from {gate} instead of {net}")
+
     # Check that no net the patch reads lies behind a changed net, whose level the patch changes
     for target in split_targets | rewired:
         for root in signal_roots[target]:
@@ -244,7 +440,7 @@ def main():
         kind = library[base_cell(cell)]
         tied = all(re.match(r"^spare_\d+_tie_low$", net) for pin, net in pins.items()
                    if pin in kind["inputs"] and pin not in SCAN_PINS)
-        if tied and name in places:
+        if tied and name in places and name not in mapping["avoid"]:
             free[match.group(2)].append((gap(places[name]), name, match.group(1)))
     for cell in free:
         free[cell].sort()
@@ -266,18 +462,59 @@ def main():
         for name, item in mapping[kind].items():
             if item["spare"]:
                 named[name] = item["spare"]
+    # A spare flop must hang on the clock of the register it stands for.
+    clocks = {}
+    base_drivers = cell_drivers(base_netlist, library)
+    revised_drivers = cell_drivers(revised_netlist, library)
+    for name, flop in mapping["flops"].items():
+        found = [other for other in revised.registers if register_key(other) == flop["register"]]
+        if len(found) != 1:
+            sys.exit(f"map_patch: {flop['where']}: {len(found)} registers of the revised netlist are {flop['register']}")
+        clock_pin = revised_netlist.instances[found[0]][1].get("CLK")
+        clocks[name] = clock_root(revised_drivers, clock_pin)
+
+    def fits(name, item):
+        if name not in clocks:
+            return True
+        clock_pin = base_netlist.instances[item[1]][1].get("CLK")
+        return clock_root(base_drivers, clock_pin) == clocks[name]
+
     for name, spare in named.items():
-        picks = [item for item in free.get(cells_of[name], []) if item[1] == spare]
+        picks = [item for item in free.get(cells_of[name], []) if item[1] == spare and fits(name, item)]
         if not picks:
-            sys.exit(f"map_patch: {spare} is not a free {cells_of[name]} for {name}")
+            sys.exit(f"map_patch: {spare} is not a free {cells_of[name]} on the right clock for {name}")
         free[cells_of[name]].remove(picks[0])
         chosen[name] = picks[0]
+    # A gate marked near a gate or signal takes the free spare nearest to that gate's spare or to the signal's
+    # driver, and one marked near two takes the spare nearest to the middle of them.
+    macros = read_macro_pins(arguments.lef) if arguments.lef else {}
+    placed = read_orientations(arguments.def_file) if arguments.lef else {}
+
+    def place_of(token, where):
+        if token in chosen:
+            return places[chosen[token][1]]
+        if token in signal_nets:
+            instance, pin = base.driver[signal_nets[token]]
+            if instance in placed and placed[instance][0] in macros:
+                return macro_pin_place(placed, macros, instance, pin)
+            if instance in places:
+                return places[instance]
+        sys.exit(f"map_patch: {where}: {token} is neither a gate chosen before nor a placed signal")
+
     for name, cell in cells_of.items():
         if name in chosen:
             continue
-        if not free.get(cell):
+        candidates = [item for item in free.get(cell, []) if fits(name, item)]
+        if not candidates:
             sys.exit(f"map_patch: no free spare {cell} left for {name}")
-        pick = min(free[cell], key=lambda item: (group_gaps[item[2]], item[0], item[1]))
+        item = mapping["gates"].get(name) or mapping["flops"][name]
+        if item["near"]:
+            points = [place_of(token, item["where"]) for token in item["near"]]
+            near = (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
+            pick = min(candidates, key=lambda other: (math.hypot(places[other[1]][0] - near[0],
+                                                                 places[other[1]][1] - near[1]), other[1]))
+        else:
+            pick = min(candidates, key=lambda item: (group_gaps[item[2]], item[0], item[1]))
         free[cell].remove(pick)
         chosen[name] = pick
 
@@ -290,6 +527,12 @@ def main():
             if signal not in split_targets:
                 sys.exit(f"map_patch: {where}: {signal} is not split")
             return ("old", signal_nets[signal])
+        if text.startswith("pin:"):
+            register, pin = text[4:].rsplit("/", 1)
+            return ("net", register_pin(register, pin, where)[1])
+        if text.startswith("root:"):
+            register, pin = text[5:].rsplit("/", 1)
+            return ("net", buffered_root(register_pin(register, pin, where)[1]))
         if text in cells_of:
             return ("gate", text)
         if text in signal_nets:
@@ -311,7 +554,7 @@ def main():
     levels = {}
     flop_states = {}
     for name, flop in mapping["flops"].items():
-        flop_states[name] = random_word(f"register:{flop['register']}")
+        flop_states[name] = state_word(flop["register"], bias)
         levels[name] = ~flop_states[name] & MASK
 
     def level_of(item, trail=()):
@@ -358,6 +601,8 @@ def main():
             continue
         if key == "port" and pin in ports:
             mine = levels[ports[pin]]
+        elif point in fed_points:
+            mine = levels[fed_points[point]]
         elif key in flop_keys:
             mine = level_of(inputs[flop_keys[key]][pin]) if pin in inputs[flop_keys[key]] else None
         elif point in base_points:
@@ -389,6 +634,8 @@ def main():
             handle.write(f"rewire {instance} {pin} {old_net} gate:{gate}\n")
         for port, gate in mapping["ports"]:
             handle.write(f"rewire port {port} {port} gate:{gate}\n")
+        for instance, pin, old_net, gate in feed_pins:
+            handle.write(f"rewire {instance} {pin} {old_net} gate:{gate}\n")
 
     with open(arguments.table, "w") as handle:
         handle.write(f"{'gate':<16} {'cell':<8} {'spare':<22} {'group':<9} {'to anchor':>9}  inputs\n")

@@ -78,8 +78,8 @@ load_ff = 5
 # VDD bumps, each 16 um pad over one of its rail's M8 rows. A bump is fed over the strap under its pad.
 [power]
 # Copied from signoff/ldpc_top.toml, where scripts/bump_sources.py writes them
-sources.VDD = [["M9", 23.04, 10.49], ["M9", 23.04, 13.69], ["M9", 23.04, 16.89], ["M9", 23.04, 20.09], ["M9", 23.04, 23.29], ["M9", 23.04, 60.49], ["M9", 23.04, 63.69], ["M9", 23.04, 66.89], ["M9", 23.04, 70.09], ["M9", 23.04, 73.29], ["M9", 23.04, 110.49], ["M9", 23.04, 113.69], ["M9", 23.04, 116.89], ["M9", 23.04, 120.09], ["M9", 23.04, 123.29], ["M9", 23.04, 160.49], ["M9", 23.04, 163.69], ["M9", 23.04, 166.89], ["M9", 23.04, 170.09], ["M9", 23.04, 173.29], ["M9", 23.04, 210.49], ["M9", 23.04, 213.69], ["M9", 23.04, 216.89], ["M9", 23.04, 220.09], ["M9", 23.04, 223.29], ["M9", 23.04, 260.49], ["M9", 23.04, 263.69], ["M9", 23.04, 266.89], ["M9", 23.04, 270.09], ["M9", 23.04, 273.29], ["M9", 23.04, 310.49], ["M9", 23.04, 313.69], ["M9", 23.04, 316.89], ["M9", 23.04, 320.09], ["M9", 23.04, 323.29], ["M9", 23.04, 360.49], ["M9", 23.04, 363.69], ["M9", 23.04, 366.89], ["M9", 23.04, 370.09], ["M9", 23.04, 373.29], ["M9", 73.04, 10.49], ["M9", 73.04, 13.69], ["M9", 73.04, 16.89], ["M9", 73.04, 20.09], ["M9", 73.04, 23.29], ["M9", 73.04, 60.49], ["M9", 73.04, 63.69], ["M9", 73.04, 66.89], ["M9", 73.04, 70.09], ["M9", 73.04, 73.29], ["M9", 73.04, 110.49], ["M9", 73.04, 113.69], ["M9", 73.04, 116.89], ["M9", 73.04, 120.09], ["M9", 73.04, 123.29], ["M9", 73.04, 160.49], ["M9", 73.04, 163.69], ["M9", 73.04, 166.89], ["M9", 73.04, 170.09], ["M9", 73.04, 173.29], ["M9", 73.04, 210.49], ["M9", 73.04, 213.69], ["M9", 73.04, 216.89], ["M9", 73.04, 220.09], ["M9", 73.04, 223.29], ["M9", 73.04, 260.49], ["M9", 73.04, 263.69], ["M9", 73.04, 266.89], ["M9", 73.04, 270.09], ["M9", 73.04, 273.29], ["M9", 73.04, 310.49], ["M9", 73.04, 313.69], ["M9", 73.04, 316.89], ["M9", 73.04, 320.09], ["M9", 73.04, 323.29], ["M9", 73.04, 360.49], ["M9", 73.04, 363.69], ["M9", 73.04, 366.89], ["M9", 73.04, 370.09], ["M9", 73.04, 373.29], ["M9", 123.04, 10.49], ["M9", 123.04, 13.69], ["M9", 123.04, 16.89], ["M9", 123.04, 20.09], ["M9", 123.04, 23.29], ["M9", 123.04, 60.49], ["M9", 123.04, 63.69], ["M9", 123.04, 66.89], ["M9", 123.04, 70.09], ["M9", 123.04, 73.29], ["M9", 123.04, 110.49], ["M9", 123.04, 113.69], ["M9", 123.04, 116.89], ["M9", 123.04, 120.09], ["M9", 123.04, 123.29], ["M9", 123.04, 160.49], ["M9", 123.04, 163.69], ["M9", 123.04, 166.89], ["M9", 123.04, 170.09], ["M9", 123.04, 173.29], ["M9", 123.04, 210.49], ["M9", 123.04, 213.69], ["M9", 123.04, 216.89], ["M9", 123.04, 220.09], ["M9", 123.04, 223.29], ["M9", 123.04, 260.49], ["M9", 123.04, 263.69], ["M9", 123.04, 266.89], ["M9", 123.04, 270.09], ["M9", 123.04, 273.29], ["M9", 123.04, 310.49], ["M9", 123.04, 313.69], ["M9", 123.04, 316.89], ["M9", 123.04, 320.09], ["M9", 123.04, 323.29], ["M9", 123.04, 360.49], ["M9", 123.04, 363.69], ["M9", 123.04, 366.89], ["M9", 123.04, 370.09], ["M9", 123.04, 373.29], ["M9", 173.04, 10.49], ["M9", 173.04, 13.69], ["M9", 173.04, 16.89], ["M9", 173.04, 20.09], ["M9", 173.04, 23.29], ["M9", 173.04, 60.49], ["M9", 173.04, 63.69], ["M9", 173.04, 66.89], ["M9", 173.04, 70.09], ["M9", 173.04, 73.29], ["M9", 173.04, 110.49], ["M9", 173.04, 113.69], ["M9", 173.04, 116.89], ["M9", 173.04, 120.09], ["M9", 173.04, 123.29], ["M9", 173.04, 160.49], ["M9", 173.04, 163.69], ["M9", 173.04, 166.89], ["M9", 173.04, 170.09], ["M9", 173.04, 173.29], ["M9", 173.04, 210.49], ["M9", 173.04, 213.69], ["M9", 173.04, 216.89], ["M9", 173.04, 220.09], ["M9", 173.04, 223.29], ["M9", 173.04, 260.49], ["M9", 173.04, 263.69], ["M9", 173.04, 266.89], ["M9", 173.04, 270.09], ["M9", 173.04, 273.29], ["M9", 173.04, 310.49], ["M9", 173.04, 313.69], ["M9", 173.04, 316.89], ["M9", 173.04, 320.09], ["M9", 173.04, 323.29], ["M9", 173.04, 360.49], ["M9", 173.04, 363.69], ["M9", 173.04, 366.89], ["M9", 173.04, 370.09], ["M9", 173.04, 373.29], ["M9", 223.04, 10.49], ["M9", 223.04, 13.69], ["M9", 223.04, 16.89], ["M9", 223.04, 20.09], ["M9", 223.04, 23.29], ["M9", 223.04, 60.49], ["M9", 223.04, 63.69], ["M9", 223.04, 66.89], ["M9", 223.04, 70.09], ["M9", 223.04, 73.29], ["M9", 223.04, 110.49], ["M9", 223.04, 113.69], ["M9", 223.04, 116.89], ["M9", 223.04, 120.09], ["M9", 223.04, 123.29], ["M9", 223.04, 160.49], ["M9", 223.04, 163.69], ["M9", 223.04, 166.89], ["M9", 223.04, 170.09], ["M9", 223.04, 173.29], ["M9", 223.04, 210.49], ["M9", 223.04, 213.69], ["M9", 223.04, 216.89], ["M9", 223.04, 220.09], ["M9", 223.04, 223.29], ["M9", 223.04, 260.49], ["M9", 223.04, 263.69], ["M9", 223.04, 266.89], ["M9", 223.04, 270.09], ["M9", 223.04, 273.29], ["M9", 223.04, 310.49], ["M9", 223.04, 313.69], ["M9", 223.04, 316.89], ["M9", 223.04, 320.09], ["M9", 223.04, 323.29], ["M9", 223.04, 360.49], ["M9", 223.04, 363.69], ["M9", 223.04, 366.89], ["M9", 223.04, 370.09], ["M9", 223.04, 373.29], ["M9", 273.04, 10.49], ["M9", 273.04, 13.69], ["M9", 273.04, 16.89], ["M9", 273.04, 20.09], ["M9", 273.04, 23.29], ["M9", 273.04, 60.49], ["M9", 273.04, 63.69], ["M9", 273.04, 66.89], ["M9", 273.04, 70.09], ["M9", 273.04, 73.29], ["M9", 273.04, 110.49], ["M9", 273.04, 113.69], ["M9", 273.04, 116.89], ["M9", 273.04, 120.09], ["M9", 273.04, 123.29], ["M9", 273.04, 160.49], ["M9", 273.04, 163.69], ["M9", 273.04, 166.89], ["M9", 273.04, 170.09], ["M9", 273.04, 173.29], ["M9", 273.04, 210.49], ["M9", 273.04, 213.69], ["M9", 273.04, 216.89], ["M9", 273.04, 220.09], ["M9", 273.04, 223.29], ["M9", 273.04, 260.49], ["M9", 273.04, 263.69], ["M9", 273.04, 266.89], ["M9", 273.04, 270.09], ["M9", 273.04, 273.29], ["M9", 273.04, 310.49], ["M9", 273.04, 313.69], ["M9", 273.04, 316.89], ["M9", 273.04, 320.09], ["M9", 273.04, 323.29], ["M9", 273.04, 360.49], ["M9", 273.04, 363.69], ["M9", 273.04, 366.89], ["M9", 273.04, 370.09], ["M9", 273.04, 373.29]]
-sources.VSS = [["M9", 10.54, 35.49], ["M9", 10.54, 38.69], ["M9", 10.54, 41.89], ["M9", 10.54, 45.09], ["M9", 10.54, 48.29], ["M9", 10.54, 85.49], ["M9", 10.54, 88.69], ["M9", 10.54, 91.89], ["M9", 10.54, 95.09], ["M9", 10.54, 98.29], ["M9", 10.54, 135.49], ["M9", 10.54, 138.69], ["M9", 10.54, 141.89], ["M9", 10.54, 145.09], ["M9", 10.54, 148.29], ["M9", 10.54, 185.49], ["M9", 10.54, 188.69], ["M9", 10.54, 191.89], ["M9", 10.54, 195.09], ["M9", 10.54, 198.29], ["M9", 10.54, 235.49], ["M9", 10.54, 238.69], ["M9", 10.54, 241.89], ["M9", 10.54, 245.09], ["M9", 10.54, 248.29], ["M9", 10.54, 285.49], ["M9", 10.54, 288.69], ["M9", 10.54, 291.89], ["M9", 10.54, 295.09], ["M9", 10.54, 298.29], ["M9", 10.54, 335.49], ["M9", 10.54, 338.69], ["M9", 10.54, 341.89], ["M9", 10.54, 345.09], ["M9", 10.54, 348.29], ["M9", 10.54, 385.49], ["M9", 10.54, 388.69], ["M9", 10.54, 391.89], ["M9", 10.54, 395.09], ["M9", 10.54, 398.29], ["M9", 60.54, 35.49], ["M9", 60.54, 38.69], ["M9", 60.54, 41.89], ["M9", 60.54, 45.09], ["M9", 60.54, 48.29], ["M9", 60.54, 85.49], ["M9", 60.54, 88.69], ["M9", 60.54, 91.89], ["M9", 60.54, 95.09], ["M9", 60.54, 98.29], ["M9", 60.54, 135.49], ["M9", 60.54, 138.69], ["M9", 60.54, 141.89], ["M9", 60.54, 145.09], ["M9", 60.54, 148.29], ["M9", 60.54, 185.49], ["M9", 60.54, 188.69], ["M9", 60.54, 191.89], ["M9", 60.54, 195.09], ["M9", 60.54, 198.29], ["M9", 60.54, 235.49], ["M9", 60.54, 238.69], ["M9", 60.54, 241.89], ["M9", 60.54, 245.09], ["M9", 60.54, 248.29], ["M9", 60.54, 285.49], ["M9", 60.54, 288.69], ["M9", 60.54, 291.89], ["M9", 60.54, 295.09], ["M9", 60.54, 298.29], ["M9", 60.54, 335.49], ["M9", 60.54, 338.69], ["M9", 60.54, 341.89], ["M9", 60.54, 345.09], ["M9", 60.54, 348.29], ["M9", 60.54, 385.49], ["M9", 60.54, 388.69], ["M9", 60.54, 391.89], ["M9", 60.54, 395.09], ["M9", 60.54, 398.29], ["M9", 110.54, 35.49], ["M9", 110.54, 38.69], ["M9", 110.54, 41.89], ["M9", 110.54, 45.09], ["M9", 110.54, 48.29], ["M9", 110.54, 85.49], ["M9", 110.54, 88.69], ["M9", 110.54, 91.89], ["M9", 110.54, 95.09], ["M9", 110.54, 98.29], ["M9", 110.54, 135.49], ["M9", 110.54, 138.69], ["M9", 110.54, 141.89], ["M9", 110.54, 145.09], ["M9", 110.54, 148.29], ["M9", 110.54, 185.49], ["M9", 110.54, 188.69], ["M9", 110.54, 191.89], ["M9", 110.54, 195.09], ["M9", 110.54, 198.29], ["M9", 110.54, 235.49], ["M9", 110.54, 238.69], ["M9", 110.54, 241.89], ["M9", 110.54, 245.09], ["M9", 110.54, 248.29], ["M9", 110.54, 285.49], ["M9", 110.54, 288.69], ["M9", 110.54, 291.89], ["M9", 110.54, 295.09], ["M9", 110.54, 298.29], ["M9", 110.54, 335.49], ["M9", 110.54, 338.69], ["M9", 110.54, 341.89], ["M9", 110.54, 345.09], ["M9", 110.54, 348.29], ["M9", 110.54, 385.49], ["M9", 110.54, 388.69], ["M9", 110.54, 391.89], ["M9", 110.54, 395.09], ["M9", 110.54, 398.29], ["M9", 160.54, 35.49], ["M9", 160.54, 38.69], ["M9", 160.54, 41.89], ["M9", 160.54, 45.09], ["M9", 160.54, 48.29], ["M9", 160.54, 85.49], ["M9", 160.54, 88.69], ["M9", 160.54, 91.89], ["M9", 160.54, 95.09], ["M9", 160.54, 98.29], ["M9", 160.54, 135.49], ["M9", 160.54, 138.69], ["M9", 160.54, 141.89], ["M9", 160.54, 145.09], ["M9", 160.54, 148.29], ["M9", 160.54, 185.49], ["M9", 160.54, 188.69], ["M9", 160.54, 191.89], ["M9", 160.54, 195.09], ["M9", 160.54, 198.29], ["M9", 160.54, 235.49], ["M9", 160.54, 238.69], ["M9", 160.54, 241.89], ["M9", 160.54, 245.09], ["M9", 160.54, 248.29], ["M9", 160.54, 285.49], ["M9", 160.54, 288.69], ["M9", 160.54, 291.89], ["M9", 160.54, 295.09], ["M9", 160.54, 298.29], ["M9", 160.54, 335.49], ["M9", 160.54, 338.69], ["M9", 160.54, 341.89], ["M9", 160.54, 345.09], ["M9", 160.54, 348.29], ["M9", 160.54, 385.49], ["M9", 160.54, 388.69], ["M9", 160.54, 391.89], ["M9", 160.54, 395.09], ["M9", 160.54, 398.29], ["M9", 210.54, 35.49], ["M9", 210.54, 38.69], ["M9", 210.54, 41.89], ["M9", 210.54, 45.09], ["M9", 210.54, 48.29], ["M9", 210.54, 85.49], ["M9", 210.54, 88.69], ["M9", 210.54, 91.89], ["M9", 210.54, 95.09], ["M9", 210.54, 98.29], ["M9", 210.54, 135.49], ["M9", 210.54, 138.69], ["M9", 210.54, 141.89], ["M9", 210.54, 145.09], ["M9", 210.54, 148.29], ["M9", 210.54, 185.49], ["M9", 210.54, 188.69], ["M9", 210.54, 191.89], ["M9", 210.54, 195.09], ["M9", 210.54, 198.29], ["M9", 210.54, 235.49], ["M9", 210.54, 238.69], ["M9", 210.54, 241.89], ["M9", 210.54, 245.09], ["M9", 210.54, 248.29], ["M9", 210.54, 285.49], ["M9", 210.54, 288.69], ["M9", 210.54, 291.89], ["M9", 210.54, 295.09], ["M9", 210.54, 298.29], ["M9", 210.54, 335.49], ["M9", 210.54, 338.69], ["M9", 210.54, 341.89], ["M9", 210.54, 345.09], ["M9", 210.54, 348.29], ["M9", 210.54, 385.49], ["M9", 210.54, 388.69], ["M9", 210.54, 391.89], ["M9", 210.54, 395.09], ["M9", 210.54, 398.29], ["M9", 260.54, 35.49], ["M9", 260.54, 38.69], ["M9", 260.54, 41.89], ["M9", 260.54, 45.09], ["M9", 260.54, 48.29], ["M9", 260.54, 85.49], ["M9", 260.54, 88.69], ["M9", 260.54, 91.89], ["M9", 260.54, 95.09], ["M9", 260.54, 98.29], ["M9", 260.54, 135.49], ["M9", 260.54, 138.69], ["M9", 260.54, 141.89], ["M9", 260.54, 145.09], ["M9", 260.54, 148.29], ["M9", 260.54, 185.49], ["M9", 260.54, 188.69], ["M9", 260.54, 191.89], ["M9", 260.54, 195.09], ["M9", 260.54, 198.29], ["M9", 260.54, 235.49], ["M9", 260.54, 238.69], ["M9", 260.54, 241.89], ["M9", 260.54, 245.09], ["M9", 260.54, 248.29], ["M9", 260.54, 285.49], ["M9", 260.54, 288.69], ["M9", 260.54, 291.89], ["M9", 260.54, 295.09], ["M9", 260.54, 298.29], ["M9", 260.54, 335.49], ["M9", 260.54, 338.69], ["M9", 260.54, 341.89], ["M9", 260.54, 345.09], ["M9", 260.54, 348.29], ["M9", 260.54, 385.49], ["M9", 260.54, 388.69], ["M9", 260.54, 391.89], ["M9", 260.54, 395.09], ["M9", 260.54, 398.29], ["M9", 310.54, 35.49], ["M9", 310.54, 38.69], ["M9", 310.54, 41.89], ["M9", 310.54, 45.09], ["M9", 310.54, 48.29], ["M9", 310.54, 85.49], ["M9", 310.54, 88.69], ["M9", 310.54, 91.89], ["M9", 310.54, 95.09], ["M9", 310.54, 98.29], ["M9", 310.54, 135.49], ["M9", 310.54, 138.69], ["M9", 310.54, 141.89], ["M9", 310.54, 145.09], ["M9", 310.54, 148.29], ["M9", 310.54, 185.49], ["M9", 310.54, 188.69], ["M9", 310.54, 191.89], ["M9", 310.54, 195.09], ["M9", 310.54, 198.29], ["M9", 310.54, 235.49], ["M9", 310.54, 238.69], ["M9", 310.54, 241.89], ["M9", 310.54, 245.09], ["M9", 310.54, 248.29], ["M9", 310.54, 285.49], ["M9", 310.54, 288.69], ["M9", 310.54, 291.89], ["M9", 310.54, 295.09], ["M9", 310.54, 298.29], ["M9", 310.54, 335.49], ["M9", 310.54, 338.69], ["M9", 310.54, 341.89], ["M9", 310.54, 345.09], ["M9", 310.54, 348.29], ["M9", 310.54, 385.49], ["M9", 310.54, 388.69], ["M9", 310.54, 391.89], ["M9", 310.54, 395.09], ["M9", 310.54, 398.29]]
+sources.VDD = [["M9", 8.44, 10.49], ["M9", 8.44, 13.69], ["M9", 8.44, 16.89], ["M9", 8.44, 20.09], ["M9", 8.44, 23.29], ["M9", 8.44, 60.49], ["M9", 8.44, 63.69], ["M9", 8.44, 66.89], ["M9", 8.44, 70.09], ["M9", 8.44, 73.29], ["M9", 8.44, 110.49], ["M9", 8.44, 113.69], ["M9", 8.44, 116.89], ["M9", 8.44, 120.09], ["M9", 8.44, 123.29], ["M9", 8.44, 160.49], ["M9", 8.44, 163.69], ["M9", 8.44, 166.89], ["M9", 8.44, 170.09], ["M9", 8.44, 173.29], ["M9", 8.44, 210.49], ["M9", 8.44, 213.69], ["M9", 8.44, 216.89], ["M9", 8.44, 220.09], ["M9", 8.44, 223.29], ["M9", 8.44, 260.49], ["M9", 8.44, 263.69], ["M9", 8.44, 266.89], ["M9", 8.44, 270.09], ["M9", 8.44, 273.29], ["M9", 8.44, 310.49], ["M9", 8.44, 313.69], ["M9", 8.44, 316.89], ["M9", 8.44, 320.09], ["M9", 8.44, 323.29], ["M9", 8.44, 360.49], ["M9", 8.44, 363.69], ["M9", 8.44, 366.89], ["M9", 8.44, 370.09], ["M9", 8.44, 373.29], ["M9", 58.44, 10.49], ["M9", 58.44, 13.69], ["M9", 58.44, 16.89], ["M9", 58.44, 20.09], ["M9", 58.44, 23.29], ["M9", 58.44, 60.49], ["M9", 58.44, 63.69], ["M9", 58.44, 66.89], ["M9", 58.44, 70.09], ["M9", 58.44, 73.29], ["M9", 58.44, 110.49], ["M9", 58.44, 113.69], ["M9", 58.44, 116.89], ["M9", 58.44, 120.09], ["M9", 58.44, 123.29], ["M9", 58.44, 160.49], ["M9", 58.44, 163.69], ["M9", 58.44, 166.89], ["M9", 58.44, 170.09], ["M9", 58.44, 173.29], ["M9", 58.44, 210.49], ["M9", 58.44, 213.69], ["M9", 58.44, 216.89], ["M9", 58.44, 220.09], ["M9", 58.44, 223.29], ["M9", 58.44, 260.49], ["M9", 58.44, 263.69], ["M9", 58.44, 266.89], ["M9", 58.44, 270.09], ["M9", 58.44, 273.29], ["M9", 58.44, 310.49], ["M9", 58.44, 313.69], ["M9", 58.44, 316.89], ["M9", 58.44, 320.09], ["M9", 58.44, 323.29], ["M9", 58.44, 360.49], ["M9", 58.44, 363.69], ["M9", 58.44, 366.89], ["M9", 58.44, 370.09], ["M9", 58.44, 373.29], ["M9", 108.44, 10.49], ["M9", 108.44, 13.69], ["M9", 108.44, 16.89], ["M9", 108.44, 20.09], ["M9", 108.44, 23.29], ["M9", 108.44, 60.49], ["M9", 108.44, 63.69], ["M9", 108.44, 66.89], ["M9", 108.44, 70.09], ["M9", 108.44, 73.29], ["M9", 108.44, 110.49], ["M9", 108.44, 113.69], ["M9", 108.44, 116.89], ["M9", 108.44, 120.09], ["M9", 108.44, 123.29], ["M9", 108.44, 160.49], ["M9", 108.44, 163.69], ["M9", 108.44, 166.89], ["M9", 108.44, 170.09], ["M9", 108.44, 173.29], ["M9", 108.44, 210.49], ["M9", 108.44, 213.69], ["M9", 108.44, 216.89], ["M9", 108.44, 220.09], ["M9", 108.44, 223.29], ["M9", 108.44, 260.49], ["M9", 108.44, 263.69], ["M9", 108.44, 266.89], ["M9", 108.44, 270.09], ["M9", 108.44, 273.29], ["M9", 108.44, 310.49], ["M9", 108.44, 313.69], ["M9", 108.44, 316.89], ["M9", 108.44, 320.09], ["M9", 108.44, 323.29], ["M9", 108.44, 360.49], ["M9", 108.44, 363.69], ["M9", 108.44, 366.89], ["M9", 108.44, 370.09], ["M9", 108.44, 373.29], ["M9", 158.44, 10.49], ["M9", 158.44, 13.69], ["M9", 158.44, 16.89], ["M9", 158.44, 20.09], ["M9", 158.44, 23.29], ["M9", 158.44, 60.49], ["M9", 158.44, 63.69], ["M9", 158.44, 66.89], ["M9", 158.44, 70.09], ["M9", 158.44, 73.29], ["M9", 158.44, 110.49], ["M9", 158.44, 113.69], ["M9", 158.44, 116.89], ["M9", 158.44, 120.09], ["M9", 158.44, 123.29], ["M9", 158.44, 160.49], ["M9", 158.44, 163.69], ["M9", 158.44, 166.89], ["M9", 158.44, 170.09], ["M9", 158.44, 173.29], ["M9", 158.44, 210.49], ["M9", 158.44, 213.69], ["M9", 158.44, 216.89], ["M9", 158.44, 220.09], ["M9", 158.44, 223.29], ["M9", 158.44, 260.49], ["M9", 158.44, 263.69], ["M9", 158.44, 266.89], ["M9", 158.44, 270.09], ["M9", 158.44, 273.29], ["M9", 158.44, 310.49], ["M9", 158.44, 313.69], ["M9", 158.44, 316.89], ["M9", 158.44, 320.09], ["M9", 158.44, 323.29], ["M9", 158.44, 360.49], ["M9", 158.44, 363.69], ["M9", 158.44, 366.89], ["M9", 158.44, 370.09], ["M9", 158.44, 373.29], ["M9", 208.44, 10.49], ["M9", 208.44, 13.69], ["M9", 208.44, 16.89], ["M9", 208.44, 20.09], ["M9", 208.44, 23.29], ["M9", 208.44, 60.49], ["M9", 208.44, 63.69], ["M9", 208.44, 66.89], ["M9", 208.44, 70.09], ["M9", 208.44, 73.29], ["M9", 208.44, 110.49], ["M9", 208.44, 113.69], ["M9", 208.44, 116.89], ["M9", 208.44, 120.09], ["M9", 208.44, 123.29], ["M9", 208.44, 160.49], ["M9", 208.44, 163.69], ["M9", 208.44, 166.89], ["M9", 208.44, 170.09], ["M9", 208.44, 173.29], ["M9", 208.44, 210.49], ["M9", 208.44, 213.69], ["M9", 208.44, 216.89], ["M9", 208.44, 220.09], ["M9", 208.44, 223.29], ["M9", 208.44, 260.49], ["M9", 208.44, 263.69], ["M9", 208.44, 266.89], ["M9", 208.44, 270.09], ["M9", 208.44, 273.29], ["M9", 208.44, 310.49], ["M9", 208.44, 313.69], ["M9", 208.44, 316.89], ["M9", 208.44, 320.09], ["M9", 208.44, 323.29], ["M9", 208.44, 360.49], ["M9", 208.44, 363.69], ["M9", 208.44, 366.89], ["M9", 208.44, 370.09], ["M9", 208.44, 373.29], ["M9", 258.44, 10.49], ["M9", 258.44, 13.69], ["M9", 258.44, 16.89], ["M9", 258.44, 20.09], ["M9", 258.44, 23.29], ["M9", 258.44, 60.49], ["M9", 258.44, 63.69], ["M9", 258.44, 66.89], ["M9", 258.44, 70.09], ["M9", 258.44, 73.29], ["M9", 258.44, 110.49], ["M9", 258.44, 113.69], ["M9", 258.44, 116.89], ["M9", 258.44, 120.09], ["M9", 258.44, 123.29], ["M9", 258.44, 160.49], ["M9", 258.44, 163.69], ["M9", 258.44, 166.89], ["M9", 258.44, 170.09], ["M9", 258.44, 173.29], ["M9", 258.44, 210.49], ["M9", 258.44, 213.69], ["M9", 258.44, 216.89], ["M9", 258.44, 220.09], ["M9", 258.44, 223.29], ["M9", 258.44, 260.49], ["M9", 258.44, 263.69], ["M9", 258.44, 266.89], ["M9", 258.44, 270.09], ["M9", 258.44, 273.29], ["M9", 258.44, 310.49], ["M9", 258.44, 313.69], ["M9", 258.44, 316.89], ["M9", 258.44, 320.09], ["M9", 258.44, 323.29], ["M9", 258.44, 360.49], ["M9", 258.44, 363.69], ["M9", 258.44, 366.89], ["M9", 258.44, 370.09], ["M9", 258.44, 373.29], ["M9", 308.44, 10.49], ["M9", 308.44, 13.69], ["M9", 308.44, 16.89], ["M9", 308.44, 20.09], ["M9", 308.44, 23.29], ["M9", 308.44, 60.49], ["M9", 308.44, 63.69], ["M9", 308.44, 66.89], ["M9", 308.44, 70.09], ["M9", 308.44, 73.29], ["M9", 308.44, 110.49], ["M9", 308.44, 113.69], ["M9", 308.44, 116.89], ["M9", 308.44, 120.09], ["M9", 308.44, 123.29], ["M9", 308.44, 160.49], ["M9", 308.44, 163.69], ["M9", 308.44, 166.89], ["M9", 308.44, 170.09], ["M9", 308.44, 173.29], ["M9", 308.44, 210.49], ["M9", 308.44, 213.69], ["M9", 308.44, 216.89], ["M9", 308.44, 220.09], ["M9", 308.44, 223.29], ["M9", 308.44, 260.49], ["M9", 308.44, 263.69], ["M9", 308.44, 266.89], ["M9", 308.44, 270.09], ["M9", 308.44, 273.29], ["M9", 308.44, 310.49], ["M9", 308.44, 313.69], ["M9", 308.44, 316.89], ["M9", 308.44, 320.09], ["M9", 308.44, 323.29], ["M9", 308.44, 360.49], ["M9", 308.44, 363.69], ["M9", 308.44, 366.89], ["M9", 308.44, 370.09], ["M9", 308.44, 373.29]]
+sources.VSS = [["M9", 11.56, 35.49], ["M9", 11.56, 38.69], ["M9", 11.56, 41.89], ["M9", 11.56, 45.09], ["M9", 11.56, 48.29], ["M9", 11.56, 85.49], ["M9", 11.56, 88.69], ["M9", 11.56, 91.89], ["M9", 11.56, 95.09], ["M9", 11.56, 98.29], ["M9", 11.56, 135.49], ["M9", 11.56, 138.69], ["M9", 11.56, 141.89], ["M9", 11.56, 145.09], ["M9", 11.56, 148.29], ["M9", 11.56, 185.49], ["M9", 11.56, 188.69], ["M9", 11.56, 191.89], ["M9", 11.56, 195.09], ["M9", 11.56, 198.29], ["M9", 11.56, 235.49], ["M9", 11.56, 238.69], ["M9", 11.56, 241.89], ["M9", 11.56, 245.09], ["M9", 11.56, 248.29], ["M9", 11.56, 285.49], ["M9", 11.56, 288.69], ["M9", 11.56, 291.89], ["M9", 11.56, 295.09], ["M9", 11.56, 298.29], ["M9", 11.56, 335.49], ["M9", 11.56, 338.69], ["M9", 11.56, 341.89], ["M9", 11.56, 345.09], ["M9", 11.56, 348.29], ["M9", 11.56, 385.49], ["M9", 11.56, 388.69], ["M9", 11.56, 391.89], ["M9", 11.56, 395.09], ["M9", 11.56, 398.29], ["M9", 61.56, 35.49], ["M9", 61.56, 38.69], ["M9", 61.56, 41.89], ["M9", 61.56, 45.09], ["M9", 61.56, 48.29], ["M9", 61.56, 85.49], ["M9", 61.56, 88.69], ["M9", 61.56, 91.89], ["M9", 61.56, 95.09], ["M9", 61.56, 98.29], ["M9", 61.56, 135.49], ["M9", 61.56, 138.69], ["M9", 61.56, 141.89], ["M9", 61.56, 145.09], ["M9", 61.56, 148.29], ["M9", 61.56, 185.49], ["M9", 61.56, 188.69], ["M9", 61.56, 191.89], ["M9", 61.56, 195.09], ["M9", 61.56, 198.29], ["M9", 61.56, 235.49], ["M9", 61.56, 238.69], ["M9", 61.56, 241.89], ["M9", 61.56, 245.09], ["M9", 61.56, 248.29], ["M9", 61.56, 285.49], ["M9", 61.56, 288.69], ["M9", 61.56, 291.89], ["M9", 61.56, 295.09], ["M9", 61.56, 298.29], ["M9", 61.56, 335.49], ["M9", 61.56, 338.69], ["M9", 61.56, 341.89], ["M9", 61.56, 345.09], ["M9", 61.56, 348.29], ["M9", 61.56, 385.49], ["M9", 61.56, 388.69], ["M9", 61.56, 391.89], ["M9", 61.56, 395.09], ["M9", 61.56, 398.29], ["M9", 111.56, 35.49], ["M9", 111.56, 38.69], ["M9", 111.56, 41.89], ["M9", 111.56, 45.09], ["M9", 111.56, 48.29], ["M9", 111.56, 85.49], ["M9", 111.56, 88.69], ["M9", 111.56, 91.89], ["M9", 111.56, 95.09], ["M9", 111.56, 98.29], ["M9", 111.56, 135.49], ["M9", 111.56, 138.69], ["M9", 111.56, 141.89], ["M9", 111.56, 145.09], ["M9", 111.56, 148.29], ["M9", 111.56, 185.49], ["M9", 111.56, 188.69], ["M9", 111.56, 191.89], ["M9", 111.56, 195.09], ["M9", 111.56, 198.29], ["M9", 111.56, 235.49], ["M9", 111.56, 238.69], ["M9", 111.56, 241.89], ["M9", 111.56, 245.09], ["M9", 111.56, 248.29], ["M9", 111.56, 285.49], ["M9", 111.56, 288.69], ["M9", 111.56, 291.89], ["M9", 111.56, 295.09], ["M9", 111.56, 298.29], ["M9", 111.56, 335.49], ["M9", 111.56, 338.69], ["M9", 111.56, 341.89], ["M9", 111.56, 345.09], ["M9", 111.56, 348.29], ["M9", 111.56, 385.49], ["M9", 111.56, 388.69], ["M9", 111.56, 391.89], ["M9", 111.56, 395.09], ["M9", 111.56, 398.29], ["M9", 161.56, 35.49], ["M9", 161.56, 38.69], ["M9", 161.56, 41.89], ["M9", 161.56, 45.09], ["M9", 161.56, 48.29], ["M9", 161.56, 85.49], ["M9", 161.56, 88.69], ["M9", 161.56, 91.89], ["M9", 161.56, 95.09], ["M9", 161.56, 98.29], ["M9", 161.56, 135.49], ["M9", 161.56, 138.69], ["M9", 161.56, 141.89], ["M9", 161.56, 145.09], ["M9", 161.56, 148.29], ["M9", 161.56, 185.49], ["M9", 161.56, 188.69], ["M9", 161.56, 191.89], ["M9", 161.56, 195.09], ["M9", 161.56, 198.29], ["M9", 161.56, 235.49], ["M9", 161.56, 238.69], ["M9", 161.56, 241.89], ["M9", 161.56, 245.09], ["M9", 161.56, 248.29], ["M9", 161.56, 285.49], ["M9", 161.56, 288.69], ["M9", 161.56, 291.89], ["M9", 161.56, 295.09], ["M9", 161.56, 298.29], ["M9", 161.56, 335.49], ["M9", 161.56, 338.69], ["M9", 161.56, 341.89], ["M9", 161.56, 345.09], ["M9", 161.56, 348.29], ["M9", 161.56, 385.49], ["M9", 161.56, 388.69], ["M9", 161.56, 391.89], ["M9", 161.56, 395.09], ["M9", 161.56, 398.29], ["M9", 211.56, 35.49], ["M9", 211.56, 38.69], ["M9", 211.56, 41.89], ["M9", 211.56, 45.09], ["M9", 211.56, 48.29], ["M9", 211.56, 85.49], ["M9", 211.56, 88.69], ["M9", 211.56, 91.89], ["M9", 211.56, 95.09], ["M9", 211.56, 98.29], ["M9", 211.56, 135.49], ["M9", 211.56, 138.69], ["M9", 211.56, 141.89], ["M9", 211.56, 145.09], ["M9", 211.56, 148.29], ["M9", 211.56, 185.49], ["M9", 211.56, 188.69], ["M9", 211.56, 191.89], ["M9", 211.56, 195.09], ["M9", 211.56, 198.29], ["M9", 211.56, 235.49], ["M9", 211.56, 238.69], ["M9", 211.56, 241.89], ["M9", 211.56, 245.09], ["M9", 211.56, 248.29], ["M9", 211.56, 285.49], ["M9", 211.56, 288.69], ["M9", 211.56, 291.89], ["M9", 211.56, 295.09], ["M9", 211.56, 298.29], ["M9", 211.56, 335.49], ["M9", 211.56, 338.69], ["M9", 211.56, 341.89], ["M9", 211.56, 345.09], ["M9", 211.56, 348.29], ["M9", 211.56, 385.49], ["M9", 211.56, 388.69], ["M9", 211.56, 391.89], ["M9", 211.56, 395.09], ["M9", 211.56, 398.29], ["M9", 261.56, 35.49], ["M9", 261.56, 38.69], ["M9", 261.56, 41.89], ["M9", 261.56, 45.09], ["M9", 261.56, 48.29], ["M9", 261.56, 85.49], ["M9", 261.56, 88.69], ["M9", 261.56, 91.89], ["M9", 261.56, 95.09], ["M9", 261.56, 98.29], ["M9", 261.56, 135.49], ["M9", 261.56, 138.69], ["M9", 261.56, 141.89], ["M9", 261.56, 145.09], ["M9", 261.56, 148.29], ["M9", 261.56, 185.49], ["M9", 261.56, 188.69], ["M9", 261.56, 191.89], ["M9", 261.56, 195.09], ["M9", 261.56, 198.29], ["M9", 261.56, 235.49], ["M9", 261.56, 238.69], ["M9", 261.56, 241.89], ["M9", 261.56, 245.09], ["M9", 261.56, 248.29], ["M9", 261.56, 285.49], ["M9", 261.56, 288.69], ["M9", 261.56, 291.89], ["M9", 261.56, 295.09], ["M9", 261.56, 298.29], ["M9", 261.56, 335.49], ["M9", 261.56, 338.69], ["M9", 261.56, 341.89], ["M9", 261.56, 345.09], ["M9", 261.56, 348.29], ["M9", 261.56, 385.49], ["M9", 261.56, 388.69], ["M9", 261.56, 391.89], ["M9", 261.56, 395.09], ["M9", 261.56, 398.29], ["M9", 311.56, 35.49], ["M9", 311.56, 38.69], ["M9", 311.56, 41.89], ["M9", 311.56, 45.09], ["M9", 311.56, 48.29], ["M9", 311.56, 85.49], ["M9", 311.56, 88.69], ["M9", 311.56, 91.89], ["M9", 311.56, 95.09], ["M9", 311.56, 98.29], ["M9", 311.56, 135.49], ["M9", 311.56, 138.69], ["M9", 311.56, 141.89], ["M9", 311.56, 145.09], ["M9", 311.56, 148.29], ["M9", 311.56, 185.49], ["M9", 311.56, 188.69], ["M9", 311.56, 191.89], ["M9", 311.56, 195.09], ["M9", 311.56, 198.29], ["M9", 311.56, 235.49], ["M9", 311.56, 238.69], ["M9", 311.56, 241.89], ["M9", 311.56, 245.09], ["M9", 311.56, 248.29], ["M9", 311.56, 285.49], ["M9", 311.56, 288.69], ["M9", 311.56, 291.89], ["M9", 311.56, 295.09], ["M9", 311.56, 298.29], ["M9", 311.56, 335.49], ["M9", 311.56, 338.69], ["M9", 311.56, 341.89], ["M9", 311.56, 345.09], ["M9", 311.56, 348.29], ["M9", 311.56, 385.49], ["M9", 311.56, 388.69], ["M9", 311.56, 391.89], ["M9", 311.56, 395.09], ["M9", 311.56, 398.29]]
 
 # Clock-domain crossings
 [[crossing]]

@@ -1,0 +1,116 @@
+# Top B0 on spare cells
+
+# RTL terms of the register file
+define reset       u_rst_dec.second
+define start       ~reset & ~u_register_file.hold_off[0] & ~u_register_file.hold_off[1] & ~u_register_file.hold_off[2] & ~u_register_file.hold_off[3] & ~u_register_file.hold_off[4] & ~u_register_file.hold_off[5] & ~u_register_file.state[0] & ~u_register_file.state[1] & u_register_file.u_sync_request.q & ~u_register_file.acknowledge
+define high_zero   ~u_register_port.address[2] & ~u_register_port.address[3] & ~u_register_port.address[4] & ~u_register_port.address[5] & ~u_register_port.address[6] & ~u_register_port.address[7] & ~u_register_port.address[8] & ~u_register_port.address[9] & ~u_register_port.address[10] & ~u_register_port.address[11] & ~u_register_port.address[12] & ~u_register_port.address[13] & ~u_register_port.address[14] & ~u_register_port.address[15]
+
+# Sample an access often enough to see its decode
+# Uniform samples give an access to address 0x0003 in about one of 200,000, so the address's upper bits, the
+# wait after reset, the state, the acknowledge and the reset are held near their idle levels.
+bias 1/32  u_register_port.address[15:2]
+bias 1/16  u_register_file.hold_off[5:0]
+bias 1/8   u_register_file.state[1:0]
+bias 1/8   u_register_file.acknowledge
+bias 7/8   u_register_file.u_sync_request.q
+bias 1/4   u_rst_dec.second
+
+# Nets of A0 that the patch reads
+signal reset_n      near ~reset
+signal start        start
+signal start_n      ~start
+signal high_zero    high_zero
+signal address_1_n  ~u_register_port.address[1]
+signal address_0_n  ~u_register_port.address[0]
+signal write        u_register_port.we
+signal data_0       u_register_port.write_data[0]
+signal data_1       u_register_port.write_data[1]
+signal data_2       u_register_port.write_data[2]
+signal data_3       u_register_port.write_data[3]
+signal stall_0      u_core0.eco_out[0]
+signal stall_1      u_core1.eco_out[0]
+signal stall_2      u_core2.eco_out[0]
+signal stall_3      u_core3.eco_out[0]
+
+# Spares whose output the router could not reach with every other wire held
+# Each left an end-of-line violation on M2 against the group's tie wire or a new neighbour, in every route of
+# this A0 top that used it. A rebuilt A0 gives these names to other cells, so the list must be checked again.
+avoid spare_20_NAND2x1_4 spare_20_NOR2x1_15 spare_20_NOR2x1_5 spare_20_BUFx2_13
+
+# Each gate takes the free spare of its type in the group nearest the low read-data registers, in the order
+# below, unless it is marked near a gate, a signal's driver or the middle of two.
+
+# Read data
+# A0 loads 0 into read_data for a read of 0x0003, so each bit of SPILL_STALL is ORed in at the register's
+# input, from the net ahead of the hold buffers that repair put there. Those buffers are left without a load,
+# because their delay would leave no setup slack, and the two new gates give the hold margin back. Every read
+# path of A0 is critical, so all eight gates take the group beside the registers, two bits on INV and OAI22
+# and two on a paired NOR2 and an AOI22. XOR2x1 would do it in one gate, but the FF library has no arc from
+# its A pin, which would leave a hold path untimed.
+gate loaded_2_n     INVx2   A=root:u_register_file.read_data[2]/D
+gate loaded_3_n     INVx2   A=root:u_register_file.read_data[3]/D
+gate loaded_0_n     NOR2x1  A=root:u_register_file.read_data[0]/D B=root:u_register_file.read_data[0]/D
+gate loaded_1_n     NOR2x1  A=root:u_register_file.read_data[1]/D B=root:u_register_file.read_data[1]/D
+gate read_d_2       OAI22x1 A1=loaded_2_n A2=loaded_2_n B1=spill_read_n B2=seen_2_n near=loaded_2_n
+gate read_d_3       OAI22x1 A1=loaded_3_n A2=loaded_3_n B1=spill_read_n B2=seen_3_n near=loaded_3_n
+gate read_d_0       AOI22x1 A1=loaded_0_n A2=spill_read_n B1=loaded_0_n B2=seen_0_n near=loaded_0_n
+gate read_d_1       AOI22x1 A1=loaded_1_n A2=spill_read_n B1=loaded_1_n B2=seen_1_far near=loaded_1_n
+
+# Access to SPILL_STALL
+# The address and write enable are decoded apart from start, which arrives late and joins last. A0's start net
+# takes one new load, a buffer, and its complement one, the clear. The group beside the registers has no room
+# left, so the decode lies mostly in the next groups, with NOR and NAND functions on paired AOI22 and OAI22.
+# The start buffer is that group's AO22 with one pair tied, which keeps the sticky bits out of the group,
+# where no AOI22 is left for them.
+gate start_buffer   AO22x1  A1=start A2=start B1=tie B2=tie near=start
+gate spill_read_n   NAND2x1 A=start_buffer B=read_three near=start_buffer
+gate three_n        NAND2x1 A=high_zero B=low_three near=high_zero
+gate three          INVx2   A=three_n near=three_n
+gate write_three_n  NAND2x1 A=three B=write near=three
+gate low_three      OAI22x1 A1=address_1_n A2=address_0_n B1=address_1_n B2=address_0_n near=address_1_n,address_0_n
+gate read_three     OAI22x1 A1=three_n A2=write B1=three_n B2=write near=three_n
+gate spill_clear    AOI22x1 A1=start_n A2=start_n B1=write_three_n B2=write_three_n near=write_three_n
+
+# Sticky bits, set by a stall and cleared by a write of 1
+# The flops have QN alone, so the gates read each bit's complement. A set wins over a clear in the same cycle.
+# The groups have one AO22 each, so the four bits lie in four groups, each bit's gates and flop together. The
+# bit of the partition nearest the register file takes the group beside its pin, the other eastern bit the
+# next group east, and the western bits the nearest groups left.
+gate seen_d_3       AO22x1  A1=reset_n A2=kept_3 B1=reset_n B2=stall_3_buffer near=stall_3
+gate seen_d_1       AO22x1  A1=reset_n A2=kept_1 B1=reset_n B2=stall_1_buffer near=seen_d_3
+gate seen_d_0       AO22x1  A1=reset_n A2=kept_0 B1=reset_n B2=stall_0_relay
+gate seen_d_2       AO22x1  A1=reset_n A2=kept_2 B1=reset_n B2=stall_2_buffer
+gate kept_3         AOI22x1 A1=seen_3_n A2=seen_3_n B1=clear_east B2=data_3 near=seen_d_3
+gate kept_1         AOI22x1 A1=seen_1_n A2=seen_1_n B1=clear_east B2=data_1_far near=seen_d_1
+gate kept_0         AOI22x1 A1=seen_0_n A2=seen_0_n B1=clear_west B2=data_0 near=seen_d_0
+gate kept_2         AOI22x1 A1=seen_2_n A2=seen_2_n B1=clear_west B2=data_2 near=seen_d_2
+
+# The clear reaches the four groups through two buffers, one for each side.
+gate clear_east     BUFx2   A=spill_clear near=spill_clear
+gate clear_west     BUFx2   A=spill_clear near=kept_0,kept_2
+
+# The far eastern bit reads its write data and sends its state through buffers of its own, so that neither
+# A0's data inverter nor the flop drives the 80 um between the groups.
+gate data_1_far     BUFx2   A=data_1 near=data_1
+gate seen_1_far     BUFx2   A=seen_1_n near=seen_d_1
+
+# Stall wires from the partitions
+# The partition's view drives eco_out[0] with its slew limit already spent, so each pin feeds a buffer beside
+# it. The far core's wire is buffered again at the free buffer nearest the middle of its run.
+gate stall_0_buffer BUFx2   A=stall_0 near=stall_0
+gate stall_1_buffer BUFx2   A=stall_1 near=stall_1
+gate stall_2_buffer BUFx2   A=stall_2 near=stall_2
+gate stall_3_buffer BUFx2   A=stall_3 near=stall_3
+gate stall_0_relay  BUFx2   A=stall_0_buffer near=stall_0_buffer,seen_d_0
+
+# Registers
+flop seen_0_n       u_register_file.spill_seen[0] D=seen_d_0 near=seen_d_0
+flop seen_1_n       u_register_file.spill_seen[1] D=seen_d_1 near=seen_d_1
+flop seen_2_n       u_register_file.spill_seen[2] D=seen_d_2 near=seen_d_2
+flop seen_3_n       u_register_file.spill_seen[3] D=seen_d_3 near=seen_d_3
+
+# Changes to A0
+feed u_register_file.read_data[0] D read_d_0
+feed u_register_file.read_data[1] D read_d_1
+feed u_register_file.read_data[2] D read_d_2
+feed u_register_file.read_data[3] D read_d_3
