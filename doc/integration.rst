@@ -20,24 +20,24 @@ The clocks are asynchronous to each other. In ``shift`` mode each runs at
 100 MHz. Port budgets count from the mean clock arrival at the block's
 registers, so the chip's tree is balanced to the block's insertion delay,
 measured on the routed top from its extracted wires by the own clock-tree
-check (run R13):
+check (run R16):
 
 ============ ===================== ===================== ================
 Clock        Late at SS            Early at FF           Registers
 ============ ===================== ===================== ================
-clk_dec      639 to 703 ps, mean   296 to 339 ps, mean   2,623 of the top
-             668 ps                320 ps
-clk_tx       294 to 311 ps, mean   141 to 151 ps, mean   514
-             302 ps                146 ps
-clk_reg      226 to 229 ps, mean   99 to 104 ps, mean    87
-             228 ps                103 ps
+clk_dec      596 to 653 ps, mean   272 to 329 ps, mean   3,001 of the top
+             619 ps                290 ps
+clk_tx       282 to 293 ps, mean   136 to 142 ps, mean   514
+             288 ps                139 ps
+clk_reg      94 to 97 ps, mean     41 to 43 ps, mean     137
+             96 ps                 42 ps
 ============ ===================== ===================== ================
 
 The partitions' own registers are clocked through their ``clk_dec`` pins,
-which the top's tree reaches at 331 to 341 ps (SS) and 157 to 173 ps (FF),
+which the top's tree reaches at 282 to 292 ps (SS) and 134 to 153 ps (FF),
 with 327 to 383 ps (mean 361 ps) and 146 to 176 ps inside each partition.
-The queue SRAMs' clock pins are reached at 599 to 681 ps and the output
-buffer's at 575 ps (SS).
+The queue SRAMs' clock pins are reached at 563 to 619 ps and the output
+buffer's at 614 ps (SS).
 
 ============ ================= =========== ==========================
 Interface    Ports             Clock       Budget each way
@@ -66,7 +66,7 @@ it starts later, hold ``rst_dec_n`` low until three ``clk_reg`` cycles after
 reset ends. The decoder side takes no register request for 47 ``clk_dec``
 cycles after ``rst_dec_n`` rises, so a request raised then waits. The
 four-state runs of both final netlists show every control output known after
-8-cycle resets released in each order (run R13).
+8-cycle resets released in each order (run R16).
 
 Bring-up
 --------
@@ -132,14 +132,14 @@ each partition and 2.0% at the top, with the SRAMs taken at 3 mW (256 x 64)
 and 5 mW (256 x 128).
 
 ============================================ ================== ==================
-Drop (run R13)                               VDD                VSS
+Drop (run R16)                               VDD                VSS
 ============================================ ================== ==================
 Partition, its own sign-off run              0.34%              0.41%
-Top, sign-off run (worst at the output       1.52%              1.31%
+Top, sign-off run (worst at the output       1.51%              1.31%
 slice by the south pins)
-Top, at the partition pins, each             1.14%              1.54%
+Top, at the partition pins, each             1.08%              1.54%
 partition's current shared over its pins
-Partition pins with the partition's own      1.56%              1.96%
+Partition pins with the partition's own      1.50%              1.95%
 drop
 ============================================ ================== ==================
 
@@ -147,22 +147,21 @@ Spare cells
 -----------
 
 Each level holds spare groups for metal-only changes: 42 groups in each
-partition and 25 in the top, each group a tie cell, scan flops (``SDFHx1``)
+partition and 30 in the top, each group a tie cell, scan flops (``SDFHx1``)
 and sets of ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``,
 ``AO22x1``, two ``INVx2`` and two ``BUFx2``. Every spare input is tied to its
 group's tie cell on M2 or above, and no tie wire uses M1, so a change can cut
 it from V1 up. The spare flops are clocked from the ungated ``clk_dec`` and
-stitched into the chains. On the final layouts of run R13 the spares take
-3.23% of the partition's cell area and 2.84% of the top's, under the top's
-3% share because of the hold buffers added on its routed wires, and no row
-point is more than 22.3 um (partition) or 22.7 um (top) from a group.
+stitched into the chains. On the final layouts of run R16 the spares take
+3.23% of the partition's cell area and 3.47% of the top's, and no row point
+is more than 22.3 um (partition) or 23.0 um (top) from a group.
 
 Revision B0
 -----------
 
 B0 is a metal-only stepping of A0. Its partition is built by ECO on the A0
-partition but is not signed off (run R14), and its top is not built yet (see
-``eco/README.rst``). At the ports and registers it changes only these:
+partition but is not signed off (run R14), and its top's ECO is scripted but
+not yet built on the A0 top of run R16 (see ``eco/README.rst``). At the ports and registers it changes only these:
 
 =================== ==============================================================
 Item                B0
@@ -185,6 +184,6 @@ driving cell), the final netlist, SPEF at each corner, the SDC of the
 ``func`` and ``shift`` modes, and the constraint files that they read. It
 checks the Liberty views against the netlist and fails on any view missing.
 The top's Liberty view times the block as a whole, with the partitions inside
-it. Its clock-to-output figures at SS (run R13) are 757 to 1,016 ps on
-``clk_dec``, 338 to 667 ps on ``clk_reg`` and 393 to 727 ps on ``clk_tx``, at
+it. Its clock-to-output figures at SS (run R16) are 680 to 967 ps on
+``clk_dec``, 214 to 257 ps on ``clk_reg`` and 374 to 428 ps on ``clk_tx``, at
 the tables' first slew and load.

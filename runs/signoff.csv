@@ -1,5 +1,5 @@
 name,figure,value
-ldpc_core,bench_info_mbps,914.3
+ldpc_core,bench_info_mbps,926.9
 ldpc_core,bench_iteration_cycles,623
 ldpc_core,cell_area_um2,6674.52
 ldpc_core,core_area_um2,23008.6
@@ -8,23 +8,23 @@ ldpc_core,excepted_endpoints,0
 ldpc_core,exceptions,2
 ldpc_core,hold_slack_ns,0.01045
 ldpc_core,period_ns,1
-ldpc_core,power_mw,60.6461
+ldpc_core,power_mw,60.4246
 ldpc_core,setup_slack_ns,0.037834
 ldpc_core,synth_cells,32931
 ldpc_core,timed_endpoints,35854
 ldpc_core,wire_length_um,387077
-ldpc_top,bench_info_mbps,914.3
+ldpc_top,bench_info_mbps,926.9
 ldpc_top,bench_iteration_cycles,623
-ldpc_top,cell_area_um2,2881.07
+ldpc_top,cell_area_um2,2956.62
 ldpc_top,core_area_um2,128748
 ldpc_top,die_area_um2,129531
 ldpc_top,excepted_endpoints,608
 ldpc_top,exceptions,10
-ldpc_top,hold_slack_ns,0.015104
+ldpc_top,hold_slack_ns,0.019627
 ldpc_top,max_delays_ns,1
 ldpc_top,period_ns,1
-ldpc_top,power_mw,287.753
-ldpc_top,setup_slack_ns,0.020746
-ldpc_top,synth_cells,8379
-ldpc_top,timed_endpoints,15413
-ldpc_top,wire_length_um,500173
+ldpc_top,power_mw,287.577
+ldpc_top,setup_slack_ns,0.058813
+ldpc_top,synth_cells,9490
+ldpc_top,timed_endpoints,17085
+ldpc_top,wire_length_um,470528
