@@ -286,22 +286,25 @@ grows 2 um at a time from the edge until its rows hold its cells at a density
 of 0.5; the flow stops if that needs more than 100 um.
 
 =================== ===================================== ======================= ==============
-Region              Cells                                 Pins                    Farthest (R15)
+Region              Cells                                 Pins                    Farthest (R16)
 =================== ===================================== ======================= ==============
-``output_slice``    ``u_output_slice``                    ``out_*`` (south)       30.8 um
-``scan_ports``      ``scan_in_stage``, ``scan_out_stage`` ``scan_*[15:0]``        16.2 um
+``output_slice``    ``u_output_slice``                    ``out_*`` (south)       26.1 um
+``scan_ports``      ``scan_in_stage``, ``scan_out_stage`` ``scan_*[15:0]``        23.9 um
                                                           (south)
-``sample_input``    ``u_sample_pipe.stage_one``,          ``tx_in``, ``rst_tx_n`` 28.5 um
+``sample_input``    ``u_sample_pipe.stage_one``,          ``tx_in``, ``rst_tx_n`` 26.3 um
                     ``u_rst_tx``                          (west)
-``sample_output``   ``u_sample_pipe.stage_two``           ``tx_out`` (east)       23.1 um
-``llr_input``       ``u_input_slice``, ``u_rst_dec``      ``llr_*``,              30.9 um
+``sample_output``   ``u_sample_pipe.stage_two``           ``tx_out`` (east)       24.3 um
+``llr_input``       ``u_input_slice``, ``u_rst_dec``      ``llr_*``,              23.5 um
                                                           ``rst_dec_n`` (north)
-``register_port``   ``u_register_port``, ``u_rst_reg``    ``reg_*``,              23.7 um
+``register_port``   ``u_register_port``, ``u_rst_reg``    ``reg_*``,              18.7 um
                                                           ``rst_reg_n`` (north)
 =================== ===================================== ======================= ==============
 
 The figures are the ports check's farthest cell of each group on the routed
-top of run R15. The scan pins of the ``clk_tx`` chain lie beside the sample
+top of run R16 (the scan figure covers every scan pin). Each region also holds
+the cells between its pins and their registers, since synthesis names a
+flattened module's gates by number and the patterns find only its registers,
+and the fill stage drops the regions once placement is final (run R15). The scan pins of the ``clk_tx`` chain lie beside the sample
 bus (``scan_in[18]`` west, ``scan_out[18]`` east) and those of the ``clk_reg``
 chain among the register pins, so that the chain ends lie within the regions.
 Before the north strip, the register port and the reset synchronizers stood
