@@ -19,7 +19,8 @@ included, with no router or DRC violation, and every one of the project's
 own checks passed: flat timing across both levels, the drop at the partition
 pins, the scan shift through all 20 chains, the four-state runs, the unit
 bench, the hand-off, and the utilization, SLVT, channel, clock, spare and
-port checks. Nothing of A0 stands in `signoff/pending`.
+port checks. Nothing of A0 stands in `signoff/pending`; the rows there are
+B0's misses, each with its cause.
 
 The RTL is frozen at commit `b4566cd`, with four changes after freeze that the
 plan's section on RTL freeze records and the design review examines: the
