@@ -33,7 +33,10 @@ Revision B0 is not signed off. Its partition is built by ECO on the A0 core
 the sign-off command fails it on the frozen check's count of each new V1
 landing as an M1 change and on the age-stall run that no legal input can
 pass. The top's ECO is scripted and was routed on the A0 top of R13, not yet
-on R16's (`eco/README.rst`).
+on R16's (`eco/README.rst`). The frozen check's count of V1 landings stands in
+`signoff/pending` as a `tool:` row; `make eco-tie-check` (no tie wire on V0 or
+M1) and `make xor` (every layer through M1 the same in area) stand in for it,
+and the XOR still fails as written on the M1 shape count.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
