@@ -73,12 +73,14 @@ BENCH_FILES := $(wildcard rtl/common/*.v rtl/core/*.v rtl/top/*.v) sim/fakeram_2
 
 bench-four-state:
 	@mkdir -p $(BUILD)/bench_four_state
-	@failed=0; for run in $$(cat tb/bench_runs.txt); do \
-	  name=$${run#+test=}; echo "four-state bench: $$name"; \
+	@failed=0; while IFS= read -r run; do \
+	  name=$$(echo "$$run" | sed -E -e 's/^\+test=//' -e 's/ \+then=/+/' -e 's/ .*//' -e 's/,/+/g'); \
+	  echo "four-state bench: $$name ($$run)"; \
 	  if $(SIM) sim $(BENCH_FILES) --top ldpc_tb --timescale 1ns/1ps --seed 1 $$run +period_ns=1.0 \
-	       > $(BUILD)/bench_four_state/$$name.log 2>&1 && tail -1 $(BUILD)/bench_four_state/$$name.log | grep -qx "BENCH PASS"; \
+	       > $(BUILD)/bench_four_state/$$name.log 2>&1 < /dev/null \
+	     && tail -1 $(BUILD)/bench_four_state/$$name.log | grep -qx "BENCH PASS"; \
 	  then echo "  pass"; else echo "  FAIL, see $(BUILD)/bench_four_state/$$name.log"; failed=$$((failed + 1)); fi; \
-	done; echo "four-state bench: $$failed failed"; test $$failed = 0
+	done < tb/bench_runs.txt; echo "four-state bench: $$failed failed"; test $$failed = 0
 
 # Tool-neutral names for the rest of the build
 equiv-core-place: eqcheck-core-place
