@@ -74,14 +74,19 @@ gate issue_open_n    INVx2   A=issue_open spare=spare_04_INVx2_32
 gate issue_open_b0   NOR2x1  A=issue_open_n B=age_stall spare=spare_04_NOR2x1_26
 
 # Registered spill stall on eco_out[0]
+# The pin lies at the north edge, about 150 um from the spill registers. The output has 40% of the period
+# after a clock that arrives late at the spare flops, while the register's input has a whole cycle, so
+# the register takes the spare flop nearest the pin, and its next state crosses on a relay buffer half way.
+# An inverter beside the pin drives the port, whose slew then follows the top's load alone.
 gate spill_block_b0  OAI22x1 A1=second_next_n A2=write_next_n B1=age_stall_n B2=age_stall_n
 gate spill_stall_d   AO22x1  A1=reset_n A2=spill_block_b0 B1=tie B2=tie
-gate eco_out_0       INVx2   A=spill_stall_n
+gate stall_relay     BUFx2   A=spill_stall_d near=spill_stall_d,port:eco_out[0]
+gate eco_out_0       INVx2   A=spill_stall_n near=port:eco_out[0]
 
 # Registers
 flop first_age_n     u_spill_buffer.first_age  D=first_age_d
 flop second_age_n    u_spill_buffer.second_age D=second_age_d
-flop spill_stall_n   spill_stall               D=spill_stall_d
+flop spill_stall_n   spill_stall               D=stall_relay near=port:eco_out[0]
 
 # Changes to A0
 rewire issue issue_open issue_open_b0

@@ -184,6 +184,29 @@ def read_orientations(path):
     return placed
 
 
+def read_port_places(path):
+    """Place of each port's first pin shape in a DEF"""
+    ports = {}
+    inside = False
+    name = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("PINS"):
+                inside = True
+                continue
+            if line.startswith("END PINS"):
+                break
+            if not inside:
+                continue
+            match = re.match(r"\s*-\s+(\S+)\s+\+\s+NET", line)
+            if match:
+                name = match.group(1).replace("\\", "")
+            match = re.search(r"\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if match and name and name not in ports:
+                ports[name] = (int(match.group(1)) / 1000.0, int(match.group(2)) / 1000.0)
+    return ports
+
+
 def read_macro_pins(paths):
     """Size of each LEF macro and the middle of each pin's first shape"""
     macros = {}
@@ -486,11 +509,20 @@ def main():
         free[cells_of[name]].remove(picks[0])
         chosen[name] = picks[0]
     # A gate marked near a gate or signal takes the free spare nearest to that gate's spare or to the signal's
-    # driver, and one marked near two takes the spare nearest to the middle of them.
+    # driver (port:NAME for a port's pin), and one marked near two takes the spare nearest to the middle of them.
     macros = read_macro_pins(arguments.lef) if arguments.lef else {}
     placed = read_orientations(arguments.def_file) if arguments.lef else {}
 
+    port_places = None
+
     def place_of(token, where):
+        nonlocal port_places
+        if token.startswith("port:"):
+            if port_places is None:
+                port_places = read_port_places(arguments.def_file)
+            if token[5:] not in port_places:
+                sys.exit(f"map_patch: {where}: no port {token[5:]} in the DEF")
+            return port_places[token[5:]]
         if token in chosen:
             return places[chosen[token][1]]
         if token in signal_nets:

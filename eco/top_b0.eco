@@ -32,10 +32,8 @@ signal stall_1      u_core1.eco_out[0]
 signal stall_2      u_core2.eco_out[0]
 signal stall_3      u_core3.eco_out[0]
 
-# Spares whose output the router could not reach with every other wire held
-# Each left an end-of-line violation on M2 against the group's tie wire or a new neighbour, in every route of
-# this A0 top that used it. A rebuilt A0 gives these names to other cells, so the list must be checked again.
-avoid spare_20_NAND2x1_4 spare_20_NOR2x1_15 spare_20_NOR2x1_5 spare_20_BUFx2_13
+# Spares that the router can't reach with every other wire held are listed on an avoid line. The A0 top of
+# run R13 had four; that of run R16 routes with none, and a rebuilt A0 gives the names to other cells.
 
 # Each gate takes the free spare of its type in the group nearest the low read-data registers, in the order
 # below, unless it is marked near a gate, a signal's driver or the middle of two.
@@ -44,15 +42,17 @@ avoid spare_20_NAND2x1_4 spare_20_NOR2x1_15 spare_20_NOR2x1_5 spare_20_BUFx2_13
 # A0 loads 0 into read_data for a read of 0x0003, so each bit of SPILL_STALL is ORed in at the register's
 # input, from the net ahead of the hold buffers that repair put there. Those buffers are left without a load,
 # because their delay would leave no setup slack, and the two new gates give the hold margin back. Every read
-# path of A0 is critical, so all eight gates take the group beside the registers, two bits on INV and OAI22
-# and two on a paired NOR2 and an AOI22. XOR2x1 would do it in one gate, but the FF library has no arc from
-# its A pin, which would leave a hold path untimed.
+# path of A0 is critical, so the gates take the group beside the registers: bit 2 on INV and OAI22, bits 0
+# and 1 on a paired NOR2 and an AOI22. Bit 3's path from core 0's cfg_ack has the least slack in A0, so its
+# old data takes one AO22 (paired B inputs, the faster pair) and its set term arrives ready on the A pair from
+# a NOR2 nearby. XOR2x1 would do it in one gate, but the FF library has no arc from its A pin, which would
+# leave a hold path untimed.
+gate read_d_3       AO22x1  A1=set_3 A2=set_3 B1=root:u_register_file.read_data[3]/D B2=root:u_register_file.read_data[3]/D
 gate loaded_2_n     INVx2   A=root:u_register_file.read_data[2]/D
-gate loaded_3_n     INVx2   A=root:u_register_file.read_data[3]/D
 gate loaded_0_n     NOR2x1  A=root:u_register_file.read_data[0]/D B=root:u_register_file.read_data[0]/D
 gate loaded_1_n     NOR2x1  A=root:u_register_file.read_data[1]/D B=root:u_register_file.read_data[1]/D
 gate read_d_2       OAI22x1 A1=loaded_2_n A2=loaded_2_n B1=spill_read_n B2=seen_2_n near=loaded_2_n
-gate read_d_3       OAI22x1 A1=loaded_3_n A2=loaded_3_n B1=spill_read_n B2=seen_3_n near=loaded_3_n
+gate set_3          NOR2x1  A=spill_read_n B=seen_3_n near=read_d_3
 gate read_d_0       AOI22x1 A1=loaded_0_n A2=spill_read_n B1=loaded_0_n B2=seen_0_n near=loaded_0_n
 gate read_d_1       AOI22x1 A1=loaded_1_n A2=spill_read_n B1=loaded_1_n B2=seen_1_far near=loaded_1_n
 
@@ -69,13 +69,13 @@ gate three          INVx2   A=three_n near=three_n
 gate write_three_n  NAND2x1 A=three B=write near=three
 gate low_three      OAI22x1 A1=address_1_n A2=address_0_n B1=address_1_n B2=address_0_n near=address_1_n,address_0_n
 gate read_three     OAI22x1 A1=three_n A2=write B1=three_n B2=write near=three_n
-gate spill_clear    AOI22x1 A1=start_n A2=start_n B1=write_three_n B2=write_three_n near=write_three_n
+gate spill_clear    NOR2x1  A=start_n B=write_three_n near=start_n
 
 # Sticky bits, set by a stall and cleared by a write of 1
 # The flops have QN alone, so the gates read each bit's complement. A set wins over a clear in the same cycle.
-# The groups have one AO22 each, so the four bits lie in four groups, each bit's gates and flop together. The
-# bit of the partition nearest the register file takes the group beside its pin, the other eastern bit the
-# next group east, and the western bits the nearest groups left.
+# The groups have two AO22 each, and the group beside the registers gives its two to bit 3's read data and the
+# start buffer, so the bits lie in the nearest groups east and west, each bit's gates and flop together. The
+# bit of the partition nearest the register file starts from the group nearest its pin.
 gate seen_d_3       AO22x1  A1=reset_n A2=kept_3 B1=reset_n B2=stall_3_buffer near=stall_3
 gate seen_d_1       AO22x1  A1=reset_n A2=kept_1 B1=reset_n B2=stall_1_buffer near=seen_d_3
 gate seen_d_0       AO22x1  A1=reset_n A2=kept_0 B1=reset_n B2=stall_0_relay
@@ -85,9 +85,10 @@ gate kept_1         AOI22x1 A1=seen_1_n A2=seen_1_n B1=clear_east B2=data_1_far 
 gate kept_0         AOI22x1 A1=seen_0_n A2=seen_0_n B1=clear_west B2=data_0 near=seen_d_0
 gate kept_2         AOI22x1 A1=seen_2_n A2=seen_2_n B1=clear_west B2=data_2 near=seen_d_2
 
-# The clear reaches the four groups through two buffers, one for each side.
+# The clear reaches the groups through two buffers beside its gate, one for each side, so that the gate
+# drives no long wire.
 gate clear_east     BUFx2   A=spill_clear near=spill_clear
-gate clear_west     BUFx2   A=spill_clear near=kept_0,kept_2
+gate clear_west     BUFx2   A=spill_clear near=spill_clear
 
 # The far eastern bit reads its write data and sends its state through buffers of its own, so that neither
 # A0's data inverter nor the flop drives the 80 um between the groups.
