@@ -10,6 +10,7 @@ export THREADS
 .PHONY: all cases model units test ci lock bench early check-floorplan signoff clean-core clean-top
 .PHONY: signoff-core signoff-top scan-shift-final four-state-final doc-pictures
 .PHONY: signoff-sources-core signoff-sources-top test-sources test-layout signoff-levels
+.PHONY: signoff-levels-b0 signoff-core-b0 signoff-top-b0 flat-timing-b0 scan-shift-b0 four-state-b0
 
 all: place-core
 
@@ -23,6 +24,9 @@ include tests/unit/unit.mk
 include flow/top_views.mk
 include scripts/handoff.mk
 include scripts/xor.mk
+include eco/b0.mk
+include eco/bench.mk
+include eco/eco.mk
 
 # Test vectors from the reference model
 cases:
@@ -61,11 +65,13 @@ check-floorplan: place-core
 
 # Every level to GDS, the sign-off command on each, and the project's own checks
 # Each step runs even after another failed; the list of failed steps is the next work.
+# B0 is built from A0's routed databases after them, and its steps follow A0's.
 SIGNOFF_STEPS := signoff-levels ir-partitions flat-timing own-checks scan-shift-final four-state-check \
-  four-state-final unit-tests handoff
+  four-state-final unit-tests signoff-levels-b0 flat-timing-b0 scan-shift-b0 four-state-b0 xor handoff
 
 signoff: final-core views-core
 	$(MAKE) --no-print-directory final-top PARTITION_VIEW_DIR=$(BUILD)/ldpc_core/final
+	@$(MAKE) --no-print-directory views-top-b0 || echo "make signoff: the B0 build failed; its steps fail below"
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  echo "make signoff: $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -84,6 +90,36 @@ signoff-core:
 
 signoff-top:
 	signoff run signoff/ldpc_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# Revision B0 at both levels; each configuration's own pending rows apply
+signoff-levels-b0:
+	@$(MAKE) --no-print-directory signoff-core-b0; status=$$?; \
+	$(MAKE) --no-print-directory signoff-top-b0 && exit $$status
+
+signoff-core-b0: b0-rtl b0-bench
+	signoff run signoff/ldpc_core_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-top-b0: b0-rtl b0-bench
+	signoff run signoff/ldpc_top_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# Flat timing of B0 from its two sign-off runs
+flat-timing-b0:
+	$(MAKE) --no-print-directory flat-timing CORE_SIGNOFF=$(BUILD)/signoff/ldpc_core_b0 \
+	  TOP_SIGNOFF=$(BUILD)/signoff/ldpc_top_b0 FLAT_DIR=$(BUILD)/flat_b0
+
+# Scan shift and four-state on the B0 netlists; B0 keeps A0's chains
+scan-shift-b0:
+	$(MAKE) --no-print-directory scan-shift-core SCAN_CORE_NETLIST=$(B0_CORE_FINAL)/ldpc_core.v \
+	  SCAN_CORE_CHAINS=$(BUILD)/ldpc_core/place/chains.txt SCAN_CORE_WORK=$(BUILD)/scanshift/ldpc_core_b0
+	$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_NETLIST=$(B0_TOP_FINAL)/ldpc_top.v \
+	  SCAN_TOP_CHAINS=$(BUILD)/ldpc_top/place/chains.txt SCAN_TOP_CORE_NETLIST=$(B0_CORE_FINAL)/ldpc_core.v \
+	  SCAN_TOP_CORE_CHAINS=$(BUILD)/ldpc_core/place/chains.txt SCAN_TOP_WORK=$(BUILD)/scanshift/ldpc_top_b0
+
+four-state-b0: b0-rtl
+	@status=0; $(MAKE) --no-print-directory four-state-check RTL_DIR=$(B0_DIR)/rtl FOUR_STATE_OUT=$(BUILD)/fourstate_b0 \
+	  || status=1; \
+	$(MAKE) --no-print-directory four-state-check-gates GATE_CORE_NETLIST=$(B0_CORE_FINAL)/ldpc_core.v \
+	  GATE_TOP_NETLIST=$(B0_TOP_FINAL)/ldpc_top.v FOUR_STATE_OUT=$(BUILD)/fourstate_b0 && exit $$status
 
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift-core SCAN_CORE_NETLIST=$(BUILD)/ldpc_core/final/ldpc_core.v \

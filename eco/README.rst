@@ -35,10 +35,11 @@ decodes exactly as A0 does.
 Building B0
 -----------
 
-The top Makefile does not include ``b0.mk`` or ``bench.mk``, so you name them
-on the command line. You get the B0 RTL with
+The top Makefile includes ``b0.mk``, ``bench.mk`` and ``eco.mk``, and
+``make signoff`` builds B0 after A0 and runs its checks. You get the B0 RTL
+alone with
 
-    make -f Makefile -f eco/b0.mk -f eco/bench.mk b0-rtl
+    make b0-rtl
 
 which copies ``rtl/`` to ``build/b0/rtl`` and applies ``b0_rtl.patch``. The
 target fails when a hunk needs an offset or fuzz, because the patch must then
@@ -236,8 +237,17 @@ state does not travel to ``spare_27`` and back. The stall reads
 A0's copy, which drives 14 loads. The second age register drives the aged
 term alone, and a buffer beside it feeds the two next states.
 
-The spill stall of B0 is rebuilt beside the age logic for the new register,
-and ``eco_out[0]`` moves from its tie cell to an inverter on that register.
+The spill stall of B0 is rebuilt beside the age logic, and ``eco_out[0]``
+moves from its tie cell to an inverter on the new register. The pin lies at
+the core's north edge, about 150 um from the spill registers. An inverter
+beside the registers that drove the pin gave it 309 ps of slew with no load,
+which left the top no margin under the 320 ps limit, and a relay buffer and
+a buffer by the pin cost 64 ps more than the output's 40% of the period
+allows (-26.9 ps at SS in the flow). The register therefore takes the spare
+flop nearest the pin (``spare_18``, 94 um from the spill registers), where an
+inverter drives the pin, and its next state, which has the whole cycle,
+crosses on a relay buffer half way (``near=port:eco_out[0]`` in
+``core_b0.eco``).
 Every input of the age logic on the issue path is a register's own output or
 an inverter on it. The reset inputs take the nearest copy, and ``write_next``
 the copy that feeds the fewest gates, so that no new load lands on the root of
@@ -271,10 +281,11 @@ issue open of B0    NOR2x1   ``spare_04_NOR2x1_26``    issue open low, age
                                                        stall
 spill block of B0   OAI22x1  ``spare_27_OAI22x1_28``   second_next, write_next
 spill stall D       AO22x1   ``spare_27_AO22x1_9``     reset
-``eco_out[0]``      INVx2    ``spare_27_INVx2_11``
+its relay           BUFx2    ``spare_28_BUFx2_33``     spill stall D
+``eco_out[0]``      INVx2    ``spare_18_INVx2_10``     spill_stall
 first_age           SDFHx1   ``spare_27_SDFHx1_24``
 second_age          SDFHx1   ``spare_27_SDFHx1_2``
-spill_stall         SDFHx1   ``spare_27_SDFHx1_0``
+spill_stall         SDFHx1   ``spare_18_SDFHx1_0``     beside the pin
 =================== ======== ========================= =======================
 
 The flops keep their A0 names, their scan input and their scan enable. The

@@ -1,6 +1,6 @@
 # Hand-off views of both levels
 
-HANDOFF_REVISIONS ?= A0
+HANDOFF_REVISIONS ?= A0 B0
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 2
 HANDOFF_LEVELS := ldpc_core ldpc_top
@@ -32,7 +32,7 @@ handoff-$(1)-$(2): HANDOFF_FINAL = $$(HANDOFF_ROOT_$(1))/$(2)/final
 handoff-$(1)-$(2): HANDOFF_VIEWS = $$(HANDOFF_VIEWS_$(1)_$(2))
 handoff-$(1)-$(2): HANDOFF_CORE_VIEWS = $$(HANDOFF_VIEWS_$(1)_ldpc_core)
 handoff-$(1)-$(2): HANDOFF_OUT = $$(HANDOFF_DIR)/$(1)/$(2)
-handoff-$(1)-$(2): $(if $(filter A0-ldpc_top,$(1)-$(2)),views-top)
+handoff-$(1)-$(2): $(if $(filter A0-ldpc_top,$(1)-$(2)),views-top)$(if $(filter B0-ldpc_top,$(1)-$(2)),views-top-b0)$(if $(filter B0-ldpc_core,$(1)-$(2)),eco-core)
 	@echo "handoff $(1) $(2): from $$(HANDOFF_FINAL) and $$(HANDOFF_VIEWS)"
 	@missing=""; for file in $$(HANDOFF_FINAL)/$(2).gds $$(HANDOFF_FINAL)/$(2).v $$(HANDOFF_FINAL)/$(2).odb \
 	  $$(HANDOFF_VIEWS)/$(2).lef $$(foreach corner,$$(HANDOFF_CORNERS),$$(HANDOFF_VIEWS)/$(2)_$$(corner).lib) \

@@ -38,6 +38,8 @@ name = "ldpc_core"
 lef = "$core_lef"
 gds = "$core_gds"
 lib = { slow = "$core_slow", fast = "$core_fast", typical = "$core_typical" }
+# The B0 partition's own sign-off run, on the same GDS
+report = "$build/signoff/ldpc_core_b0/report.json"
 
 [[mode]]
 name = "func"
