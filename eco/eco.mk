@@ -141,7 +141,8 @@ $(B0_TOP_FINAL)/ldpc_top.gds: $(B0_TOP)/stream.md5
 .SECONDARY: $(foreach corner,ss ff tt,$(B0_CORE)/views_$(corner).md5)
 
 # Views of the B0 top, one session a corner, by the A0 top's rule on the B0 databases and partition views
+# The partition's views at every corner come from eco-core; eco-top needs only its SS and FF views.
 .PHONY: views-top-b0
-views-top-b0: eco-top
+views-top-b0: eco-core eco-top
 	@$(MAKE) --no-print-directory views-top TOP_VIEW_DIR=$(B0_TOP_FINAL) TOP_VIEW_DB=$(B0_TOP_FINAL)/ldpc_top.odb \
 	  TOP_VIEW_SPEF=$(B0_TOP_FINAL)/ldpc_top.spef PARTITION_VIEW_DIR=$(B0_CORE_FINAL)
