@@ -10,7 +10,7 @@ export THREADS
 .PHONY: all cases model units test ci lock bench early check-floorplan signoff clean-core clean-top
 .PHONY: signoff-core signoff-top scan-shift-final four-state-final doc-pictures
 .PHONY: signoff-sources-core signoff-sources-top test-sources test-layout signoff-levels
-.PHONY: signoff-levels-b0 signoff-core-b0 signoff-top-b0 flat-timing-b0 scan-shift-b0 four-state-b0
+.PHONY: ir-partitions-b0 signoff-levels-b0 signoff-core-b0 signoff-top-b0 flat-timing-b0 scan-shift-b0 four-state-b0
 
 all: place-core
 
@@ -67,7 +67,7 @@ check-floorplan: place-core
 # Each step runs even after another failed; the list of failed steps is the next work.
 # B0 is built from A0's routed databases after them, and its steps follow A0's.
 SIGNOFF_STEPS := signoff-levels ir-partitions flat-timing own-checks scan-shift-final four-state-check \
-  four-state-final unit-tests signoff-levels-b0 flat-timing-b0 scan-shift-b0 four-state-b0 xor handoff
+  four-state-final unit-tests signoff-levels-b0 ir-partitions-b0 flat-timing-b0 scan-shift-b0 four-state-b0 xor handoff
 
 signoff: final-core views-core
 	$(MAKE) --no-print-directory final-top PARTITION_VIEW_DIR=$(BUILD)/ldpc_core/final
@@ -106,6 +106,14 @@ signoff-top-b0: b0-rtl b0-bench
 flat-timing-b0:
 	$(MAKE) --no-print-directory flat-timing CORE_SIGNOFF=$(BUILD)/signoff/ldpc_core_b0 \
 	  TOP_SIGNOFF=$(BUILD)/signoff/ldpc_top_b0 FLAT_DIR=$(BUILD)/flat_b0
+
+# The top's drop with each partition's current over its pins, on the B0 top; the B0 partition draws A0's
+# power (60.4 mW in both runs), which the check takes from runs/signoff.csv
+ir-partitions-b0:
+	$(MAKE) --no-print-directory ir-partitions IR_CHECK_DB=$(B0_TOP_FINAL)/ldpc_top.odb \
+	  IR_SOURCES=signoff/ldpc_top_b0.toml IR_SPEF=$(BUILD)/signoff/ldpc_top_b0/parasitics/TT.spef \
+	  IR_PARTITION_REPORT=$(BUILD)/signoff/ldpc_core_b0/report.json IR_PARTITION_IR=$(BUILD)/signoff/ldpc_core_b0/ir \
+	  IR_PARTITION_LIB=$(B0_CORE_FINAL)/ldpc_core_tt.lib IR_OUT=$(BUILD)/checks/ir_b0
 
 # Scan shift and four-state on the B0 netlists; B0 keeps A0's chains
 scan-shift-b0:
