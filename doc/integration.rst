@@ -159,15 +159,22 @@ is more than 22.3 um (partition) or 23.0 um (top) from a group.
 Revision B0
 -----------
 
-B0 is a metal-only stepping of A0. Its partition is built by ECO on the A0
-partition but is not signed off (run R14), and its top's ECO is scripted but
-not yet built on the A0 top of run R16 (see ``eco/README.rst``). At the ports and registers it changes only these:
+B0 is a metal-only stepping of A0: both levels are built by ECO on the
+routed A0 layouts from spare cells alone, and ``make signoff`` builds and
+judges them after A0 (run R17). B0 is not signed off: the sign-off command
+passes every check of timing, routing, LVS, DRC, equivalence, power and drop
+at both levels, and the rows in ``signoff/pending`` that remain are its
+frozen check's count of the new V1 landings as M1 changes and the
+``age_b0`` bench run, whose age stall no input that the specification
+allows can reach (see ``eco/README.rst``). At the ports and registers B0
+changes only these:
 
 =================== ==============================================================
 Item                B0
 =================== ==============================================================
-``eco_out[0]`` of   Spill stall of the previous cycle (0 in A0)
-each partition
+``eco_out[0]`` of   Spill stall of the previous cycle (0 in A0), from a register
+each partition      and an inverter beside the pin; clock-to-output at SS 413 to
+                    495 ps at the view's smallest load (run R17)
 SPILL_STALL         Top register 0x0003, write 1 to clear, [3:0] one bit a core,
                     set when that core's spill stall was raised; reset 0; reads 0
                     in A0
@@ -177,8 +184,8 @@ Block ports         Unchanged
 Views
 -----
 
-``make handoff`` collects the views of each level into
-``build/handoff/A0/LEVEL``: GDS, abstract LEF, Liberty at SS, FF and TT (each
+``make handoff`` collects the views of each level and revision into
+``build/handoff/REVISION/LEVEL`` (A0 and B0): GDS, abstract LEF, Liberty at SS, FF and TT (each
 written in a session with that corner alone, from constraints without a
 driving cell), the final netlist, SPEF at each corner, the SDC of the
 ``func`` and ``shift`` modes, and the constraint files that they read. It

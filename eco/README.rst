@@ -146,7 +146,10 @@ No run reaches the age stall.
 State
 -----
 
-B0 is built at the partition only. What stands and what was seen:
+B0 is built at both levels by ``make signoff``, from the routed A0 layouts
+of the same run. What stands and what was seen (run R17, ``make signoff`` in
+a clean clone; the figures were first seen in the development build of R16's
+A0 and are the same):
 
 ================================ ===============================================
 Part                             State
@@ -164,27 +167,38 @@ B0 bench (``eco/bench.mk``)      Twelve runs at the top's ports. The sign-off
                                  wins over the set fails ``registers_b0`` (the
                                  clear loses the last stall at 3,266).
                                  ``age_b0`` fails on B0 (see below). The
-                                 twelve runs take 76 s together, over the
+                                 twelve runs take 68 s together, over the
                                  40 s that the sign-off command advises
-Core ECO (``eco/eco.mk``)        Routed on the A0 core of run R13 from 22
-                                 spare gates and 3 spare flops, only the
-                                 touched nets rerouted (run R14 and its second
-                                 mapping). Equivalence, routing, LVS, DRC and
-                                 timing pass (setup +37.8 ps, hold +10.4 ps at
-                                 sign-off). The frozen check fails on M1,
-                                 which it also counts for the new ``VIA12`` of
-                                 each rewired pin (see "Core ECO" below)
+Core ECO (``make eco-core``)     23 spare gates and 3 spare flops on the A0
+                                 core, only the touched nets rerouted, 0
+                                 router violations. Every check of the
+                                 sign-off command passes but frozen (each new
+                                 ``VIA12`` counted as M1) and the four that
+                                 wait on ``age_b0``: setup +37.8 ps, hold
+                                 +10.4 ps, 60.4 mW (see "Core ECO" below)
 Tie wiring of A0                 ``make eco-tie-check`` passes on the layouts of
-                                 run R10: no tie wire uses V0 or M1 at either
-                                 level. It fails on a copy of the core's DEF
+                                 run R16: no tie wire uses V0 or M1 at either
+                                 level (204 tie nets in the core, 84 in the
+                                 top). It fails on a copy of the core's DEF
                                  with one tie wire moved from M2 to M1
-Top ECO (``eco/eco.mk``)         Mapped by ``top_b0.eco`` onto 37 spares of
-                                 the A0 top of run R13 and routed with 0
-                                 violations; equivalence, routing, LVS and
-                                 DRC pass. Sign-off fails frozen (V1 counted
-                                 as M1), electrical and slack (both from the
-                                 first B0 core's views). Not yet run on the
-                                 A0 top of run R16 (see "Top ECO" below)
+Top ECO (``make eco-top``)       37 spares of the A0 top, 0 router violations.
+                                 Every check passes but frozen, the four that
+                                 wait on ``age_b0`` and levels, which follows
+                                 the partition's open run (see "Top ECO"
+                                 below)
+Scan and four-state              ``make scan-shift-b0`` shifts all 20 chains on
+                                 the B0 netlists; ``make four-state-b0`` passes
+                                 on the B0 RTL and both B0 netlists
+Drop at the partition pins       ``make ir-partitions-b0`` passes on the B0 top
+                                 (1.08% VDD, 1.54% VSS, as on A0)
+Flat timing                      ``make flat-timing-b0``, from the two B0
+                                 sign-off runs (see the run record)
+XOR (``make xor``)               Every layer through M1 has an empty XOR at
+                                 both levels; M1 has more shapes in B0 (the
+                                 new vias' enclosures inside spare pins), so
+                                 the check fails as written
+Views (``make handoff``)         B0's GDS, LEF, Liberty at SS, FF and TT,
+                                 netlists, SPEF and SDC at both levels
 ================================ ===============================================
 
 The age stall cannot be reached
@@ -219,9 +233,9 @@ patch against the netlist synthesized from the B0 RTL, at every register
 input, macro input and output, and writes no patch if any point differs. You
 build the revised core with
 
-    make -f Makefile -f eco/b0.mk -f eco/eco.mk eco-core
+    make eco-core
 
-since the top Makefile does not include the two files. The patch, its mapping
+The patch, its mapping
 table and its log are written to ``build/b0/ldpc_core/`` (``patch.txt``,
 ``mapping.txt``, ``patch.log``).
 
@@ -305,32 +319,30 @@ other net held, the pins of ``spare_27_NAND2x1_4`` and of
 ``spare_27_AOI22x1_6`` beside it could not be reached, so the mapping names
 other spares for those gates.
 
-The revised core was built from the clean A0 layout of run R13 and read by
-the sign-off command (``signoff/ldpc_core_b0.toml``). The earlier mapping,
-which gated the open state in ``spare_27`` with one ``AO22x1`` for both issue
-gates, is run R14:
+The revised core is built by ``make eco-core`` from the routed A0 core and
+read by the sign-off command (``signoff/ldpc_core_b0.toml``). Run R14 built
+two earlier mappings on the A0 core of run R13, whose layout R16's equals;
+the present one is that of run R17:
 
-============================== ==================== ==========================
-Figure                         Earlier mapping      This mapping
-============================== ==================== ==========================
-Worst path through the issue   -31.2 ps             33.9 ps
-gates, flow's extraction
-Setup, sign-off (func, SS)     -4.9 ps, through     37.8 ps, an A0 path in
-                               ``remap3692``        ``u_lane2``
-Hold, sign-off (func, FF)      10.4 ps              10.4 ps
-Setup, sign-off (func, FF)     224.7 ps             228.2 ps
-Hold, sign-off (func, SS)      26.6 ps              28.3 ps
-Spare gates and flops          18 and 3             22 and 3
-Router violations              0                    0
-Nets rerouted                  38                   43, all touched by the
-                                                    patch
-============================== ==================== ==========================
+============================== ============== ============== ==============
+Figure                         R14, first     R14, second    R17
+============================== ============== ============== ==============
+Setup, sign-off (func, SS)     -4.9 ps,       37.8 ps, an A0 37.8 ps, the
+                               ``remap3692``  path in        same path
+                                              ``u_lane2``
+Hold, sign-off (func, FF)      10.4 ps        10.4 ps        10.4 ps
+``eco_out[0]`` slew, no load   309 ps         309 ps         25 ps (SS view)
+Spare gates and flops          18 and 3       22 and 3       23 and 3
+Router violations              0              0              0
+Nets rerouted                  38             43             46, all touched
+                                                             by the patch
+============================== ============== ============== ==============
 
-The worst path of the earlier mapping ran from ``first_full`` through A0's
-copy of it (89 ps, 70 um of wire to 14 loads) and four spare gates to the
+The worst path of the first mapping ran from ``first_full`` through A0's
+copy of it (89 ps, 70 um of wire to 14 loads) and four spare gates to an
 ``AO22x1``, which took 89 ps to drive 33 um to the issue gates. The path
 through the issue gates that now limits starts at ``write_valid`` and ends at
-``remap3692/B`` at 745.6 ps (cell delays at SS on the flow's extraction):
+``remap3692/B`` at 745.6 ps (cell delays at SS on the flow's extraction, R14):
 
 ========================== ========= ========== ==============================
 Stage                      Delay     Wire       Note
@@ -343,27 +355,29 @@ Stage                      Delay     Wire       Note
 ``spare_04_NOR2x1_26``     41.0 ps   11.0 um    both issue gates
 ========================== ========= ========== ==============================
 
-Equivalence with the B0 netlist passes, the rtl check proves the same against
-the B0 RTL, and placement, size, structure, grid, design, LVS, crossings,
-macros, electrical, parasitics, slack, corners, exceptions, constraints,
-clocks, SDC, routing, IR and DRC pass too. The frozen check fails on M1 alone:
+In R17 the sign-off command passes equivalence (with the B0 synthesized
+netlist), rtl (against the B0 RTL), design, size, structure, placement, grid,
+crossings, macros, parasitics, electrical, slack, corners, clocks, sdc,
+constrained, exceptions, routing, LVS, DRC, power (60.4 mW) and IR drop. The
+frozen check fails on M1 alone:
 
 .. code-block:: text
 
    FAIL  frozen       6 of 7 items passed
-           fail layer/M1: 40 changes: _08394_ (VIA12 new at 27.729 75.951), ...
+           fail layer/M1: 44 changes: _08394_ (VIA12 new at 27.729 75.915), ...
 
 No net has an M1 wire and V0 is unchanged, so these are the ``VIA12`` of the
 rewired pins and tie wires, which the check counts as M1 because the via's
 bottom enclosure is drawn on M1. No rule that accepts a via on a spare pin and
-still holds M1 exists in either check yet. The bench, coverage, mutant and
-gate-level checks fail on ``age_b0`` alone, the listed miss of the B0 bench
-(see "The age stall cannot be reached"), and the record check fails because
-no run with ``--record`` has written a B0 row. The tie cell that drove
-``eco_out[0]`` stays in place with its output open. ``make eco-core`` also
-writes the revised core's GDS, LEF and Liberty views at SS, FF and TT, which
-were not compared with A0's. The layout XOR of this mapping and the top ECO
-were not run.
+still holds M1 exists in the check; the row stands in ``signoff/pending`` as
+a ``tool:`` row, with ``make eco-tie-check`` and ``make xor`` in its place.
+The check's figures give ``cells_removed`` = 1 while the instance lists of
+the two layouts are equal: the tie cell that drove ``eco_out[0]`` in A0 stays
+in place with no connection, and the written netlist lists it with none. The
+bench, coverage, mutant and gate-level checks fail on ``age_b0`` alone, the
+listed miss of the B0 bench (see "The age stall cannot be reached").
+``make eco-core`` also writes the revised core's GDS, LEF and Liberty views
+at SS, FF and TT, each corner in a session of its own.
 
 Top ECO
 -------
@@ -384,7 +398,7 @@ against the netlist synthesized from the B0 RTL at every register input,
 macro input and output, and no patch is written if any point differs. You
 build the revised top with
 
-    make -f Makefile -f eco/b0.mk -f eco/eco.mk eco-top
+    make eco-top
 
 which takes the routed A0 top from ``build/ldpc_top/final`` and the B0
 core's LEF and Liberty views from ``build/b0/ldpc_core/final``, and writes
@@ -394,101 +408,87 @@ and the revised top, its SPEF and GDS to ``build/b0/ldpc_top/final/``.
 SPILL_STALL is added to ``read_data`` by an OR at each of the four low
 registers' inputs, which A0 loads with 0 for a read of 0x0003. Every read
 path of A0 is critical, so the OR takes the net ahead of the hold buffers
-that repair put before the register, and those seven buffers are left with
-no load. The two new gates give the hold margin back. The start signal
+that repair put before the register, and those buffers are left with no
+load. Bits 0 to 2 take an inverter or paired NOR2 and an OAI22 or AOI22. Bit
+3's path from core 0's ``cfg_ack`` has the least slack of them: with an
+inverter and an OAI22 it missed setup by 4.8 ps at sign-off (the flow's own
+extraction gave +37.0 ps), so its old data takes one AO22 on its faster
+input pair, and its set term arrives ready from a NOR2. The start signal
 arrives late, so the address and write enable are decoded apart and start
-joins last, through one buffer on A0's own start net. The groups have one
-AO22 each, so the four sticky bits lie in four groups. Each partition's
-``eco_out[0]`` drives a buffer beside its pin, and the far partition's wire
-is buffered again where the channel between the partitions begins.
+joins last, through one buffer on A0's own start net. The clear is a NOR2
+placed by the start net's driver, with its two buffers beside it, so that
+the gate drives no long wire: an AOI22 that drove both buffers from the
+address decode in the north left 325 ps of slew at the far buffer and missed
+setup by 27 ps. Each partition's ``eco_out[0]`` drives a buffer beside its
+pin, and core 0's wire is buffered again on its way north.
+
+Mapping in run R17 (``build/b0/ldpc_top/mapping.txt``):
 
 ========================= ======= ==================================== ===========================================
 Signal                    Cell    Spare                                Inputs
 ========================= ======= ==================================== ===========================================
-read data, old, bits 2, 3 INVx2   spare_18_INVx2_10, _11               read_data[2], [3] ahead of the hold buffers
-read data, old, bits 0, 1 NOR2x1  spare_18_NOR2x1_5, _15               read_data[0], [1], inputs paired
-read data D, bits 2, 3    OAI22x1 spare_18_OAI22x1_17, _7              old data, read of 0x0003, bit
-read data D, bits 0, 1    AOI22x1 spare_18_AOI22x1_6, _16              old data, read of 0x0003, bit
-start, buffered           AO22x1  spare_18_AO22x1_9                    start, one pair tied
-read of 0x0003, low       NAND2x1 spare_18_NAND2x1_4                   start, read of 0x0003
-address 0x0003, low       NAND2x1 spare_18_NAND2x1_14                  upper bits zero, low bits three
-address 0x0003            INVx2   spare_16_INVx2_10
-write to 0x0003, low      NAND2x1 spare_16_NAND2x1_14                  address 0x0003, we
-low bits three            OAI22x1 spare_20_OAI22x1_17                  address[1:0], paired
-read of 0x0003            OAI22x1 spare_16_OAI22x1_7                   address 0x0003, we, paired
-clear                     AOI22x1 spare_16_AOI22x1_16                  ~start, write to 0x0003, paired
-clear, east and west      BUFx2   spare_16_BUFx2_12, _13
-bit D, cores 3, 1, 0, 2   AO22x1  spare_20, 22, 16, 10                 ~reset, kept bit, stall
+read data D, bit 3        AO22x1  spare_21_AO22x1_9                    old data (paired), bit 3 set term (paired)
+bit 3 set term            NOR2x1  spare_24_NOR2x1_15                   read of 0x0003 low, bit 3 low
+read data, old, bit 2     INVx2   spare_21_INVx2_11                    read_data[2] ahead of the hold buffers
+read data, old, bits 0, 1 NOR2x1  spare_21_NOR2x1_5, _15               read_data[0], [1], inputs paired
+read data D, bit 2        OAI22x1 spare_21_OAI22x1_7                   old data, read of 0x0003, bit
+read data D, bits 0, 1    AOI22x1 spare_21_AOI22x1_16, _6              old data, read of 0x0003, bit
+start, buffered           AO22x1  spare_21_AO22x1_19                   start, one pair tied
+read of 0x0003, low       NAND2x1 spare_21_NAND2x1_14                  start, read of 0x0003
+address 0x0003, low       NAND2x1 spare_23_NAND2x1_4                   upper bits zero, low bits three
+address 0x0003            INVx2   spare_23_INVx2_11
+write to 0x0003, low      NAND2x1 spare_23_NAND2x1_14                  address 0x0003, we
+low bits three            OAI22x1 spare_23_OAI22x1_17                  address[1:0], paired
+read of 0x0003            OAI22x1 spare_23_OAI22x1_7                   address 0x0003, we, paired
+clear                     NOR2x1  spare_24_NOR2x1_5                    ~start, write to 0x0003
+clear, east and west      BUFx2   spare_24_BUFx2_12, _13
+bit D, cores 3, 1         AO22x1  spare_24_AO22x1_9, _19               ~reset, kept bit, stall
+bit D, cores 0, 2         AO22x1  spare_18_AO22x1_9, _19               ~reset, kept bit, stall
 kept bit                  AOI22x1 same groups                          bit, clear, write data
 spill_seen                SDFHx1  same groups                          bit D
-write data 1, bit 1       BUFx2   spare_20_BUFx2_12, spare_22_BUFx2_12 for the far eastern bit
-stall at the pins         BUFx2   spare_07, 21, 06, 22                 eco_out[0] of cores 0 to 3
-stall of core 0           BUFx2   spare_08_BUFx2_12                    its pin buffer
+write data bit 1, bit 1   BUFx2   spare_23_BUFx2_12, spare_21_BUFx2_12 for the far eastern bit
+stall at the pins         BUFx2   spare_08, 25, 07, 27                 eco_out[0] of cores 0 to 3
+stall of core 0           BUFx2   spare_10_BUFx2_13                    its pin buffer
 ========================= ======= ==================================== ===========================================
 
 The mapping takes 37 spares and rewires the D input of ``read_data[0]`` to
 ``read_data[3]``. The flops keep their A0 names, scan input and scan enable,
-and the equivalence check pairs them with ``spill_seen`` by function.
+and the equivalence check pairs them with ``spill_seen`` by function. On the
+A0 top of run R13 the router could not reach the output pins of four spares
+in one group with every other wire held, and ``top_b0.eco`` listed them under
+``avoid``; on R16's A0 top no spare needs it. The names belong to one A0 top,
+so you must check the routing and the mapping's timing again after any
+rebuild of A0.
 
-With every other net held, the router could not reach the output pins of
-four spares at the west end of ``spare_20``, next to the group's tie wire.
-``top_b0.eco`` lists them under ``avoid``. These names belong to this A0
-top. A rebuilt top gives them to other cells, so you must check the list
-again after a rebuild, as you must check the mapping's timing.
-
-The revised top was built from the clean A0 build of both levels and from
-the B0 core that ``make eco-core`` builds on it, and read by the sign-off
-command (``signoff/ldpc_top_b0.toml``, with ``--only``). The A0 sign-off
-figures are those of run R13 in the README, which were not run again here:
+In R17 the sign-off command (``signoff/ldpc_top_b0.toml``, with the B0
+partition's views and its own run) passes equivalence, rtl, design, size,
+structure, placement, grid, crossings, macros, parasitics, electrical,
+slack, corners, clocks, sdc, constrained, exceptions, routing, LVS, DRC,
+power and IR drop:
 
 ============================== ==================== ==========================
-Figure                         A0                   B0
+Figure                         A0 (R16)             B0 (R17)
 ============================== ==================== ==========================
-Setup at SS, flow's extraction 26.7 ps              25.8 ps
-Hold at FF, flow's extraction  19.9 ps              19.9 ps
-Setup, sign-off (func, SS)     20.7 ps (R13)        20.9 ps, an A0 read path
-Hold, sign-off (func, FF)      15.1 ps (R13)        15.3 ps
-Worst path of the patch        -                    64.9 ps sign-off, 36.3 ps
-                                                    flow, register port to
-                                                    ``spill_seen[1]``
-``eco_out[0]`` pin slew        (open)               355 to 386 ps, at most 320
+Setup, sign-off (func, SS)     58.8 ps              31.8 ps, ``u_core0``
+                                                    ``cfg_ack`` to
+                                                    ``read_data[3]``
+Setup, flow's extraction       \-                   58.8 ps (37.0 ps on the
+                                                    same path)
+Hold, sign-off (func, FF)      19.6 ps              4.9 ps, ``spill_seen[2]``
+                                                    to ``read_data[2]``
+Static drop, VDD and VSS       1.51%, 1.31%         1.51%, 1.31%
 Router violations              0                    0
-Nets rerouted                  -                    68, all touched by the
-                                                    patch
 ============================== ==================== ==========================
 
-Equivalence with the B0 netlist passes (3,152 of 3,152 registers' next
-states, 357 outputs, 1,107 macro inputs), and routing, LVS, DRC, clocks,
-parasitics, corners, sdc, constrained and exceptions pass. Three checks fail:
-
-.. code-block:: text
-
-   FAIL  frozen       6 of 7 items passed
-           fail layer/M1: 63 changes: _00221_ (VIA12 new at 247.023 324.729), ...
-   FAIL  electrical   11 of 13 items passed
-           fail slew/func/SS: 8 pins over; worst spare_22_BUFx2_13/A 0.3859 ns (at most 0.32), ...
-   FAIL  slack        35 of 36 items passed
-           fail min_period/func/SS: -0.031153 ns (at least 0), u_core0/clk_dec; ...
-
-The frozen check counts each new ``VIA12`` as an M1 change, as at the core.
-No touched net has an M1 wire in the DEF, ``check_tie_wires.py`` finds no tie
-wire on V0 or M1, and ``make xor`` (with ``XOR_FLOW_LAYERS`` naming 32/0 as
-well, see below) finds every layer through M1 the same in area, with 102 more
-M1 shapes, the enclosures of the new vias of both levels (the core's alone
-were 18 in R14). The slew misses are
-at the four ``eco_out[0]`` pins and the buffers beside them: the B0 core's
-view gives the pin 309 ps of slew with no load at all, so the top can't meet
-the limit there, and the core must drive its pin harder. The ``min_period``
-miss is the B0 core's own setup miss, carried by its view on the clock pin.
-
-``make xor`` stops on the top as written, because the top's DEF regions are
-streamed to 32/0, which ``XOR_FLOW_LAYERS`` does not list. It ran with
-``XOR_FLOW_LAYERS="31/0=placement_regions 32/0=placement_regions"`` on the
-command line. The sign-off command's ir check stopped on
-``signoff/ldpc_top_b0.toml``, whose supply sources were an older copy of the
-A0 configuration's and lay on no M9 strap; they are now the A0
-configuration's, and the check was not run again. A whole run of the same
-configuration also passes the bench runs on the synthesized and the final B0
-netlists from every start but ``age_b0``, which fails on both as it does on
-the RTL. The four-state and scan checks on the B0 top and the own checks were
-not run.
+Three checks fail or stay open. Frozen counts each new ``VIA12`` as an M1
+change (67), as at the core; no touched net has an M1 wire in the DEF,
+``check_tie_wires.py`` finds no tie wire on V0 or M1, and ``make xor`` finds
+every layer through M1 the same in area. The bench, coverage, mutant and
+gate-level checks fail on ``age_b0``, as at the core. Levels stays open
+because the partition's own run (``ldpc_core_b0``) is open; the top still
+takes each partition's power from that run (287.6 mW, as A0). In the
+development build, where the partition's run had failed for want of the B0
+bench, the top's power came out at 45.9 mW, its own cells alone. The four-state and
+scan checks pass on the B0 top (``make four-state-b0``, ``make
+scan-shift-b0``), and flat timing runs across the B0 levels in ``make
+flat-timing-b0``.

@@ -28,15 +28,30 @@ output slice, the register-file acknowledge, and, for the ports check, an
 input slice at the LLR pins, pin registers in the register port and a
 register at each end of scan chains 0 to 15 (run R15).
 
-Revision B0 is not signed off. Its partition is built by ECO on the A0 core
-(R14): equivalence, timing (setup +37.8 ps), routing, LVS and DRC pass, and
-the sign-off command fails it on the frozen check's count of each new V1
-landing as an M1 change and on the age-stall run that no legal input can
-pass. The top's ECO is scripted and was routed on the A0 top of R13, not yet
-on R16's (`eco/README.rst`). The frozen check's count of V1 landings stands in
-`signoff/pending` as a `tool:` row; `make eco-tie-check` (no tie wire on V0 or
-M1) and `make xor` (every layer through M1 the same in area) stand in for it,
-and the XOR still fails as written on the M1 shape count.
+Revision B0 is **not signed off**. `make signoff` builds it at both levels
+by metal-only ECOs on the routed A0 layouts of the same run, from spare cells
+alone (run R17). The sign-off command passes every check of timing, routing,
+LVS, DRC, equivalence with the B0 RTL, power and drop at both levels (the B0
+top 287.6 mW and 1.51%/1.31%, with each partition's power from the B0
+partition's own run), and the project's own checks pass on B0: flat timing,
+the drop at the partition pins, scan shift and four-state. B0 stays open on two causes, each row in
+`signoff/pending`:
+
+- The frozen check counts each new V1 landing on a spare's M1 pin as an M1
+  change (44 in the core, 67 in the top). This stands as a `tool:` row: B0
+  changes V1 and above, and every ASAP7 cell pin is on M1. `make
+  eco-tie-check` (no tie wire on V0 or M1) and `make xor` stand in for it. The
+  XOR finds every layer through M1 the same in area at both levels, and still
+  fails as written on the M1 shape count (the new vias' enclosures inside the
+  spare pins).
+- The B0 bench run `age_b0` fails: no input that the specification allows
+  holds a spill entry for a layer, so the age stall of the specification's
+  spill priority is never reached. With it, the coverage, mutant and
+  gate-level checks of both B0 levels wait, and the top's levels check
+  follows the partition's open run. The specification needs a case that
+  reaches the stall, or a decision that it is not needed.
+
+Release 1.0 is not declared, since B0 is open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -58,10 +73,14 @@ and the XOR still fails as written on the M1 shape count.
 | Sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS** at both levels | R16 |
 | Flat timing across levels | slack >= 0 | func at SS setup +36.0 ps, hold +22.1 ps; func at FF hold +10.5 ps; shift passes | R16, own check |
 | Registers at the ports | every port beside its pin | every port meets its first register within 26.3 um of its pin | R16, own check |
-| Revision B0 | metal-only, signed off at both levels | core by ECO: SIGNOFF FAIL (frozen M1 count, age-stall run); top ECO scripted, not run on R16's A0 | R14 |
+| Revision B0, setup at SS | A0's targets | core +37.8 ps; top +31.8 ps (bit 3 of the register read path) | R17 |
+| Revision B0, hold at FF | A0's targets | core +10.4 ps; top +4.9 ps | R17 |
+| Revision B0, sign-off | SIGNOFF PASS at both levels | open at both levels: frozen counts each new V1 landing as M1 (tool row), `age_b0` can't reach the age stall; every timing, routing, LVS, DRC, equivalence and drop check passes | R17 |
+| Revision B0, through M1 | unchanged | every layer through M1 with an empty XOR at both levels; M1 has 23 (core) and 119 (top) more shapes, the vias' enclosures, so `make xor` fails as written | R17 |
 
-The figures come from run R16, `make signoff` in a clean clone of commit
-`ced4bb0`, except those of B0 (R14). Two builds of one commit at the pinned
+The A0 figures come from run R16, `make signoff` in a clean clone of commit
+`ced4bb0`, and those of B0 from run R17, `make signoff` in a clean clone of
+commit `22a947b`, which built A0 again with a layout identical to R16's. Two builds of one commit at the pinned
 thread counts, in different folders, give identical layouts at both levels
 (R13, and R16 against the trial build of R15). The run records in `runs/`
 give the build of each figure; `runs/signoff.csv` holds the sign-off
@@ -73,7 +92,7 @@ The sign-off command does not trace scan chains, time across the two levels,
 simulate four-state values or share a partition's current over its pins, so
 `make signoff` also runs these:
 
-| Check | Command | Result (R16) |
+| Check | Command | Result (R16 unless named) |
 |---|---|---|
 | Flat timing, both levels, both modes, SS and FF | `make flat-timing` | pass |
 | Top drop at every partition supply pin, each partition's current shared over its pins | `make ir-partitions` | pass: 1.08% VDD, 1.54% VSS; 1.50% and 1.95% with the partition's own drop |
@@ -82,7 +101,8 @@ simulate four-state values or share a partition's current over its pins, so
 | Second spill register's bypass | `make unit-tests` | pass |
 | Utilization, SLVT share, spares, channels, clock tree, ports | `make own-checks` | pass |
 | Hand-off views of both levels | `make handoff` | pass |
-| Layout XOR of B0 against A0 through M1 | `make xor` | B0 core (R14): every layer through M1 has an empty XOR, M1 has 18 more shapes (the new vias' enclosures inside spare pins), so it fails as written; seen to fail on a copy with one M1 shape moved |
+| Layout XOR of B0 against A0 through M1 | `make xor` | R17: every layer through M1 has an empty XOR at both levels, M1 has 23 (core) and 119 (top) more shapes (the new vias' enclosures inside spare pins), so it fails as written; seen to fail on a copy with one M1 shape moved |
+| The same checks on B0 | `make flat-timing-b0`, `make ir-partitions-b0`, `make scan-shift-b0`, `make four-state-b0` | R17: see the record |
 
 The sign-off command now applies each partition's power from its own run and
 passes the top's drop; the own drop check stands in for the drop at the
@@ -102,16 +122,25 @@ It runs the model's self-test, the unit bench, the sign-off command's lock,
 design, bench, mutant and coverage checks on both levels, beside synthesis and
 placement of both levels, equivalence of the placed core with its RTL, the
 early sign-off of the constraints on both levels, and the floorplan and scan
-checks. A clean clone of commit `ced4bb0` passes it in 1,136 s on 8 threads,
-with the sources' checks and the layout steps run side by side. `make signoff` builds both levels from a clean checkout to GDS, runs
-the sign-off command on the partition and then the top, and every own check
-and the hand-off; it took 99 minutes on 8 threads in R16.
-The B0 targets are in `eco/` and are named with `make -f Makefile -f eco/b0.mk -f eco/bench.mk -f eco/eco.mk` (see [eco/README.rst](eco/README.rst)).
+checks. A clean clone of commit `d9db481` passed it in 1,276 s on 8 threads,
+with the sources' checks and the layout steps run side by side.
+
+`make signoff` builds both levels of A0 from a clean checkout to GDS, then B0
+by ECO on them, runs the sign-off command on each of the four configurations
+(each partition before its top) and every own check, the XOR and the
+hand-off of both revisions; it took 201 minutes on 8 threads in R17, and ended with `make signoff: failed: xor`, the XOR failing as written on the M1 shape count.
+Each step runs even after another failed, and the last line lists the steps
+that failed. With `SIGNOFF_FLAGS=--record` it renews `runs/signoff.csv`.
+
 Other targets: `make cases` regenerates the test vectors from the model,
 `make model` runs the protocol models, `make final-core`, `make views-core`
-and `make final-top` build the layouts and views. `build/` may be a link to a
-folder elsewhere. `make handoff` collects the views of both levels, and
-`make xor` compares a B0 layout with A0 through M1.
+and `make final-top` build the A0 layouts and views, `make eco-core`, `make
+eco-top` and `make views-top-b0` build B0 (see
+[eco/README.rst](eco/README.rst)), `make handoff` collects the views of both
+revisions, and `make xor` compares B0 with A0 through M1. `build/` may be a
+link to a folder elsewhere. Each layout stage and each B0 step reruns when
+the content of its inputs changes, never on a date alone; the A0 synthesis
+reruns on a newer input.
 
 ## Documents
 
@@ -137,4 +166,4 @@ folder elsewhere. `make handoff` collects the views of both levels, and
 | `signoff/` | Sign-off configurations, locked limits, pending list |
 | `designs/` | Design descriptions for the sign-off command |
 | `scripts/` | Vector generator, model self-test, floorplan, scan, flat timing, own checks, hand-off and XOR |
-| `eco/` | Revision B0: RTL patch, bench runs and ECO scripts (in progress) |
+| `eco/` | Revision B0: RTL patch, bench runs, ECO mappings and scripts |
