@@ -24,8 +24,9 @@ DR-1  A loader writing one message per free cycle      high     At least 64 free
 DR-2  Without a bit mask, a 40-bit quarter write       medium   Three beats gathered, whole rows written,    Bench ``early_stop`` (one codeword, then idle);
       overwrites a row's other beats, and a lone last           codeword on a row boundary, 22 rows, last    ``backpressure`` (eleven codewords queued)
       beat never completes if the demapper pauses               row written when the codeword ends
-DR-3  A B0 takeover of one bank by an aged spill       high     The takeover holds the read issue of all     Spill model, B0 configuration; B0 bench
-      entry starves one lane among lanes in step                lanes; collision check against issued reads  (revision B0, not built yet)
+DR-3  A B0 takeover of one bank by an aged spill       high     The takeover holds the read issue of all     Spill model, ``age_priority`` and
+      entry starves one lane among lanes in step                lanes; collision check against issued reads  ``age_bound``; B0 bench ``age_b0``, a listed
+                                                                                                             miss: the stall is unreachable
 DR-4  ``rst_reg_n`` mid-handshake clears held address  high     Held registers without reset, loaded only    Model ``register_handshake``
       and data while the decoder side still acts                while request and synchronized acknowledge   (``make model``); bench ``reset_reg``
                                                                 are both low
@@ -70,9 +71,9 @@ R-2   Early stop can return a word that fails a check  high     Success only aft
       that an earlier layer passed                              layers (zero syndromes, no changed hard      benches ``early_stop`` and ``fail``
                                                                 decision); the pause at a layer boundary
                                                                 keeps it independent of timing
-R-3   In B0 an aged spill entry takes a port from a    high     The aged entry first raises the stall, then  Spill model, B0 configuration; not built
-      read already issued                                       writes in the next read-free cycle ahead of  yet
-                                                                the loader
+R-3   In B0 an aged spill entry takes a port from a    high     The aged entry first raises the stall, then  Spill model, ``age_priority`` and
+      read already issued                                       writes in the next read-free cycle ahead of  ``age_bound``; B0 bench ``age_b0``, a listed
+                                                                the loader                                   miss: the stall is unreachable
 R-4   Clearing enable during a codeword stops the      high     Enable gates only the assignment of new      Bench ``registers``
       core for good and halts all output                        codewords; assigned ones finish
 R-5   Refused table writes leave a mixed table that    high     Refused writes set a flag that blocks the    Bench ``registers``

@@ -420,7 +420,14 @@ is already decided when the write of that cycle finds both registers full.
 This is review case R-1, and the bench run ``stress`` is its test. A third
 configuration adds the revision-B0 age stall, in which an entry that has
 waited a full layer first withholds the next read and then drains in that
-cycle; every check passes.
+cycle; every check passes. The configuration ``age_bound`` runs the model at
+the core's four slots, 20 cycles from the fourth read to the first write and
+the smallest gap of 3 (eight columns, two groups a layer), and asserts that
+no spill entry is held for 6 cycles after the cycle in which it entered; it
+passes, and with a limit of 5 (``age_bound_short``) it fails, so the longest
+wait is 5 cycles. Since the sequencer may hold any read, this holds for every
+schedule and gap, and the B0 age stall, which needs an entry held over two
+layer ends, is never reached in the core.
 
 The register-port model holds a four-phase master that may drop its request
 during a port reset, ``register_port`` and ``register_file`` as explicit
@@ -552,5 +559,6 @@ The age stall is decided one cycle ahead like the spill stall, so a read
 already decided is never withdrawn. With a gap of at least 3 every group
 leaves three cycles without a read, and the oldest entry drains within a
 group, so no bench run reaches the age stall. It bounds the wait of an entry
-for any schedule. The spill model counts an entry's age in cycles, with a
+for any schedule: the spill model's configuration ``age_bound`` proves a
+longest wait of 5 cycles (see "Protocol models"). The spill model counts an entry's age in cycles, with a
 limit of two standing for a layer, where the core counts layer ends.

@@ -212,11 +212,17 @@ enters, and consecutive layer ends lie at least a layer (64 reads and 16 gaps,
 112 cycles) apart. An earlier form of ``age_b0``, which followed every entry
 inside the core, found over the stress table at gaps 3 to 15 and the default
 and chain tables at gap 3 a longest wait of 5 cycles and layer ends at least
-133 cycles apart. The age logic of B0 therefore never fires, its coverage
-stays open and its mutants would survive, and ``age_b0`` stays in as a listed
-miss. The
-specification's spill priority (review cases DR-3 and R-3) needs a case that
-reaches it, or a decision that it is not needed.
+133 cycles apart. The spill model proves the bound for every schedule and
+gap: its configuration ``age_bound`` (``make model``) runs the bank port at
+the core's four slots, 20 cycles from the fourth read to the first write and
+the smallest gap of 3, with the sequencer free to hold any read, and finds no
+entry held for 6 cycles after the cycle it entered (77,798 states); with a
+limit of 5 (``age_bound_short``) it finds an entry that is, so the longest
+wait is 5 cycles, as the bench saw. The age logic of B0 therefore never
+fires, its coverage stays open and its mutants would survive, and ``age_b0``
+stays in as a listed miss. The specification's spill priority (review cases
+DR-3 and R-3) needs a case that reaches it, or a decision that it is not
+needed.
 
 Core ECO
 --------

@@ -24,6 +24,8 @@ configs=(
     "spill_pipeline|specified||pass"
     "spill_pipeline|late_stall|LATE_STALL=true|write finds a free spill register"
     "spill_pipeline|age_priority|AGE_PRIORITY=true|pass"
+    "spill_pipeline|age_bound|SLOTS=4 COLUMNS=8 LATENCY=20 GAP=3 PENDING_MAX=8 AGE_PRIORITY=true AGE_UNREACHED=true AGE_LIMIT=6|pass"
+    "spill_pipeline|age_bound_short|SLOTS=4 COLUMNS=8 LATENCY=20 GAP=3 PENDING_MAX=8 AGE_PRIORITY=true AGE_UNREACHED=true AGE_LIMIT=5|no entry waits for the age limit"
     "register_handshake|specified||pass"
     "register_handshake|acknowledge_cleared|RESET_CLEARS_ACK=true|acknowledge stays up until the request falls"
     "register_handshake|short_reset|RESET_CYCLES=4|port sees no acknowledge while idle"

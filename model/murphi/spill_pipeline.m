@@ -5,6 +5,13 @@
 -- model keeps the same structure at the smallest size at which writes meet
 -- reads and both spill registers fill. All eight banks see the same reads
 -- and writes in every cycle, so one bank stands for all of them.
+--
+-- The bound variant (AGE_UNREACHED, configuration age_bound of run.sh) runs
+-- at the core's four slots, 20 cycles of latency and smallest gap, on eight
+-- columns and two groups a layer, and asserts that no entry is held for
+-- AGE_LIMIT cycles after the cycle it entered. The sequencer's free choice
+-- to hold a read (idle) covers every longer gap and every stall, so the
+-- bound holds for any schedule and gap.
 const
   SLOTS : 2;
   GROUPS : 2;
@@ -23,9 +30,10 @@ const
   -- variants
   LATE_STALL : false;
   AGE_PRIORITY : false;
+  AGE_UNREACHED : false;
 
-  -- No entry waits longer than 3 cycles at this size, so 2 stands in for a
-  -- full layer.
+  -- An entry is held for up to 4 cycles at this size (seen with the bound
+  -- variant), so a limit of 2 stands in for a full layer and is reached.
   AGE_LIMIT : 2;
 
 type
@@ -92,11 +100,22 @@ var
 -- group of a layer reads the position that the previous layer wrote last.
 function column_of(l : Layer; s : Slot) : Column;
 begin
+  if SLOTS = 2 then
+    switch l
+    case 0: return s;
+    case 1: return 2 + s;
+    case 2: return 2 - 2 * s;
+    else return 1 + 2 * s;
+    end;
+  end;
+  -- four slots on eight columns: layers 2 and 3 each take two columns of
+  -- layer 0 and two of layer 1, and start on a column that layer 1 or
+  -- layer 0 writes last
   switch l
   case 0: return s;
-  case 1: return 2 + s;
-  case 2: return 2 - 2 * s;
-  else return 1 + 2 * s;
+  case 1: return SLOTS + s;
+  case 2: if s % 2 = 0 then return 2 * SLOTS - 1 - s; else return s - 1; end;
+  else if s % 2 = 0 then return SLOTS - 1 - s; else return SLOTS + s - 1; end;
   end;
 end;
 
@@ -283,11 +302,16 @@ begin
     age_stall := spill[0].age >= AGE_LIMIT;
   end;
 
+  -- the bound variant asserts that no entry waits AGE_LIMIT cycles
+  if AGE_UNREACHED then
+    assert !age_stall "no entry waits for the age limit";
+  end;
+
   -- count the cycles in which a read is held
   if wants & (wait_posterior | spill_block | age_stall) then
     cover "posterior wait" wait_posterior;
     cover "spill stall" spill_block;
-    cover "age stall" age_stall | !AGE_PRIORITY;
+    cover "age stall" age_stall | !AGE_PRIORITY | AGE_UNREACHED;
     assert stalled < STALL_LIMIT "sequencer is not held indefinitely";
     stalled := stalled + 1;
   else
