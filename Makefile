@@ -10,7 +10,7 @@ export THREADS
 .PHONY: all cases model units test ci lock bench early check-floorplan signoff clean-core clean-top
 .PHONY: signoff-core signoff-top scan-shift-final four-state-final doc-pictures
 .PHONY: signoff-sources-core signoff-sources-top test-sources test-layout signoff-levels
-.PHONY: ir-partitions-b0 signoff-levels-b0 signoff-core-b0 signoff-top-b0 flat-timing-b0 scan-shift-b0 four-state-b0
+.PHONY: release ir-partitions-b0 signoff-levels-b0 signoff-core-b0 signoff-top-b0 flat-timing-b0 scan-shift-b0 four-state-b0
 
 all: place-core
 
@@ -95,6 +95,23 @@ signoff-top:
 signoff-levels-b0:
 	@$(MAKE) --no-print-directory signoff-core-b0; status=$$?; \
 	$(MAKE) --no-print-directory signoff-top-b0 && exit $$status
+
+# The release bars (signoff run --release) on each configuration, after make signoff built them,
+# each in its own folder with its log beside it. Release 1.0 needs SIGNOFF PASS from all four;
+# RELEASE_CONFIGS="ldpc_core ldpc_top" judges A0 alone.
+RELEASE_CONFIGS ?= ldpc_core ldpc_top ldpc_core_b0 ldpc_top_b0
+
+release: b0-rtl b0-bench
+	@mkdir -p $(BUILD)/release; failed=""; \
+	for c in $(RELEASE_CONFIGS); do \
+	  signoff run signoff/$$c.toml --release -j $(THREADS) --out $(BUILD)/release/$$c \
+	    >$(BUILD)/release/$$c.log 2>&1; status=$$?; \
+	  verdict="$$(grep -E '^SIGNOFF ' $(BUILD)/release/$$c.log | tail -1)"; \
+	  echo "release: $$c: exit $$status: $${verdict:-no verdict}"; \
+	  case "$$status:$$verdict" in "0:SIGNOFF PASS "*) ;; *) failed="$$failed $$c";; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release: not passed:$$failed"; exit 1; fi; \
+	echo "release: SIGNOFF PASS on $(RELEASE_CONFIGS)"
 
 signoff-core-b0: b0-rtl b0-bench
 	signoff run signoff/ldpc_core_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS)
