@@ -161,12 +161,15 @@ Revision B0
 
 B0 is a metal-only stepping of A0: both levels are built by ECO on the
 routed A0 layouts from spare cells alone, and ``make signoff`` builds and
-judges them after A0 (run R17). B0 is not signed off: the sign-off command
+judges them after A0 (run R17). A0 passes the sign-off command's release
+bars at both levels (``make release``, run R18). B0 is not signed off: the sign-off command
 passes every check of timing, routing, LVS, DRC, equivalence, power and drop
 at both levels, and the rows in ``signoff/pending`` that remain are its
 frozen check's count of the new V1 landings as M1 changes and the
 ``age_b0`` bench run, whose age stall no input that the specification
-allows can reach (see ``eco/README.rst``). At the ports and registers B0
+allows can reach: the spill model bounds every entry's wait to 5 cycles,
+so in B0 the spill stall, and with it SPILL_STALL, comes from full spill
+registers alone (see ``eco/README.rst``). At the ports and registers B0
 changes only these:
 
 =================== ==============================================================

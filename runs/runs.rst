@@ -37,6 +37,8 @@ R16    ldpc_core  signed off      +37.8    0       +10.5  0          0     23,33
 R16    ldpc_top   signed off      +58.8    0       +19.6  0          0     129,531      ``r16_clean_signoff.rst``
 R17    B0 core    ECO, open       +37.8    0       +10.4  0          0     23,337       ``r17_b0_signoff.rst``
 R17    B0 top     ECO, open       +31.8    0       +4.9   0          0     129,531      ``r17_b0_signoff.rst``
+R18    ldpc_core  release bars    +37.8    0       +10.5  0          0     23,337       ``r18_release.rst``
+R18    ldpc_top   release bars    +58.8    0       +19.6  0          0     129,531      ``r18_release.rst``
 ====== ========== =============== ======== ======= ====== ========== ===== ============ ================================
 
 Synthesis slacks are with ideal clocks and fan-out wires before repair; placed

@@ -51,7 +51,12 @@ the drop at the partition pins, scan shift and four-state. B0 stays open on two 
   follows the partition's open run. The specification needs a case that
   reaches the stall, or a decision that it is not needed.
 
-Release 1.0 is not declared, since B0 is open.
+Release 1.0 is not declared, since B0 is open. A0 alone passes the sign-off
+command's release bars at both levels: `make release RELEASE_CONFIGS="ldpc_core
+ldpc_top"` gave SIGNOFF PASS on each (run R18, on R17's build), while
+`make release` fails on B0, whose pending rows fail under `--release`. The
+spill model proves the age stall unreachable: at the core's timing no spill
+entry is held for 6 cycles, for any schedule and gap (run R18).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -77,14 +82,15 @@ Release 1.0 is not declared, since B0 is open.
 | Revision B0, hold at FF | A0's targets | core +10.4 ps; top +4.9 ps | R17 |
 | Revision B0, sign-off | SIGNOFF PASS at both levels | open at both levels: frozen counts each new V1 landing as M1 (tool row), `age_b0` can't reach the age stall; every timing, routing, LVS, DRC, equivalence and drop check passes | R17 |
 | Revision B0, through M1 | unchanged | every layer through M1 with an empty XOR at both levels; M1 has 23 (core) and 119 (top) more shapes, the vias' enclosures, so `make xor` fails as written | R17 |
+| Release bars | SIGNOFF PASS with `--release` on each configuration | A0: **SIGNOFF PASS** at both levels; B0: fails on its pending rows | R18 |
 
 The A0 figures come from run R16, `make signoff` in a clean clone of commit
 `ced4bb0`, and those of B0 from run R17, `make signoff` in a clean clone of
-commit `22a947b`, which built A0 again with a layout identical to R16's. Two builds of one commit at the pinned
+commit `22a947b`, which built A0 again with a layout identical to R16's; the release bars come from run R18, on R17's build at commit `dbadd99`. Two builds of one commit at the pinned
 thread counts, in different folders, give identical layouts at both levels
 (R13, and R16 against the trial build of R15). The run records in `runs/`
 give the build of each figure; `runs/signoff.csv` holds the sign-off
-command's own figures of both levels, recorded by R16.
+command's own figures of both levels, recorded by R16 for A0 and R17 for B0.
 
 ## Checks that are the project's own
 
@@ -131,6 +137,9 @@ by ECO on them, runs the sign-off command on each of the four configurations
 hand-off of both revisions; it took 201 minutes on 8 threads in R17, and ended with `make signoff: failed: xor`, the XOR failing as written on the M1 shape count.
 Each step runs even after another failed, and the last line lists the steps
 that failed. With `SIGNOFF_FLAGS=--record` it renews `runs/signoff.csv`.
+`make release` then runs the sign-off command's release bars on each
+configuration in `build/release/` (`RELEASE_CONFIGS` picks some); it passes
+only if every one gives SIGNOFF PASS.
 
 Other targets: `make cases` regenerates the test vectors from the model,
 `make model` runs the protocol models, `make final-core`, `make views-core`
