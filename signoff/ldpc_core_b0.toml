@@ -1,4 +1,4 @@
-include = "signoff/ldpc_core.limits.toml"
+include = ["signoff/ldpc_core.limits.toml", "signoff/ldpc_core_b0_frozen.toml"]
 design = "designs/ldpc_core_b0.json"
 
 # Revision B0: the RTL and bench are the patched copies that make b0-rtl writes under the build tree
@@ -12,11 +12,12 @@ def = "$build/b0/ldpc_core/final/ldpc_core.def"
 gds = "$build/b0/ldpc_core/final/ldpc_core.gds"
 
 # B0 is a metal-only revision of the routed A0 core
+# The except list is included from signoff/ldpc_core_b0_frozen.toml, which make frozen-except-update writes.
 [frozen]
 start = "$build/ldpc_core/final/ldpc_core.def"
 keep = ["placement", "clock_tree", "base_layers", "pins", "outline"]
 layers = ["V0", "M1"]
-reason = "B0 is built from A0's spare cells, rewired from V1 up"
+reason = "B0 is built from A0's spare cells, rewired from V1 up. On each excepted net the only V0 and M1 changes are VIA12s added or removed, each with its M1 enclosure inside an M1 pin of a cell on the net, so the V0 and M1 masks are unchanged (eco/frozen_except.py checks each one, make xor the merged layers)"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,4 +1,4 @@
-include = "signoff/ldpc_top.limits.toml"
+include = ["signoff/ldpc_top.limits.toml", "signoff/ldpc_top_b0_frozen.toml"]
 design = "designs/ldpc_top_b0.json"
 
 # Revision B0: the top's ECO on the routed A0 top, with the B0 partition's views
@@ -17,11 +17,12 @@ def = "$build/b0/ldpc_top/final/ldpc_top.def"
 gds = "$build/b0/ldpc_top/final/ldpc_top.gds"
 
 # B0 is a metal-only revision of the routed A0 top
+# The except list is included from signoff/ldpc_top_b0_frozen.toml, which make frozen-except-update writes.
 [frozen]
 start = "$build/ldpc_top/final/ldpc_top.def"
 keep = ["placement", "clock_tree", "base_layers", "pins", "outline"]
 layers = ["V0", "M1"]
-reason = "B0 is built from A0's spare cells, rewired from V1 up"
+reason = "B0 is built from A0's spare cells, rewired from V1 up. On each excepted net the only V0 and M1 changes are VIA12s added or removed, each with its M1 enclosure inside an M1 pin of a cell on the net, so the V0 and M1 masks are unchanged (eco/frozen_except.py checks each one, make xor the merged layers)"
 
 [[macro]]
 name = "fakeram_256x64"
