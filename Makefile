@@ -21,12 +21,16 @@ include scripts/checks/checks.mk
 include scripts/flat_timing.mk
 include scripts/checks/ir.mk
 include tests/unit/unit.mk
+include tests/unit/spill_age.mk
+include tests/unit/register_file.mk
 include flow/top_views.mk
 include scripts/handoff.mk
 include scripts/xor.mk
 include eco/b0.mk
 include eco/bench.mk
 include eco/eco.mk
+include eco/spill_wait.mk
+include eco/frozen.mk
 
 # Test vectors from the reference model
 cases:
@@ -67,7 +71,9 @@ check-floorplan: place-core
 # Each step runs even after another failed; the list of failed steps is the next work.
 # B0 is built from A0's routed databases after them, and its steps follow A0's.
 SIGNOFF_STEPS := signoff-levels ir-partitions flat-timing own-checks scan-shift-final four-state-check \
-  four-state-final unit-tests signoff-levels-b0 ir-partitions-b0 flat-timing-b0 scan-shift-b0 four-state-b0 xor handoff
+  four-state-final unit-tests unit-spill-age-mutants unit-register-file-b0-mutants b0-spill-wait b0-spill-wait-fails \
+  frozen-except frozen-except-fails signoff-levels-b0 ir-partitions-b0 flat-timing-b0 scan-shift-b0 four-state-b0 xor \
+  xor-fails handoff
 
 signoff: final-core views-core
 	$(MAKE) --no-print-directory final-top PARTITION_VIEW_DIR=$(BUILD)/ldpc_core/final

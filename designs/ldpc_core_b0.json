@@ -42,8 +42,7 @@
       "+test=reset_reg +power_up=reg_first +verilator+rand+reset+2",
       "+test=reset_tx +then=core_latency",
       "+test=reset_all +then=reset_both +power_up=together +verilator+rand+reset+2",
-      "+test=framing",
-      "+test=age_b0"
+      "+test=framing +then=input_slice,register_restart"
     ]
   },
   "spec": "doc/plan.rst",
