@@ -25,8 +25,9 @@ DR-2  Without a bit mask, a 40-bit quarter write       medium   Three beats gath
       overwrites a row's other beats, and a lone last           codeword on a row boundary, 22 rows, last    ``backpressure`` (eleven codewords queued)
       beat never completes if the demapper pauses               row written when the codeword ends
 DR-3  A B0 takeover of one bank by an aged spill       high     The takeover holds the read issue of all     Spill model, ``age_priority`` and
-      entry starves one lane among lanes in step                lanes; collision check against issued reads  ``age_bound``; B0 bench ``age_b0``, a listed
-                                                                                                             miss: the stall is unreachable
+      entry starves one lane among lanes in step                lanes; collision check against issued reads  ``age_bound``; B0 spill buffer unit test
+                                                                                                             and proof (``make unit-tests``); spill
+                                                                                                             wait monitor (``make b0-spill-wait``)
 DR-4  ``rst_reg_n`` mid-handshake clears held address  high     Held registers without reset, loaded only    Model ``register_handshake``
       and data while the decoder side still acts                while request and synchronized acknowledge   (``make model``); bench ``reset_reg``
                                                                 are both low
@@ -72,8 +73,9 @@ R-2   Early stop can return a word that fails a check  high     Success only aft
                                                                 decision); the pause at a layer boundary
                                                                 keeps it independent of timing
 R-3   In B0 an aged spill entry takes a port from a    high     The aged entry first raises the stall, then  Spill model, ``age_priority`` and
-      read already issued                                       writes in the next read-free cycle ahead of  ``age_bound``; B0 bench ``age_b0``, a listed
-                                                                the loader                                   miss: the stall is unreachable
+      read already issued                                       writes in the next read-free cycle ahead of  ``age_bound``; B0 spill buffer unit test
+                                                                the loader                                   and proof (``make unit-tests``); spill
+                                                                                                             wait monitor (``make b0-spill-wait``)
 R-4   Clearing enable during a codeword stops the      high     Enable gates only the assignment of new      Bench ``registers``
       core for good and halts all output                        codewords; assigned ones finish
 R-5   Refused table writes leave a mixed table that    high     Refused writes set a flag that blocks the    Bench ``registers``

@@ -557,8 +557,18 @@ ldpc_top    SPILL_STALL (0x0003) keeps one bit per core,     ``spill_seen``
 
 The age stall is decided one cycle ahead like the spill stall, so a read
 already decided is never withdrawn. With a gap of at least 3 every group
-leaves three cycles without a read, and the oldest entry drains within a
-group, so no bench run reaches the age stall. It bounds the wait of an entry
-for any schedule: the spill model's configuration ``age_bound`` proves a
-longest wait of 5 cycles (see "Protocol models"). The spill model counts an entry's age in cycles, with a
-limit of two standing for a layer, where the core counts layer ends.
+leaves three cycles without a read, and A0 already stalls the lanes when both
+spill registers are full, so the oldest entry drains within a group. The spill
+model's configuration ``age_bound`` proves a longest wait of 5 cycles for any
+schedule and gap (see "Protocol models"), and consecutive layer ends are at
+least 112 cycles apart, so no input at the ports reaches the age stall. The
+spill priority is kept in B0 as the requirement asks for it. It is a
+safeguard that this architecture never triggers.
+
+Because the ports can't reach it, the age logic is verified where its inputs
+are free. ``make unit-tests`` runs a unit testbench of the B0 spill buffer that
+drives the schedule directly and a proof of the same properties with
+unconstrained inputs, and ``make b0-spill-wait`` measures each core's longest
+spill wait in the B0 bench runs. The spill model counts an entry's age in
+cycles, with a limit of two standing for a layer, where the core counts layer
+ends.

@@ -72,7 +72,7 @@ The B0 bench
 ``b0_bench.patch`` and adds ``bench/b0_runs.svh``. ``make b0-bench-sim``
 builds it on ``build/b0/rtl`` and runs ``stress_b0``, ``age_b0`` and
 ``registers_b0``. You set ``B0_BENCH_RTL=rtl`` to run them on A0, and
-``B0_BENCH_DESIGN=designs/ldpc_top_b0.json`` to run the twelve runs that the
+``B0_BENCH_DESIGN=designs/ldpc_top_b0.json`` to run the eleven runs that the
 sign-off command runs instead. The B0 design files list these runs:
 
 ======================================= ======================================
@@ -88,9 +88,12 @@ Run                                     Tests
 ``reset_dec``, ``reset_reg``            A0 runs, each with its power-up order
 ``reset_tx`` then ``core_latency``      A0 runs
 ``reset_all`` then ``reset_both``       A0 runs
-``framing``                             A0 run
-``age_b0``                              Spill stalls against the gap
+``framing`` then ``input_slice`` and    A0 runs
+``register_restart``
 ======================================= ======================================
+
+``age_b0`` stays in the bench, outside these runs (see "The age stall cannot
+be reached").
 
 The bench observes the design at the top's ports alone, as the sign-off
 command requires, so it sees a spill stall only as a bit of SPILL_STALL read
@@ -99,7 +102,21 @@ run and expects bits 2 and 3, the two cores in use. ``registers_b0`` has each
 core decode a stress codeword alone and expects its bit alone, kept by writes
 of 0 and cleared by a write of 1, and a decoder reset must clear the register.
 
-For a clear in the cycle of a set, ``registers_b0`` times register accesses
+The unit testbench ``tests/unit/register_file_b0_tb.sv`` (``make
+unit-register-file-b0``, part of ``make unit-tests``) drives the register
+file's four stall inputs and its register port directly. It covers a clear in
+the cycle of a set, in the cycle before and after it, a clear of one bit while
+another is set, a write of 0, writes with bits [31:4] set, a read in the cycle
+of a set and a decoder reset, with the outcomes of the interface description.
+A register access that is requested in cycle n is taken in cycle n + 2, after
+the two synchronizer stages, and a read returns the register as it is in that
+cycle, so a read taken in the cycle of a set returns the value before the set.
+``make unit-register-file-b0-mutants`` runs the bench on five edited copies
+(a clear that wins over a set, a write of 0 that clears, no reset, a set one
+cycle late, upper data bits that clear) and on the A0 register file, and
+fails unless the bench fails on each.
+
+At the ports, for a clear in the cycle of a set, ``registers_b0`` times register accesses
 against the first beat of codeword 1 of the stress set on core 2 at gap 8,
 which decodes the same way each time. A position counts the cycles from the
 first beat to the rise of ``reg_req``. Core 2 stalls in every 100 cycles from
@@ -204,25 +221,84 @@ Views (``make handoff``)         B0's GDS, LEF, Liberty at SS, FF and TT,
 The age stall cannot be reached
 -------------------------------
 
-No input that the specification allows holds a spill entry over two layer
-ends. The gap after a group's four reads is at least 3 cycles (smaller values
-are raised to 3), the spill registers drain their oldest entry in every
-read-free cycle, so an entry leaves by the second read-free cycle after it
-enters, and consecutive layer ends lie at least a layer (64 reads and 16 gaps,
-112 cycles) apart. An earlier form of ``age_b0``, which followed every entry
-inside the core, found over the stress table at gaps 3 to 15 and the default
-and chain tables at gap 3 a longest wait of 5 cycles and layer ends at least
-133 cycles apart. The spill model proves the bound for every schedule and
-gap: its configuration ``age_bound`` (``make model``) runs the bank port at
-the core's four slots, 20 cycles from the fourth read to the first write and
-the smallest gap of 3, with the sequencer free to hold any read, and finds no
-entry held for 6 cycles after the cycle it entered (77,798 states); with a
-limit of 5 (``age_bound_short``) it finds an entry that is, so the longest
-wait is 5 cycles, as the bench saw. The age logic of B0 therefore never
-fires, its coverage stays open and its mutants would survive, and ``age_b0``
-stays in as a listed miss. The specification's spill priority (review cases
-DR-3 and R-3) needs a case that reaches it, or a decision that it is not
-needed.
+No input at the ports holds a spill entry over two layer ends. The gap after
+a group's four reads is at least 3 cycles (smaller values are raised to 3),
+the spill registers drain their oldest entry in every read-free cycle, A0
+already stalls the lanes when both spill registers are full, and consecutive
+layer ends lie at least a layer (64 reads and 16 gaps, 112 cycles) apart. The
+spill model proves the bound for every schedule and gap: its configuration
+``age_bound`` (``make model``) runs the bank port at the core's four slots,
+20 cycles from the fourth read to the first write and the smallest gap of 3,
+with the sequencer free to hold any read, and finds no entry held for 6
+cycles after the cycle it entered (77,798 states). With a limit of 5
+(``age_bound_short``) it finds an entry that is, so the longest wait is 5
+cycles. The wait counts the cycles after the one in which the entry entered,
+up to the cycle in which it is written to the banks, that one left out.
+
+The spill priority stays in B0 exactly as the patch has it, since the
+requirement asks for it. It is a safeguard that this architecture never
+triggers. The age logic is therefore tested where its inputs are free, and
+measured at the ports:
+
+=============================== ================================= ==========================================
+Test                            Target                            What it shows
+=============================== ================================= ==========================================
+Unit testbench of the B0 spill  ``make unit-spill-age`` (in       An entry held over two layer ends in the
+buffer                          ``make unit-tests``)              first register, in the second and moved
+                                                                  from the second to the first raises the
+                                                                  stall for exactly one cycle and drains in
+                                                                  the next read-free cycle, the loader
+                                                                  waiting; one layer end, a reset while
+                                                                  aged and a layer end in the drain cycle
+                                                                  raise none. Every write that has a
+                                                                  register reaches its bank word once and
+                                                                  in order. A random phase follows
+Proof of the same properties    ``make formal-spill-age`` (in     Three k-induction proofs against a
+                                ``make unit-tests``)              reference of the specification's spill
+                                                                  registers, with free inputs, with the
+                                                                  sequencer honouring ``spill_block``, and
+                                                                  with every write also announced a cycle
+                                                                  ahead; two cover runs show that the stall
+                                                                  and the assumptions are reachable
+Edited copies                   ``make unit-spill-age-mutants``   Seven edited copies of the B0 spill
+                                                                  buffer and the A0 one each fail the
+                                                                  testbench or the proof
+Spill wait in the B0 bench runs ``make b0-spill-wait``            A monitor bound into each core's spill
+                                                                  buffer (``eco/monitor/``) measures the
+                                                                  longest wait in the model's count and
+                                                                  fails above 5
+=============================== ================================= ==========================================
+
+The third proof (``contract``) goes further than the model. When every write
+is announced by ``write_next`` a cycle ahead and no read follows
+``spill_block``, which is what the write shifter and the sequencer do, no
+write is lost and no entry is held over two layer ends, for any input
+sequence. An entry held over a layer end always has the write of that layer
+end behind it, so both registers stay full until it drains, and the next
+write then raises the spill stall of A0, which drains it. The age stall
+needs a read in spite of ``spill_block`` while both registers are full and a
+write arrives, and that write has no register, in A0 and B0 alike. The unit
+testbench's stall cases therefore break that rule once or twice, list each
+write that finds no register, and check that it reaches no pin or memory word.
+
+Two points of the specification are open at the unit. When two entries reach
+their second layer end in the same cycle, the stall lasts one cycle and the
+older entry drains, and the younger one may let a read go first. A reset
+clears the ages, but an empty register's age is written again at its next
+load, so only the proof sees the cleared age; the testbench passes an edited
+copy that keeps it.
+
+The monitor measures a longest wait of 4 cycles on every core in
+``registers_b0``, ``fail`` then ``chain``, ``stress_b0`` and ``age_b0``, and
+at most 1 in the other runs (seed 1). An earlier form of ``age_b0``, which
+followed every entry inside the core, counted 5 for the same entries, the
+cycle of the write included. This is a measurement on the RTL beside the
+model's proof, not a proof.
+
+``age_b0`` (see "The B0 bench") left the sign-off bench's runs, since no
+input at the ports can pass it, and it stays in the bench as a listed miss.
+It fails on B0 (run R17), and you run it with ``make b0-bench-sim
+B0_BENCH_RUNS=+test=age_b0``.
 
 Core ECO
 --------
