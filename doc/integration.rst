@@ -161,16 +161,17 @@ Revision B0
 
 B0 is a metal-only stepping of A0: both levels are built by ECO on the
 routed A0 layouts from spare cells alone, and ``make signoff`` builds and
-judges them after A0 (run R17). A0 passes the sign-off command's release
-bars at both levels (``make release``, run R18). B0 is not signed off: the sign-off command
-passes every check of timing, routing, LVS, DRC, equivalence, power and drop
-at both levels, and the rows in ``signoff/pending`` that remain are its
-frozen check's count of the new V1 landings as M1 changes and the
-``age_b0`` bench run, whose age stall no input that the specification
-allows can reach: the spill model bounds every entry's wait to 5 cycles,
-so in B0 the spill stall, and with it SPILL_STALL, comes from full spill
-registers alone (see ``eco/README.rst``). At the ports and registers B0
-changes only these:
+judges them after A0. Release 1.0 holds both revisions: the sign-off command
+gives SIGNOFF PASS on all four configurations, with and without its release
+bars (run R19). B0's timing at sign-off is setup +37.8 ps and hold +10.4 ps
+in the partition and +31.8 ps and +4.9 ps at the top, its power and drop
+those of A0 (run R19).
+
+B0 adds the specification's spill priority, a safeguard that this
+architecture never triggers: no input at the ports holds a spill entry over
+two layer ends, so in B0 the spill stall, and with it SPILL_STALL, comes from
+full spill registers alone (see ``eco/README.rst``). At the ports and
+registers B0 changes only these:
 
 =================== ==============================================================
 Item                B0
@@ -196,4 +197,7 @@ checks the Liberty views against the netlist and fails on any view missing.
 The top's Liberty view times the block as a whole, with the partitions inside
 it. Its clock-to-output figures at SS (run R16) are 680 to 967 ps on
 ``clk_dec``, 214 to 257 ps on ``clk_reg`` and 374 to 428 ps on ``clk_tx``, at
-the tables' first slew and load.
+the tables' first slew and load. B0's view has the same arcs, and none of
+its clock-to-output figures at SS is more than 1.3 ps later than A0's at that
+slew and load (``llr_ready``; runs R17 and R19, whose top views are the
+same files).

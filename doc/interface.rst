@@ -296,7 +296,10 @@ whether the stall came from full spill registers or from an aged entry and
 whether or not a read was due in that cycle. Writing 1 to a bit clears it,
 writing 0 leaves it, and bits [31:4] of the write are ignored. When a stall
 and a clearing write of the same bit fall in one cycle the bit stays set, so
-no stall is lost. The decoder reset clears the register.
+no stall is lost. A read returns the register as it stands in the cycle in
+which the register file takes the access, so a stall in that cycle shows in
+the next read. The decoder reset clears the register, and a stall during the
+reset is not kept.
 
 Core registers
 ~~~~~~~~~~~~~~

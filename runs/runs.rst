@@ -39,6 +39,10 @@ R17    B0 core    ECO, open       +37.8    0       +10.4  0          0     23,33
 R17    B0 top     ECO, open       +31.8    0       +4.9   0          0     129,531      ``r17_b0_signoff.rst``
 R18    ldpc_core  release bars    +37.8    0       +10.5  0          0     23,337       ``r18_release.rst``
 R18    ldpc_top   release bars    +58.8    0       +19.6  0          0     129,531      ``r18_release.rst``
+R19    ldpc_core  release 1.0     +37.8    0       +10.5  0          0     23,337       ``r19_b0_signoff.rst``
+R19    ldpc_top   release 1.0     +58.8    0       +19.6  0          0     129,531      ``r19_b0_signoff.rst``
+R19    B0 core    release 1.0     +37.8    0       +10.4  0          0     23,337       ``r19_b0_signoff.rst``
+R19    B0 top     release 1.0     +31.8    0       +4.9   0          0     129,531      ``r19_b0_signoff.rst``
 ====== ========== =============== ======== ======= ====== ========== ===== ============ ================================
 
 Synthesis slacks are with ideal clocks and fan-out wires before repair; placed
