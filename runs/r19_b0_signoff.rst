@@ -159,8 +159,9 @@ Release bars
 ``make release`` ran three times on 4 threads each, with ``RELEASE_CONFIGS``
 ``"ldpc_core ldpc_top"``, ``ldpc_core_b0`` and ``ldpc_top_b0``, each into its
 own folder under ``build/release/``. The clone has no locked limits beside
-it, so ``lock`` is not applicable in its runs; the lock was compared in the
-project's own checkout (R18, unchanged since).
+it, so ``lock`` is not applicable in its runs. In the project's own checkout
+at ``ab2f3e0``, ``signoff run CONFIG --only lock`` passes on all four
+configurations.
 
 Own checks on B0
 ----------------
