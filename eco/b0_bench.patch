@@ -1,6 +1,6 @@
 --- tb/ldpc_tb.sv
 +++ tb/ldpc_tb.sv
-@@ -1974,7 +1974,8 @@
+@@ -1988,7 +1988,8 @@
      wait (test_started);
      if (!(test_name inside {"workload", "early_stop", "registers", "backpressure", "fail", "stress", "reset_dec",
                              "reset_reg", "reset_tx", "reset_all", "reset_both", "framing", "chain", "twin_column",
@@ -10,7 +10,7 @@
        fail($sformatf("unknown test %s", test_name));
        test_done = 1'b1;
      end
-@@ -1990,6 +1991,9 @@
+@@ -2005,6 +2006,9 @@
        "reset_both": return 40.0;
        "input_slice": return 60.0;
        "register_restart": return 30.0;
@@ -20,7 +20,7 @@
        default: return 30.0;
      endcase
    endfunction
-@@ -2060,4 +2064,6 @@
+@@ -2075,4 +2079,6 @@
      $finish;
    end
  

@@ -17,6 +17,7 @@ module ldpc_tb;
   localparam int TABLE_STRESS = 1;
   localparam int TABLE_CHAIN = 2;
   localparam int TABLES = 3;
+  localparam int TABLE_OTHER = -1;
   localparam int BEATS = 64;
   localparam int WORDS = 16;
   localparam int OUT_LINES = 17;
@@ -209,6 +210,7 @@ module ldpc_tb;
   // Core bookkeeping
   bit core_enabled [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   int core_gap [4] = '{5, 5, 5, 5};
+  int core_table [4] = '{TABLE_OTHER, TABLE_OTHER, TABLE_OTHER, TABLE_OTHER};
   bit iter_cleared [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   int iteration_max = 0;
 
@@ -602,6 +604,10 @@ module ldpc_tb;
     int started;
     acked = 1'b0;
     rdata = '0;
+
+    // Mark a table written entry by entry as no profile, until write_table loads a whole one
+    if (we && address[15:12] >= 4'd1 && address[15:12] <= 4'd4 && address[11:4] == 8'h01)
+      core_table[int'(address[15:12]) - 1] = TABLE_OTHER;
     if ($realtime != reg_edge_at) @(posedge clk_reg);
     n = 0;
     while (reg_ack !== 1'b0 && n < REG_TIMEOUT) begin
@@ -737,6 +743,7 @@ module ldpc_tb;
 
   task automatic write_table(input int core, input int table_set);
     for (int i = 0; i < 16; i++) reg_write(core_address(core, CORE_TABLE + 10'(i)), table_all[table_set * 17 + i]);
+    core_table[core] = table_set;
   endtask
 
   function automatic logic [31:0] mode_value(input int table_set, input bit early_stop);
@@ -842,13 +849,18 @@ module ldpc_tb;
 
   task automatic check_iter_cycles(input int core, input logic [31:0] value, input bit decoded_any);
     int low;
+    int high;
     int gap;
     gap = core_gap[core] < 3 ? 3 : core_gap[core];
     low = 64 * (4 + gap) - 2;
+    high = 4 * 64 * (4 + gap);
+
+    // Hold both profiles to the specification's 640 cycles in every mode, early stop included
+    if ((core_table[core] == TABLE_DEFAULT && gap <= 5) || (core_table[core] == TABLE_STRESS && gap == 3)) high = 640;
     if (!decoded_any) begin
       if (value !== 32'h0) fail($sformatf("core %0d ITER_CYCLES is %0d with no codeword since the clear", core, value));
-    end else if (value[31:16] !== 16'h0 || value < low || value > 4 * 64 * (4 + gap)) begin
-      fail($sformatf("core %0d ITER_CYCLES is %0d, outside %0d to %0d for gap %0d", core, value, low, 4 * 64 * (4 + gap), gap));
+    end else if (value[31:16] !== 16'h0 || value < low || value > high) begin
+      fail($sformatf("core %0d ITER_CYCLES is %0d, outside %0d to %0d for gap %0d", core, value, low, high, gap));
     end
     if (value[15:0] > iteration_max) iteration_max = value[15:0];
   endtask
@@ -903,18 +915,20 @@ module ldpc_tb;
     note("four cores, default_noes, back-to-back LLRs, out_ready held at 1");
     valid_percent = 100;
     ready_mode = READY_ALWAYS;
-    send_set(SET_NOES, 12);
+    send_set(SET_NOES, 28);
     setup_cores(4'b1111, TABLE_DEFAULT, 1'b0);
     wait_drain("workload");
     audit(4'b1111, "workload");
 
-    // Rate over the last round, once every core decodes back to back
+    // Rate over three whole rounds of the four cores, from codeword 8 to codeword 20.
+    // The first two rounds start from a full queue and the last ends with no codeword behind it, so they finish
+    // out of step, and a window that touches them overstates the sustained rate.
     n = done_time.size();
-    if (n != 12) begin
-      fail($sformatf("%0d codewords completed, expected 12", n));
+    if (n != 28) begin
+      fail($sformatf("%0d codewords completed, expected 28", n));
     end else begin
-      rate = 4 * 1024.0 / ((done_time[n - 1] - done_time[n - 5]) / 1000.0);
-      note($sformatf("steady window: codewords %0d to %0d, %0.1f ns", n - 5, n - 1, done_time[n - 1] - done_time[n - 5]));
+      rate = 12 * 1024.0 / ((done_time[20] - done_time[8]) / 1000.0);
+      note($sformatf("steady window: codewords 8 to 20, %0.1f ns", done_time[20] - done_time[8]));
       $display("FIGURE info_mbps %0.1f", rate);
       if (rate < 800.0) fail($sformatf("information rate %0.1f Mb/s, the specification asks for 800", rate));
     end
@@ -1983,7 +1997,8 @@ module ldpc_tb;
 
   function automatic real test_budget_us(input string name);
     case (name)
-      "workload", "chain", "registers", "backpressure", "reset_reg", "reset_all": return 45.0;
+      "workload": return 70.0;
+      "chain", "registers", "backpressure", "reset_reg", "reset_all": return 45.0;
       "reset_dec": return 55.0;
       "framing", "fail": return 60.0;
       "twin_column", "core_latency": return 40.0;
