@@ -13,13 +13,14 @@ module layer_sequencer (
     input  wire         spill_block,
     input  wire         write_next,
 
-    // Write at the bank arbitration
+    // Write at the bank arbitration, kept or dropped (write_passed), and the drop of the next write
     input  wire         write_valid,
+    input  wire         write_passed,
     input  wire [2:0]   write_column,
-    input  wire [1:0]   write_layer,
     input  wire         write_last,
     input  wire         write_changed,
     input  wire         write_syndrome_ok,
+    output wire         write_drop,
 
     // Read command
     output reg          read_valid,
@@ -35,7 +36,6 @@ module layer_sequencer (
     output wire [5:0]   tag_base,
     output wire [7:0]   tag_check_word,
     output wire         tag_region,
-    output wire [1:0]   tag_layer,
     output wire         tag_last,
 
     // Loader
@@ -91,7 +91,6 @@ module layer_sequencer (
     // Decode control
     reg        decoding;
     reg        reading;
-    reg        pause;
     reg [1:0]  layer;
     reg [3:0]  group;
     reg [1:0]  slot;
@@ -111,21 +110,26 @@ module layer_sequencer (
     // Clean layers
     reg        clean_layer;
     reg [2:0]  clean_count;
-    reg [1:0]  counted_layer;
 
     // Columns with pending writes of another layer
     wire [7:0] other_pending;
 
+    // A write that leaves its layer clean
+    wire       write_clean;
+
+    assign write_clean = write_syndrome_ok & ~write_changed;
+
     // Write tags
-    reg [20:0] tag_memory [0:15];
+    reg [18:0] tag_memory [0:15];
     reg [3:0]  tag_write_pointer;
     reg [3:0]  tag_read_pointer;
     reg [4:0]  tag_count;
 
     wire       all_passed;
     wire       count_done;
+    wire       count_reached;
+    wire       stopped;
     wire       finish;
-    wire       resume;
     wire       issue;
     wire       column_wait;
 
@@ -136,10 +140,17 @@ module layer_sequencer (
     reg        boundary;
     reg        first_read;
 
-    assign all_passed = (tag_count == 5'd0) & ~write_valid;
+    // Early stop. Reads go on over a layer boundary while the last writes of the layer pass. The write that
+    // completes the fourth clean layer is the last one kept: every later write belongs to a later layer and is
+    // dropped, so the banks hold the sequential schedule's state at the stop, and no boundary waits for a
+    // layer's writes. Reads end at the first group boundary after the stop, since the lanes give a group's
+    // writes only after its last read, and the codeword ends when the dropped writes have left the lanes.
+    assign all_passed = (tag_count == 5'd0) & ~write_passed;
     assign count_done = clean_count[2];
-    assign finish = decoding & all_passed & (~reading | (pause & count_done));
-    assign resume = pause & all_passed & ~count_done;
+    assign count_reached = write_valid & write_last & clean_layer & write_clean & (clean_count == 3'd3);
+    assign stopped = early_stop & count_done;
+    assign write_drop = early_stop & (count_done | count_reached);
+    assign finish = decoding & all_passed & ~reading;
 
     // Read decision
     assign column_wait = |(entry_select & other_pending);
@@ -147,9 +158,7 @@ module layer_sequencer (
 
     // State of the next cycle
     wire       stop_reading;
-    wire       stop_check;
     wire       reading_next;
-    wire       pause_next;
     wire [3:0] gap_count_next;
     wire       gap_clear_next;
     wire [1:0] slot_next;
@@ -157,9 +166,7 @@ module layer_sequencer (
     wire [1:0] layer_next;
 
     assign stop_reading = issue & boundary & (layer == 2'd3) & final_iteration;
-    assign stop_check = issue & boundary & ~stop_reading & early_stop & ((clean_count == 3'd3) | (counted_layer != layer - 2'd1));
-    assign reading_next = start | (reading & ~finish & ~stop_reading);
-    assign pause_next = ~(start | finish | resume) & (pause | stop_check);
+    assign reading_next = start | (reading & ~finish & ~stop_reading & ~(stopped & (slot_next == 2'd0)));
     assign gap_count_next = start ? 4'd0 : (issue & last_slot) ? gap : (gap_count != 4'd0) ? gap_count - 4'd1 : gap_count;
     assign gap_clear_next = start | (~(issue & last_slot) & ((gap_count == 4'd0) ? gap_clear : gap_count == 4'd1));
     assign slot_next = start ? 2'd0 : slot + {1'b0, issue};
@@ -172,7 +179,6 @@ module layer_sequencer (
             start <= 1'b0;
             decoding <= 1'b0;
             reading <= 1'b0;
-            pause <= 1'b0;
             open <= 1'b0;
             gap_count <= 4'd0;
             gap_clear <= 1'b1;
@@ -186,8 +192,7 @@ module layer_sequencer (
             start <= ~decoding & ~start & (decode_state == LOADED);
             decoding <= start | (decoding & ~finish);
             reading <= reading_next;
-            pause <= pause_next;
-            open <= reading_next & ~pause_next & gap_clear_next;
+            open <= reading_next & gap_clear_next;
             gap_count <= gap_count_next;
             gap_clear <= gap_clear_next;
             layer <= layer_next;
@@ -286,20 +291,14 @@ module layer_sequencer (
         read_first <= first_iteration;
     end
 
-    // Clean count over the codeword
-    wire write_clean;
-
-    assign write_clean = write_syndrome_ok & ~write_changed;
-
+    // Clean count over the codeword, from the kept writes
     always @(posedge clk) begin
         if (reset | start) begin
             clean_layer <= 1'b1;
             clean_count <= 3'd0;
-            counted_layer <= 2'd3;
         end else if (write_valid) begin
             if (write_last) begin
                 clean_layer <= 1'b1;
-                counted_layer <= write_layer;
                 if (clean_layer & write_clean) begin
                     clean_count <= count_done ? 3'd4 : clean_count + 3'd1;
                 end else begin
@@ -330,7 +329,7 @@ module layer_sequencer (
             wire       held;
 
             assign raise = issue & entry_select[column];
-            assign lower = write_valid & (write_column == INDEX);
+            assign lower = write_passed & (write_column == INDEX);
             assign remaining = count - {4'd0, lower};
 
             // Resolve the read decision last, since it is the latest input. A read of the column makes its
@@ -359,7 +358,7 @@ module layer_sequencer (
     // It is written in every cycle and only the pointer waits for the read decision, which keeps the
     // decision off the enables of the tag memory.
     always @(posedge clk) begin
-        tag_memory[tag_write_pointer] <= {entry_column, base, check_word, decode_pointer, layer, boundary};
+        tag_memory[tag_write_pointer] <= {entry_column, base, check_word, decode_pointer, boundary};
     end
 
     always @(posedge clk) begin
@@ -374,14 +373,13 @@ module layer_sequencer (
         end
     end
 
-    wire [20:0] head;
+    wire [18:0] head;
 
     assign head = tag_memory[tag_read_pointer];
-    assign tag_column = head[20:18];
-    assign tag_base = head[17:12];
-    assign tag_check_word = head[11:4];
-    assign tag_region = head[3];
-    assign tag_layer = head[2:1];
+    assign tag_column = head[18:16];
+    assign tag_base = head[15:10];
+    assign tag_check_word = head[9:2];
+    assign tag_region = head[1];
     assign tag_last = head[0];
 
     // Region state changes
@@ -437,7 +435,7 @@ module layer_sequencer (
     reg [15:0] iteration_counter;
     wire       iteration_start;
 
-    assign iteration_start = issue & first_read;
+    assign iteration_start = issue & first_read & ~stopped;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -449,7 +447,7 @@ module layer_sequencer (
             decode_done <= finish;
             if (iteration_start) begin
                 iteration_counter <= 16'd1;
-            end else if (decoding) begin
+            end else if (decoding & ~stopped) begin
                 iteration_counter <= iteration_counter + 16'd1;
             end
         end

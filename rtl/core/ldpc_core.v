@@ -85,13 +85,13 @@ module ldpc_core #(
     wire [5:0]   tag_base;
     wire [7:0]   tag_check_word;
     wire         tag_region;
-    wire [1:0]   tag_layer;
     wire         tag_last;
     wire         write_valid;
+    wire         write_passed;
+    wire         write_drop;
     wire [63:0]  write_address;
     wire [511:0] write_data;
     wire [2:0]   write_column;
-    wire [1:0]   write_layer;
     wire         write_last;
     wire         write_changed;
     wire         write_syndrome_ok;
@@ -167,11 +167,12 @@ module ldpc_core #(
         .spill_block       (spill_block),
         .write_next        (out_valid[0]),
         .write_valid       (write_valid),
+        .write_passed      (write_passed),
         .write_column      (write_column),
-        .write_layer       (write_layer),
         .write_last        (write_last),
         .write_changed     (write_changed),
         .write_syndrome_ok (write_syndrome_ok),
+        .write_drop        (write_drop),
         .read_valid        (read_valid),
         .read_address      (read_address),
         .read_half         (read_half),
@@ -183,7 +184,6 @@ module ldpc_core #(
         .tag_base          (tag_base),
         .tag_check_word    (tag_check_word),
         .tag_region        (tag_region),
-        .tag_layer         (tag_layer),
         .tag_last          (tag_last),
         .load_begin        (load_begin),
         .load_end          (load_end),
@@ -413,13 +413,13 @@ module ldpc_core #(
         .tag_base          (tag_base),
         .tag_check_word    (tag_check_word),
         .tag_region        (tag_region),
-        .tag_layer         (tag_layer),
         .tag_last          (tag_last),
+        .drop              (write_drop),
         .write_valid       (write_valid),
+        .write_passed      (write_passed),
         .write_address     (write_address),
         .write_data        (write_data),
         .write_column      (write_column),
-        .write_layer       (write_layer),
         .write_last        (write_last),
         .write_changed     (write_changed),
         .write_syndrome_ok (write_syndrome_ok)

@@ -16,15 +16,17 @@ module write_shifter (
     input  wire [5:0]   tag_base,
     input  wire [7:0]   tag_check_word,
     input  wire         tag_region,
-    input  wire [1:0]   tag_layer,
     input  wire         tag_last,
 
-    // Write at the bank arbitration
+    // Drop the write of this cycle's lane output (early stop)
+    input  wire         drop,
+
+    // Write at the bank arbitration, and the lane output that it comes from, kept or dropped
     output reg          write_valid,
+    output reg          write_passed,
     output reg  [63:0]  write_address,
     output reg  [511:0] write_data,
     output reg  [2:0]   write_column,
-    output reg  [1:0]   write_layer,
     output reg          write_last,
     output reg          write_changed,
     output reg          write_syndrome_ok
@@ -58,8 +60,10 @@ module write_shifter (
     always @(posedge clk) begin
         if (reset) begin
             write_valid <= 1'b0;
+            write_passed <= 1'b0;
         end else begin
-            write_valid <= lane_valid;
+            write_valid <= lane_valid & ~drop;
+            write_passed <= lane_valid;
         end
     end
 
@@ -67,7 +71,6 @@ module write_shifter (
         write_address <= address;
         write_data <= tag_column[0] ? {posterior_banks, lane_check} : {lane_check, posterior_banks};
         write_column <= tag_column;
-        write_layer <= tag_layer;
         write_last <= tag_last;
         write_changed <= |lane_changed;
         write_syndrome_ok <= (lane_slot != 2'd3) | (&lane_syndrome_ok);
