@@ -23,6 +23,7 @@ include scripts/checks/ir.mk
 include tests/unit/unit.mk
 include tests/unit/spill_age.mk
 include tests/unit/register_file.mk
+include tests/unit/early_stop.mk
 include flow/top_views.mk
 include scripts/handoff.mk
 include scripts/xor.mk
@@ -71,7 +72,8 @@ check-floorplan: place-core
 # Each step runs even after another failed; the list of failed steps is the next work.
 # B0 is built from A0's routed databases after them, and its steps follow A0's.
 SIGNOFF_STEPS := signoff-levels ir-partitions flat-timing own-checks scan-shift-final four-state-check \
-  four-state-final unit-tests unit-spill-age-mutants unit-register-file-b0-mutants b0-spill-wait b0-spill-wait-fails \
+  four-state-final unit-tests unit-spill-age-mutants unit-register-file-b0-mutants unit-early-stop-fails b0-spill-wait \
+  b0-spill-wait-fails \
   frozen-except frozen-except-fails signoff-levels-b0 ir-partitions-b0 flat-timing-b0 scan-shift-b0 four-state-b0 xor \
   xor-fails handoff
 

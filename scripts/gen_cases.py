@@ -83,7 +83,29 @@ SETS = (
     ("strong_noes", "default", False, 8, ((1, 4.0, 4301, 3), (1, 4.0, 4305, 3))),
     ("chain_es", "chain", True, 8, ((2, 4.5, 606, 1), (1, 2.0, 607, 1))),
     ("twin_noes", "twin", False, 8, ((2, 4.5, 707, 1),)),
+    ("pause_es", "default", True, 4, ((1, 3.0, 10304, 1), (1, 3.5, 10598, 1), (1, 4.0, 11097, 1),
+                                      (1, 4.0, 13296, 1))),
+    ("pause_long_es", "default", True, 8, ((1, 3.0, 10157, 1), (1, 3.5, 10462, 1), (1, 4.0, 12046, 1))),
+    ("pause_stress_es", "stress", True, 4, ((1, 4.5, 11699, 1), (1, 4.5, 10045, 1), (1, 4.5, 10010, 1))),
 )
+
+# Pause words
+
+# A pause is a layer read with three clean layers counted before it that is
+# not clean itself, so the count restarts and the word goes on. A sequencer
+# that waits at that layer boundary for the layer's writes adds about 20
+# cycles to the iteration, which matters most in the last one, the longest.
+# The words were picked from single-word seeds with the model: at 3.0 to
+# 4.0 dB about one default word in 600 meets a pause in the last of four
+# iterations, and one in 3000 meets it at layer 0. pause_es meets it at
+# layer 0 of the last of four iterations, so every word fails after three
+# more layers. pause_long_es meets it before the last of eight iterations,
+# and pause_stress_es in the last of four iterations of the stress table.
+PAUSE_RULES = {
+    "pause_es": lambda pause, iterations: pause == (iterations - 1, 0),
+    "pause_long_es": lambda pause, iterations: pause[0] < iterations - 1,
+    "pause_stress_es": lambda pause, iterations: pause[0] == iterations - 1 and pause[1] < 3,
+}
 
 MARGIN_THRESHOLD_WORDS = 4
 
@@ -142,19 +164,26 @@ def run_set(name, profile, early_stop, max_iterations, runs, nm, trace_factory=N
     return records
 
 
-def write_set(directory, header, name, records):
+def write_set(directory, header, name, records, pauses=None):
     llr_lines = []
     out_lines = []
     channel_lines = []
     info_lines = ["# codeword ebn0_db layers_run success bit_errors"]
+    if pauses:
+        info_lines = ["# pauses: iteration.layer, both from 0, of each layer read with three clean",
+                      "# layers counted that is not clean itself",
+                      info_lines[0] + " pauses"]
     for index, record in enumerate(records):
         result = record["result"]
         llr_lines += ["%040x" % beat for beat in model.beats(record["llrs"])]
         out_lines += [hex64(word) for word in result.output_words()]
         out_lines.append(hex64(0 if result.success else 1))
         channel_lines += [hex64(word) for word in model.bank_order_words(record["channel"])]
-        info_lines.append("%d %.1f %d %d %d" % (
-            index, record["ebn0_db"], result.layers_run, int(result.success), record["bit_errors"]))
+        line = "%d %.1f %d %d %d" % (
+            index, record["ebn0_db"], result.layers_run, int(result.success), record["bit_errors"])
+        if pauses:
+            line += " " + (",".join("%d.%d" % pause for pause in pauses(index)) or "-")
+        info_lines.append(line)
 
     write_lines(os.path.join(directory, name + "_llr.hex"), header, llr_lines)
     write_lines(os.path.join(directory, name + "_out.hex"), header, out_lines)
@@ -255,6 +284,34 @@ def collect_silent_changes():
     return silent, factory
 
 
+def collect_pauses():
+    """Trace factory that finds, for each codeword, the layers read with
+    three clean layers counted that are not clean themselves."""
+    words = []
+
+    def factory(previous):
+        layers = {}
+        words.append(layers)
+
+        def trace(iteration, layer, check, first, coefficients, posteriors, checks, result):
+            _, _, changed, syndrome_ok = result
+            layers[(iteration, layer)] = layers.get((iteration, layer), True) and syndrome_ok and not any(changed)
+
+        return trace
+
+    def pauses(index):
+        found = []
+        count = 0
+        for key in sorted(words[index]):
+            clean = words[index][key]
+            if count == 3 and not clean:
+                found.append(key)
+            count = count + 1 if clean else 0
+        return found
+
+    return pauses, factory
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--nm", type=int, default=5, choices=(4, 5, 6))
@@ -277,8 +334,21 @@ def main():
             pools, factory = collect_lane_pools(nm)
         if name == "margin_es":
             silent, factory = collect_silent_changes()
+        pauses = None
+        if name in PAUSE_RULES:
+            pauses, factory = collect_pauses()
         records = run_set(name, profiles[profile_name], early_stop, max_iterations, runs, nm, factory)
-        write_set(arguments.out, header, name, records)
+        write_set(arguments.out, header, name, records, pauses)
+
+        if pauses:
+            for index, record in enumerate(records):
+                found = pauses(index)
+                print("  %s %d: pauses at %s" % (name, index, ", ".join(
+                    "iteration %d layer %d" % pause for pause in found) or "none"))
+                if not any(PAUSE_RULES[name](pause, max_iterations) for pause in found):
+                    problems.append("%s %d meets no pause of its kind" % (name, index))
+                if name == "pause_es" and record["result"].success:
+                    problems.append("pause_es %d decodes, expected a failure" % index)
 
         if name == "default_es":
             cases, lines = lane_vectors(pools, nm)

@@ -670,7 +670,6 @@ module layer_sequencer_checks (
     input logic [4:0] tag_count,
     input logic       boundary,
     input logic [1:0] layer,
-    input logic [1:0] counted_layer,
     input logic       early_stop
 );
 
@@ -685,9 +684,6 @@ module layer_sequencer_checks (
             end
             if (tag_count == 5'd0 && write_next) begin
                 ldpc_core_tb_errors::report("lane output with no write tag");
-            end
-            if (issue && boundary && early_stop && counted_layer != layer - 2'd1) begin
-                $display("note: layer %0d ends before the previous layer is counted at %0t", layer, $time);
             end
         end
     end
@@ -723,6 +719,5 @@ bind layer_sequencer layer_sequencer_checks u_checks (
     .tag_count     (tag_count),
     .boundary      (boundary),
     .layer         (layer),
-    .counted_layer (counted_layer),
     .early_stop    (early_stop)
 );
