@@ -102,9 +102,11 @@ D-3   Strict alternation of read and write cycles      medium   Nine-cycle group
 D-4   A sender that registers ``ready`` sends one or   medium   ``ready`` means room for two more words on   Directed run ``core_latency`` (a core that
       two words after the receiver drops it                     the core links                               ignores ``hd_ready`` finishes early);
                                                                                                              bench ``backpressure``
-D-5   An early stop decided while the next layer is    medium   Pause at the layer boundary only when three  Reference model equality in bench
-      already being read makes the result depend on             clean layers are counted                     ``early_stop``
-      timing
+D-5   An early stop decided while the next layer is    medium   Reads go on over the boundary; every write   Reference model equality in bench
+      already being read makes the result depend on             after the one that completes the fourth      ``early_stop``; unit test ``make
+      timing                                                    clean layer is dropped, and reads end at     unit-early-stop`` (three clean layers,
+                                                                the next group boundary                      then one that is not, in a last
+                                                                                                             iteration, against 640 cycles)
 D-6   A posterior read in the layer after its write    high     Reads wait per column on pending writes of   Model ``spill_pipeline`` (``make model``);
       can return the stale value                                earlier layers; spill bypass                 bench ``stress`` (first spill register);
                                                                                                              unit test ``make unit-tests`` (both
@@ -206,8 +208,9 @@ The following cases were worked without a fault:
   and random resets, in the eight tests of ``register_crossing_tb``, which
   pass.
 * Simulated: bench runs ``reset_reg``, ``reset_all +then=reset_both``,
-  ``framing`` and ``workload`` pass, the last at 926.9 Mb/s with a longest
-  iteration of 623 cycles. Runs ``backpressure`` and ``reset_dec`` fail
+  ``framing`` and ``workload`` pass. ``workload`` sustains 846.3 Mb/s over
+  three whole rounds of the four cores, with a longest iteration of 623 cycles
+  (run R20). Runs ``backpressure`` and ``reset_dec`` fail
   (cases T-6 and T-7).
 * Reasoned: ``reg_req`` dropped for one cycle while ``reg_ack`` is 1 and
   raised again, which the interface does not allow. The pin register samples

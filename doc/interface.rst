@@ -184,8 +184,7 @@ The port is a four-phase handshake on ``clk_reg``. The master raises
 ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds
 them until ``reg_ack`` is 1. ``reg_rdata`` is valid while ``reg_ack`` is 1.
 The master then lowers ``reg_req`` and the block lowers ``reg_ack``. A new
-request may be raised once ``reg_ack`` is 0. An access takes about 12 cycles of
-``clk_reg`` for a top register and a few more for a core register.
+request may be raised once ``reg_ack`` is 0.
 
 ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` go only into registers
 by the pins, which load at every rising edge of ``clk_reg`` and have no reset.
@@ -201,14 +200,19 @@ Edge that first samples ``reg_req`` at 1 to     1 cycle
 the held request seen by the decoder side
 Edge that first samples ``reg_req`` at 1 to     4 cycles, top register
 ``reg_ack`` at 1
+Edge that first samples ``reg_req`` at 1 to     4 cycles, core register
+``reg_ack`` at 1
 Edge that first samples ``reg_req`` at 0 to     4 cycles
 ``reg_ack`` at 0
 =============================================== ==========================
 
 Each figure is one cycle more than without the pin registers. The edges of
 ``reg_ack`` pass the acknowledge synchronizer, whose first stage can miss a
-change, so either edge can come one cycle later. A core register takes
-longer.
+change, so either edge can come one cycle later. A core register costs the
+same number of ``clk_reg`` cycles as a top register, because the core's own
+handshake adds six cycles of ``clk_dec``, which fit in one cycle of
+``clk_reg`` at the rated clocks. Only the 47 cycles after a decoder reset
+delay an access of either kind.
 
 * ``reg_ack`` falls within three cycles of ``clk_reg`` after ``rst_reg_n``
   falls, because the reset passes its synchronizer first. A master must hold
@@ -247,8 +251,10 @@ longer.
 Sample bus
 ~~~~~~~~~~
 
-``tx_out`` equals ``tx_in`` delayed by two rising edges of ``clk_tx``. During
-``rst_tx_n`` both stages hold 0.
+``tx_out`` equals ``tx_in`` delayed by two rising edges of ``clk_tx``. The
+reset passes a two-flop synchronizer, so ``tx_out`` is 0 from the third rising
+edge of ``clk_tx`` after ``rst_tx_n`` falls through the third after it
+rises.
 
 Scan
 ~~~~
@@ -281,8 +287,9 @@ Top registers
 Address  Name         Type  Fields
 ======== ============ ===== ===============================================
 0x0000   ID           RO    0x4C445043
-0x0001   STATUS       RO    [3:0] queued codewords, the one being converted included, [8:4] reorder slots in
-                            use
+0x0001   STATUS       RO    [3:0] queued codewords, complete codewords only,
+                            the one being converted included; [8:4]
+                            reorder slots in use
 0x0002   SCRATCH      RW    [31:0] free for software, resets to 0
 0x0003   SPILL_STALL  W1C   B0 only. [3:0] bit ``k`` set when core ``k``
                             has raised a spill stall since the bit was last
@@ -312,7 +319,7 @@ Address  Name         Type  Fields
                             iterations, 1 to 15, resets to 8 (0 acts as 1);
                             [11:8] group gap, resets to 5 (below 3 acts as 3)
 0x002    STATUS       RO    [0] idle, [1] refused, [2] enable
-0x003    CLEAR        WO    write [1] = 1 to clear the refused flag
+0x003    CLEAR        WO    write [1] = 1 to clear the refused flag; reads 0
 0x004    ITER_CYCLES  RO    [15:0] longest iteration since the last write to
                             this address; a write clears it
 0x005    DECODED      RO    [15:0] codewords decoded, [31:16] of them failed;
@@ -323,11 +330,18 @@ Address  Name         Type  Fields
 
 RW* marks configuration registers. A write to one of them while the core is
 enabled or not idle is refused: the register keeps its value and the refused
-flag is set. A write of 1 to ENABLE while the refused flag is set leaves the
-enable at 0. A core is idle when it holds no codeword, receives none and sends
-no decoded word. An iteration is counted from the first read of layer 0 to the
-first read of the next iteration's layer 0, or for the last iteration to the
-moment its last write passes.
+flag is set. A write to ENABLE while the refused flag is set clears the
+enable, whatever its data. A core is idle when it holds no codeword, receives
+none and sends no decoded word. A core register is read in the cycle in which
+the core takes the access.
+
+An iteration is counted from the first read of layer 0 to the first read of
+the next iteration's layer 0, or for the last iteration to the moment its last
+write passes, and ITER_CYCLES takes each iteration's length as the iteration
+ends. When early stop ends a codeword, its last write is the one that
+completes the fourth clean layer. Reads of the next layer can have started by
+then, and their writes are dropped. A first read of layer 0 among them starts
+an iteration that is counted up to the stop.
 
 Requests that meet
 ------------------
@@ -337,7 +351,8 @@ Case                                             Outcome
 ================================================ ==================================
 Table write to an enabled or busy core           Refused, flag set, decoding
                                                  unaffected
-Enable write while the refused flag is set       Enable stays 0
+Enable write while the refused flag is set       Enable cleared, whatever the
+                                                 data
 Enable cleared during a codeword                 Assigned codewords finish, then
                                                  idle
 Register access while a core loads or decodes    Performed; only RW* writes refused
@@ -395,9 +410,15 @@ eco_out        out   2       [0] spill stall of the previous cycle (B0,
 
 The ``ch`` and ``hd`` links use a registered ready. The receiver drives
 ``ready`` from a register and keeps it at 1 only while it can take two more
-words. The sender registers ``ready`` and drives ``valid`` at 1 in a cycle
-only when its registered copy is 1; every cycle with ``valid`` at 1 transfers
-one word. A core holds ``ch_ready`` at 0 at a codeword boundary unless it is
+words. Every cycle with ``valid`` at 1 transfers one word, and ``valid`` may be
+1 one or two cycles after a cycle of ``ready`` at 1, one word for each such
+cycle. As the receiver of ``ch``, the core counts the last three cycles of
+``ch_ready`` as messages in flight, so a sender may decide from a copy of
+``ready`` up to two cycles old. As the sender of ``hd``, the core registers
+``hd_ready``, decides from that copy and registers ``hd_valid``, so
+``hd_valid`` follows ``hd_ready`` by two cycles and can be 1 while the copy
+is 0. It sends at most one word in seven cycles, so a receiver with room for
+two words loses none. A core holds ``ch_ready`` at 0 at a codeword boundary unless it is
 enabled and has a free region, so a 1 there means that a new codeword may
 start.
 

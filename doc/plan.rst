@@ -156,7 +156,12 @@ new posteriors and check messages on four consecutive cycles, a fixed time
 after the group's fourth read, so with the default gap of 5 (a 9-cycle group)
 the writes fall into the gap and one cycle of each group stays free for the
 loader. That is 576 cycles for an iteration without stalls, and 64 free bank
-cycles.
+cycles. At a gap ``g`` an iteration takes at least 64 (4 + ``g``) cycles.
+
+An iteration takes at most 640 cycles with the default profile's table at a
+gap of at most 5 and with the stress profile's table at gap 3. Other tables
+can take longer, because more of their layer changes wait for posteriors (see
+"Posterior waits").
 
 The loop from a read to its write takes 23 cycles:
 
@@ -236,10 +241,14 @@ in a spill register, where the bypass finds it. Every read therefore returns
 the latest write, and the core computes exactly the sequential layered
 schedule above.
 
-With early stop enabled and three clean layers counted, the sequencer waits at
-the layer boundary until every write of the layer just read has passed, then
-updates the count and stops or goes on. The pause happens only where the count
-can reach four, so the result does not depend on timing.
+With early stop enabled, reads go on over a layer boundary while the writes of
+the layer just read pass, as they do without it. The write that completes the
+fourth clean layer is the last one kept. Every later write belongs to a later
+layer and is dropped in the write shifter, so the banks hold the state of the
+sequential schedule at the stop and the result does not depend on timing.
+Reads end at the first group boundary after the stop, because a lane returns
+a group's writes only after its fourth read, and the codeword ends when the
+dropped writes have left the lanes. No layer boundary waits for the count.
 
 Loading and unloading
 ---------------------
@@ -456,13 +465,14 @@ RTL freeze
 
 The RTL was frozen as it stood at commit ``b4566cd``, and both levels were
 routed, streamed and run through the whole sign-off from it (runs R07 to
-R09). The models in ``sim/`` and every file under ``rtl/core`` and
-``rtl/common`` are unchanged since then. A later change to the RTL needs a
+R09). The models in ``sim/`` and every file under ``rtl/common`` are
+unchanged since then, and under ``rtl/core`` only the sequencer and write
+shifter have changed (the last row below). A later change to the RTL needs a
 reason from a sign-off report, a review case or a failing test, given in its
 commit and in the design review table, and the runs that it touches are
 repeated.
 
-Four changes have been made since the freeze:
+Five changes have been made since the freeze:
 
 ================================= =============================================
 Change                            Reason
@@ -520,10 +530,23 @@ Scan port registers               The same check finds ``scan_in`` and
                                   so the chains are two flops longer. The
                                   scan pins of the ``clk_tx`` and ``clk_reg``
                                   chains move beside their flops.
+Early stop without a boundary     With early stop on, a layer boundary with
+wait (``layer_sequencer``,        three clean layers counted waited until every
+``write_shifter``)                write of the layer had passed. When the layer
+                                  was not clean, that wait cost about 20
+                                  cycles, and in a codeword's last iteration
+                                  it made the iteration 643 cycles with the
+                                  default table at gap 5, over the 640 of the
+                                  specification (``make unit-early-stop``).
+                                  Reads now go on over every boundary, and the
+                                  writes after the stop are dropped (see "Core
+                                  schedule" and "Posterior waits").
 ================================= =============================================
 
-All four changes touch the top only, so the top's runs from placement to
-sign-off and the flat timing must be repeated on them.
+The first four changes touch the top only, so the top's runs from placement
+to sign-off and the flat timing had to be repeated on them. The fifth changes
+the core, so both levels are laid out again from synthesis, and B0 is built
+again by its ECOs on the new A0 layouts.
 
 Revision B0
 -----------

@@ -104,24 +104,28 @@ Read command (``layer_sequencer`` to ``spill_buffer`` and down the read path)
 
 ``write_shifter``
   When the lanes' ``out_valid`` is 1 in cycle ``x`` it takes the oldest write
-  tag from the sequencer and registers, for cycle ``x+1``: ``write_valid``,
+  tag from the sequencer and registers, for cycle ``x+1``: ``write_passed``,
+  ``write_valid`` (``write_passed`` unless the sequencer drops the write),
   ``write_address`` (from ``bank_address``), ``write_data`` (lane ``j``
   posterior to bank ``4 half + ((rotate + j) mod 4)``, check message to
-  ``4 (1 - half) + j``), and ``write_column``, ``write_layer``,
-  ``write_last`` (last write of a layer), ``write_changed`` (OR over lanes),
-  ``write_syndrome_ok`` (AND over lanes, slot 3 only, else 1).
+  ``4 (1 - half) + j``), and ``write_column``, ``write_last`` (last write of a
+  layer), ``write_changed`` (OR over lanes), ``write_syndrome_ok`` (AND over
+  lanes, slot 3 only, else 1).
 
 ``layer_sequencer``
   Holds the two region states (free, loading, loaded, decoding, done), the
   layer, group, slot, iteration and gap counters, and issues the read command.
   A read of column ``c`` waits while the column has pending writes from a layer
-  other than the current one. It also waits on ``spill_block``, on the gap,
-  and at the early-stop pause. Each issued read pushes a write tag
-  (``column``, ``base``, ``check_word``, ``region``, ``layer``, ``last``) into
-  a FIFO of 16 that the write shifter pops. Pending counts rise at issue and
-  fall when the write shifter's register holds the write. The layer's clean
-  flag and the clean count follow the specification, and decoding ends when
-  every write has passed; the region is then done with its fail flag.
+  other than the current one. It also waits on ``spill_block`` and on the
+  gap. Each issued read pushes a write tag (``column``, ``base``,
+  ``check_word``, ``region``, ``last``) into a FIFO of 16 that the write
+  shifter pops. Pending counts rise at issue and fall when the write shifter's
+  register holds the write, kept or dropped. The layer's clean flag and the
+  clean count follow the specification over the kept writes. With early stop,
+  the write that brings the count to four is the last one kept: the sequencer
+  drops every later write of the codeword and ends its reads at the next group
+  boundary. Decoding ends when every write has passed; the region is then done
+  with its fail flag.
   Reports ``iteration_cycles`` with a strobe at the end of each iteration.
 
 ``codeword_loader``

@@ -1,7 +1,7 @@
 Revision B0
 ===========
 
-B0 is the stepping after the A0 tapeout. It is built as a metal-only change
+B0 is the stepping after A0. It is built as a metal-only change
 from the spare cells of both levels, so its RTL is kept as a patch on the
 frozen tree in ``rtl/``, which stays A0. The plan's section "Revision B0" says
 what changes at each level, and the interface description gives the new

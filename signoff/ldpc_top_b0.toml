@@ -77,8 +77,8 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 # Supply bumps
-# Each rail has a bump every 50 um in both axes on its M9 straps, the VSS bumps 12.5 um west and 25 um north of the
-# VDD bumps, each 16 um pad over one of its rail's M8 rows. A bump is fed over the strap under its pad.
+# Each rail has a bump every 50 um in both axes on its M9 straps, the VSS bumps 3.125 um east and 25 um north of
+# the VDD bumps, each 16 um pad over one of its rail's M8 rows. A bump is fed over the strap under its pad.
 [power]
 # Copied from signoff/ldpc_top.toml, where scripts/bump_sources.py writes them
 sources.VDD = [["M9", 8.44, 10.49], ["M9", 8.44, 13.69], ["M9", 8.44, 16.89], ["M9", 8.44, 20.09], ["M9", 8.44, 23.29], ["M9", 8.44, 60.49], ["M9", 8.44, 63.69], ["M9", 8.44, 66.89], ["M9", 8.44, 70.09], ["M9", 8.44, 73.29], ["M9", 8.44, 110.49], ["M9", 8.44, 113.69], ["M9", 8.44, 116.89], ["M9", 8.44, 120.09], ["M9", 8.44, 123.29], ["M9", 8.44, 160.49], ["M9", 8.44, 163.69], ["M9", 8.44, 166.89], ["M9", 8.44, 170.09], ["M9", 8.44, 173.29], ["M9", 8.44, 210.49], ["M9", 8.44, 213.69], ["M9", 8.44, 216.89], ["M9", 8.44, 220.09], ["M9", 8.44, 223.29], ["M9", 8.44, 260.49], ["M9", 8.44, 263.69], ["M9", 8.44, 266.89], ["M9", 8.44, 270.09], ["M9", 8.44, 273.29], ["M9", 8.44, 310.49], ["M9", 8.44, 313.69], ["M9", 8.44, 316.89], ["M9", 8.44, 320.09], ["M9", 8.44, 323.29], ["M9", 8.44, 360.49], ["M9", 8.44, 363.69], ["M9", 8.44, 366.89], ["M9", 8.44, 370.09], ["M9", 8.44, 373.29], ["M9", 58.44, 10.49], ["M9", 58.44, 13.69], ["M9", 58.44, 16.89], ["M9", 58.44, 20.09], ["M9", 58.44, 23.29], ["M9", 58.44, 60.49], ["M9", 58.44, 63.69], ["M9", 58.44, 66.89], ["M9", 58.44, 70.09], ["M9", 58.44, 73.29], ["M9", 58.44, 110.49], ["M9", 58.44, 113.69], ["M9", 58.44, 116.89], ["M9", 58.44, 120.09], ["M9", 58.44, 123.29], ["M9", 58.44, 160.49], ["M9", 58.44, 163.69], ["M9", 58.44, 166.89], ["M9", 58.44, 170.09], ["M9", 58.44, 173.29], ["M9", 58.44, 210.49], ["M9", 58.44, 213.69], ["M9", 58.44, 216.89], ["M9", 58.44, 220.09], ["M9", 58.44, 223.29], ["M9", 58.44, 260.49], ["M9", 58.44, 263.69], ["M9", 58.44, 266.89], ["M9", 58.44, 270.09], ["M9", 58.44, 273.29], ["M9", 58.44, 310.49], ["M9", 58.44, 313.69], ["M9", 58.44, 316.89], ["M9", 58.44, 320.09], ["M9", 58.44, 323.29], ["M9", 58.44, 360.49], ["M9", 58.44, 363.69], ["M9", 58.44, 366.89], ["M9", 58.44, 370.09], ["M9", 58.44, 373.29], ["M9", 108.44, 10.49], ["M9", 108.44, 13.69], ["M9", 108.44, 16.89], ["M9", 108.44, 20.09], ["M9", 108.44, 23.29], ["M9", 108.44, 60.49], ["M9", 108.44, 63.69], ["M9", 108.44, 66.89], ["M9", 108.44, 70.09], ["M9", 108.44, 73.29], ["M9", 108.44, 110.49], ["M9", 108.44, 113.69], ["M9", 108.44, 116.89], ["M9", 108.44, 120.09], ["M9", 108.44, 123.29], ["M9", 108.44, 160.49], ["M9", 108.44, 163.69], ["M9", 108.44, 166.89], ["M9", 108.44, 170.09], ["M9", 108.44, 173.29], ["M9", 108.44, 210.49], ["M9", 108.44, 213.69], ["M9", 108.44, 216.89], ["M9", 108.44, 220.09], ["M9", 108.44, 223.29], ["M9", 108.44, 260.49], ["M9", 108.44, 263.69], ["M9", 108.44, 266.89], ["M9", 108.44, 270.09], ["M9", 108.44, 273.29], ["M9", 108.44, 310.49], ["M9", 108.44, 313.69], ["M9", 108.44, 316.89], ["M9", 108.44, 320.09], ["M9", 108.44, 323.29], ["M9", 108.44, 360.49], ["M9", 108.44, 363.69], ["M9", 108.44, 366.89], ["M9", 108.44, 370.09], ["M9", 108.44, 373.29], ["M9", 158.44, 10.49], ["M9", 158.44, 13.69], ["M9", 158.44, 16.89], ["M9", 158.44, 20.09], ["M9", 158.44, 23.29], ["M9", 158.44, 60.49], ["M9", 158.44, 63.69], ["M9", 158.44, 66.89], ["M9", 158.44, 70.09], ["M9", 158.44, 73.29], ["M9", 158.44, 110.49], ["M9", 158.44, 113.69], ["M9", 158.44, 116.89], ["M9", 158.44, 120.09], ["M9", 158.44, 123.29], ["M9", 158.44, 160.49], ["M9", 158.44, 163.69], ["M9", 158.44, 166.89], ["M9", 158.44, 170.09], ["M9", 158.44, 173.29], ["M9", 158.44, 210.49], ["M9", 158.44, 213.69], ["M9", 158.44, 216.89], ["M9", 158.44, 220.09], ["M9", 158.44, 223.29], ["M9", 158.44, 260.49], ["M9", 158.44, 263.69], ["M9", 158.44, 266.89], ["M9", 158.44, 270.09], ["M9", 158.44, 273.29], ["M9", 158.44, 310.49], ["M9", 158.44, 313.69], ["M9", 158.44, 316.89], ["M9", 158.44, 320.09], ["M9", 158.44, 323.29], ["M9", 158.44, 360.49], ["M9", 158.44, 363.69], ["M9", 158.44, 366.89], ["M9", 158.44, 370.09], ["M9", 158.44, 373.29], ["M9", 208.44, 10.49], ["M9", 208.44, 13.69], ["M9", 208.44, 16.89], ["M9", 208.44, 20.09], ["M9", 208.44, 23.29], ["M9", 208.44, 60.49], ["M9", 208.44, 63.69], ["M9", 208.44, 66.89], ["M9", 208.44, 70.09], ["M9", 208.44, 73.29], ["M9", 208.44, 110.49], ["M9", 208.44, 113.69], ["M9", 208.44, 116.89], ["M9", 208.44, 120.09], ["M9", 208.44, 123.29], ["M9", 208.44, 160.49], ["M9", 208.44, 163.69], ["M9", 208.44, 166.89], ["M9", 208.44, 170.09], ["M9", 208.44, 173.29], ["M9", 208.44, 210.49], ["M9", 208.44, 213.69], ["M9", 208.44, 216.89], ["M9", 208.44, 220.09], ["M9", 208.44, 223.29], ["M9", 208.44, 260.49], ["M9", 208.44, 263.69], ["M9", 208.44, 266.89], ["M9", 208.44, 270.09], ["M9", 208.44, 273.29], ["M9", 208.44, 310.49], ["M9", 208.44, 313.69], ["M9", 208.44, 316.89], ["M9", 208.44, 320.09], ["M9", 208.44, 323.29], ["M9", 208.44, 360.49], ["M9", 208.44, 363.69], ["M9", 208.44, 366.89], ["M9", 208.44, 370.09], ["M9", 208.44, 373.29], ["M9", 258.44, 10.49], ["M9", 258.44, 13.69], ["M9", 258.44, 16.89], ["M9", 258.44, 20.09], ["M9", 258.44, 23.29], ["M9", 258.44, 60.49], ["M9", 258.44, 63.69], ["M9", 258.44, 66.89], ["M9", 258.44, 70.09], ["M9", 258.44, 73.29], ["M9", 258.44, 110.49], ["M9", 258.44, 113.69], ["M9", 258.44, 116.89], ["M9", 258.44, 120.09], ["M9", 258.44, 123.29], ["M9", 258.44, 160.49], ["M9", 258.44, 163.69], ["M9", 258.44, 166.89], ["M9", 258.44, 170.09], ["M9", 258.44, 173.29], ["M9", 258.44, 210.49], ["M9", 258.44, 213.69], ["M9", 258.44, 216.89], ["M9", 258.44, 220.09], ["M9", 258.44, 223.29], ["M9", 258.44, 260.49], ["M9", 258.44, 263.69], ["M9", 258.44, 266.89], ["M9", 258.44, 270.09], ["M9", 258.44, 273.29], ["M9", 258.44, 310.49], ["M9", 258.44, 313.69], ["M9", 258.44, 316.89], ["M9", 258.44, 320.09], ["M9", 258.44, 323.29], ["M9", 258.44, 360.49], ["M9", 258.44, 363.69], ["M9", 258.44, 366.89], ["M9", 258.44, 370.09], ["M9", 258.44, 373.29], ["M9", 308.44, 10.49], ["M9", 308.44, 13.69], ["M9", 308.44, 16.89], ["M9", 308.44, 20.09], ["M9", 308.44, 23.29], ["M9", 308.44, 60.49], ["M9", 308.44, 63.69], ["M9", 308.44, 66.89], ["M9", 308.44, 70.09], ["M9", 308.44, 73.29], ["M9", 308.44, 110.49], ["M9", 308.44, 113.69], ["M9", 308.44, 116.89], ["M9", 308.44, 120.09], ["M9", 308.44, 123.29], ["M9", 308.44, 160.49], ["M9", 308.44, 163.69], ["M9", 308.44, 166.89], ["M9", 308.44, 170.09], ["M9", 308.44, 173.29], ["M9", 308.44, 210.49], ["M9", 308.44, 213.69], ["M9", 308.44, 216.89], ["M9", 308.44, 220.09], ["M9", 308.44, 223.29], ["M9", 308.44, 260.49], ["M9", 308.44, 263.69], ["M9", 308.44, 266.89], ["M9", 308.44, 270.09], ["M9", 308.44, 273.29], ["M9", 308.44, 310.49], ["M9", 308.44, 313.69], ["M9", 308.44, 316.89], ["M9", 308.44, 320.09], ["M9", 308.44, 323.29], ["M9", 308.44, 360.49], ["M9", 308.44, 363.69], ["M9", 308.44, 366.89], ["M9", 308.44, 370.09], ["M9", 308.44, 373.29]]
