@@ -31,6 +31,7 @@ include eco/b0.mk
 include eco/bench.mk
 include eco/eco.mk
 include eco/spill_wait.mk
+include eco/iteration.mk
 include eco/frozen.mk
 
 # Test vectors from the reference model
@@ -73,7 +74,7 @@ check-floorplan: place-core
 # B0 is built from A0's routed databases after them, and its steps follow A0's.
 SIGNOFF_STEPS := signoff-levels ir-partitions flat-timing own-checks scan-shift-final four-state-check \
   four-state-final unit-tests unit-spill-age-mutants unit-register-file-b0-mutants unit-early-stop-fails b0-spill-wait \
-  b0-spill-wait-fails \
+  b0-spill-wait-fails iteration-longest iteration-longest-b0 iteration-longest-fails \
   frozen-except frozen-except-fails signoff-levels-b0 ir-partitions-b0 flat-timing-b0 scan-shift-b0 four-state-b0 xor \
   xor-fails handoff
 
