@@ -40,8 +40,13 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set rows [expr {$side / $row_height}]
   set tap_share [expr {$rows * ($side / $tap_distance + 2) * $tap_area}]
 }
-set core_width [snap_up $side [expr {8 * $site_width}]]
-set core_height [snap_up $side [expr {2 * $row_height}]]
+set derived_width [snap_up $side [expr {8 * $site_width}]]
+set derived_height [snap_up $side [expr {2 * $row_height}]]
+lassign $core_outline core_width core_height
+if {abs([snap_up $core_width [expr {8 * $site_width}]] - $core_width) > 1e-6 ||
+    abs([snap_up $core_height [expr {2 * $row_height}]] - $core_height) > 1e-6} {
+  error "core outline $core_outline is off the site and row-pair grid"
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
@@ -53,7 +58,8 @@ foreach {label value} [list \
     "planned cell area (um2)" [format %.1f $planned_area] \
     "tap estimate (um2)" [format %.1f $tap_share] \
     "macro area (um2)" [format %.1f $macro_area] \
-    "core (um)" [format "%.3f x %.3f" $core_width $core_height] \
+    "core from the netlist (um)" [format "%.3f x %.3f" $derived_width $derived_height] \
+    "core, held (um)" [format "%.3f x %.3f" $core_width $core_height] \
     "die (um)" [format "%.3f x %.3f" $die_width $die_height]] {
   puts $summary "$label\t$value"
   puts "$label: $value"

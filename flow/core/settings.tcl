@@ -16,6 +16,9 @@ set target_utilization 0.54
 set growth_margin 0.15
 set core_margin 0.54
 set tap_distance 25.0
+# Hold the core at the outline of release 1.0, so that the top keeps its floorplan, pins and bumps after a change
+# of the netlist; the size derived from the netlist is still reported
+set core_outline {151.632 151.740}
 
 # Banks
 set bank_master fakeram_256x64

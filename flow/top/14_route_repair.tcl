@@ -20,7 +20,11 @@ foreach inst [[block] getInsts] {
 # Placement estimates the long register-port nets to the partitions short, and the routed top left their pins up
 # to 0.47 ns against the 0.32 ns limit at SS. Sign-off read one more pin 2% over that this timer passed, so the
 # nets are taken within the slew margin of the limit, under a design limit tightened for this report alone.
+# scan_en and scan_mode are constant in the constraints, so their trees have no slew there, but they switch in
+# shift mode, where the far pins of a long scan_en net read up to 0.35 ns (R20). They are freed for the report and
+# the repair, as at placement.
 set slew_limit [expr {$partition_pin_slew * (1.0 - $slew_margin / 100.0)}]
+unset_case_analysis [get_ports {scan_en scan_mode}]
 set_max_transition $slew_limit [current_design]
 set report $results_dir/14_route_repair_limits.rpt
 report_check_types -max_slew -max_capacitance -violators > $report
@@ -52,6 +56,7 @@ set_dont_touch $held
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 unset_dont_touch $held
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Repair hold on the routed wires
 # Sign-off extracts the routed clock nets as smaller networks, which read some capture paths up to 32 ps later than
