@@ -41,6 +41,13 @@ The width is rounded up to 8 sites and the height to 2 rows. The first
 estimate of 141 x 141 um was too small once the flops were counted at scan
 size.
 
+The outline is now held at that of release 1.0 (``core_outline`` in
+``flow/core/settings.tcl``), so that a change of the netlist leaves the top's
+floorplan, pins and bumps where the chip has them. The floorplan still reports
+the size that the netlist gives. In run R20 the mended netlist, with 5,686 um2
+of cells at scan size, gives 151.200 x 151.200 um, and the held outline is
+filled to 53.5%.
+
 Banks and channels
 ~~~~~~~~~~~~~~~~~~
 
@@ -104,8 +111,8 @@ pairs, grouped by interface from west to east: ``cfg_*`` (77), ``ch_*`` (66),
 ``clk_dec`` and ``rst_n``, ``hd_*`` (68), and ``scan_*`` with ``eco_*`` (13).
 Bits of a bus are in ascending order from west to east. The flow takes the
 widest pitch of 4, 3 or 2 tracks that fits and leaves 1 um between groups, and
-no pin lies on a track under an M5 strap. In this run the pins take 4 tracks
-(0.192 um) and span x = 54.3 to 106.3 um. Signals route on M2 to M5 and clocks
+no pin lies on a track under an M5 strap. In run R20 the pins take 4 tracks
+(0.192 um) and span x = 50.6 to 102.1 um. Signals route on M2 to M5 and clocks
 on M4 and M5.
 
 Power grid
@@ -152,10 +159,10 @@ pin, where that gains more than the link that closes the loop. In run R12 this
 moved the ends of chain 0 from 82 to 78 um and of chain 1 from 51 to 35 um from
 their pins, and kept chains 2 and 3 (32 and 23 um).
 ``scan_out[i]`` is driven by a buffer beside the last flop, in place of the tie
-cell of the netlist. In this run the chains hold 2,461 and 2,462 flops, and
+cell of the netlist. In run R20 each of the four chains holds 2,178 flops, and
 ``chains.txt`` lists each one's length, whether it inverts an odd number of
 times, and its first and last flop. Placement repair gives ``scan_en`` a buffer
-tree, here 569 buffers in 12 levels with a widest fanout of 46.
+tree, of 501 buffers in 11 levels with a widest fanout of 44 in run R20.
 
 Spare cells
 ~~~~~~~~~~~
@@ -164,7 +171,7 @@ Spare groups hold 3% of the cell area, and no row of the core is more than
 25 um from the middle of a group. One group sits at the centre of each bank
 pair's channel, beside the bank pins that the spill registers drive, and a grid of 5 x 3 groups at
 32.0 x 24.5 um covers the middle band. Further groups are added where a row
-is still out of reach, measured with 4 um kept in hand. The build of run R11
+is still out of reach, measured with 4 um kept in hand. The build of run R20
 has 42 groups of 35 cells, 4.93 um2 each, and every row point lies within
 21.0 um of a group at placement.
 
@@ -184,8 +191,8 @@ Cell                        In each group
 Sets are added until the group reaches its share of the area, which is 3%
 of the placed cells times 1.20, the growth that the tree, repair and hold
 buffers bring, so that the routed core holds at least 3%. The groups come in
-whole sets, so the routed core holds 3.21%, with every row point within
-22.3 um of a group (run R11). Every spare
+whole sets, so the routed core holds 3.27%, with every row point within
+22.3 um of a group (run R20). Every spare
 input is tied to the group's own tie cell, so a metal-only change can cut it
 free. Spare flops are clocked from the ungated ``clk_dec``, take ``scan_en``,
 and are stitched into the chains like the others. The spares are placed and
@@ -235,14 +242,14 @@ and the output buffer with its ``fakeram_256x64``. The band's height is set by
 the 84 um queue SRAMs and their halos, not by area, since the top's own cells,
 grown by 15%, fill only 5.6% of the rows that the macros leave.
 
-=============================================== ==============
-Quantity                                        Value
-=============================================== ==============
-Partition (from the core's abstract)            160.920 x 160.920 um
-Core width, 2 x 160.920 + 10                    332.208 um
-Core height, 2 x 160.920 + 12 + 90              423.900 um
-Die (0.54 um margin)                            333.288 x 424.980 um
-=============================================== ==============
+=============================================== ===================== =====================
+Quantity                                        ``NM`` = 6            As built (R20)
+=============================================== ===================== =====================
+Partition (from the core's abstract)            160.920 x 160.920 um  152.712 x 152.820 um
+Core width, two partitions + 10                 332.208 um            315.792 um
+Core height, two partitions + 12 + 90           423.900 um            407.700 um
+Die (0.54 um margin)                            333.288 x 424.980 um  316.872 x 408.780 um
+=============================================== ===================== =====================
 
 The first estimate was 296 x 386 um, for partitions of 141 um.
 
@@ -286,22 +293,22 @@ grows 2 um at a time from the edge until its rows hold its cells at a density
 of 0.5; the flow stops if that needs more than 100 um.
 
 =================== ===================================== ======================= ==============
-Region              Cells                                 Pins                    Farthest (R16)
+Region              Cells                                 Pins                    Farthest (R20)
 =================== ===================================== ======================= ==============
-``output_slice``    ``u_output_slice``                    ``out_*`` (south)       26.1 um
-``scan_ports``      ``scan_in_stage``, ``scan_out_stage`` ``scan_*[15:0]``        23.9 um
+``output_slice``    ``u_output_slice``                    ``out_*`` (south)       22.8 um
+``scan_ports``      ``scan_in_stage``, ``scan_out_stage`` ``scan_*[15:0]``        26.2 um
                                                           (south)
-``sample_input``    ``u_sample_pipe.stage_one``,          ``tx_in``, ``rst_tx_n`` 26.3 um
+``sample_input``    ``u_sample_pipe.stage_one``,          ``tx_in``, ``rst_tx_n`` 26.4 um
                     ``u_rst_tx``                          (west)
-``sample_output``   ``u_sample_pipe.stage_two``           ``tx_out`` (east)       24.3 um
-``llr_input``       ``u_input_slice``, ``u_rst_dec``      ``llr_*``,              23.5 um
+``sample_output``   ``u_sample_pipe.stage_two``           ``tx_out`` (east)       25.3 um
+``llr_input``       ``u_input_slice``, ``u_rst_dec``      ``llr_*``,              23.3 um
                                                           ``rst_dec_n`` (north)
-``register_port``   ``u_register_port``, ``u_rst_reg``    ``reg_*``,              18.7 um
+``register_port``   ``u_register_port``, ``u_rst_reg``    ``reg_*``,              18.4 um
                                                           ``rst_reg_n`` (north)
 =================== ===================================== ======================= ==============
 
 The figures are the ports check's farthest cell of each group on the routed
-top of run R16 (the scan figure covers every scan pin). Each region also holds
+top of run R20 (the scan figure covers every scan pin). Each region also holds
 the cells between its pins and their registers, since synthesis names a
 flattened module's gates by number and the patterns find only its registers,
 and the fill stage drops the regions once placement is final (run R15). The scan pins of the ``clk_tx`` chain lie beside the sample
@@ -458,22 +465,26 @@ location, chain 18 the ``clk_tx`` flops and chain 19 the ``clk_reg`` flops.
 Each flop's domain is found by following its clock back to a port. The first
 stage of every synchronizer (``sync_cell`` and ``reset_sync``) is stitched
 directly ahead of its second stage, so no chain ends on one. The chains hold
-1,311, 1,312, 514 and 87 flops (run R11).
+1,484, 1,485, 514 and 137 flops (run R20).
 
 Each chain's loop is opened as in the partition. Chains 16 and 17 then begin
 and end within 6 um of their pins (up to 550 um in run R11), for 134 and 173 um
 more of chain wiring. No ``clk_tx`` or ``clk_reg`` flop lies near the south scan
-pins, so the farther ends of chains 18 and 19 stay 320 and 472 um from them
-(run R12).
+pins, so the farther ends of chains 18 and 19 stayed 320 and 472 um from them
+(run R12). Since run R15 their pins lie beside the sample bus and among the
+register pins, and the ports check finds every chain's ends within 26.2 um
+of its scan pins (run R20).
 
 The spare groups follow the core's rules, but at the top the reach sets the
 count. Over the whole band and both channels, 66 groups were needed to keep
 every row within 25 um, 11.1% of the top's own cell area. With the rows cut
-to the logic, 25 groups are placed by a sweep from west to east, the
-furthest row point is 21.0 um from a group. The groups are sized for 3% of
-the cell area times the growth that the tree, repair and hold buffers bring
-(1.60 at the top, 1.20 in the core), and the routed top holds 3.20% with
-every row point within 22.7 um (run R11).
+to the logic, 30 groups are placed by a sweep from west to east, and the
+furthest row point is 21.0 um from a group (run R20). The groups are sized
+for 3% of the cell area times the growth that the tree, repair and hold
+buffers bring (1.75 at the top since run R15, 1.20 in the core). The routed
+top of run R20 holds 3.64% with every row point within 23.0 um. That share
+is over the 3.5% that the own spares check allows, so the check fails on
+the top of run R20.
 
 Placement results
 ~~~~~~~~~~~~~~~~~

@@ -20,24 +20,25 @@ The clocks are asynchronous to each other. In ``shift`` mode each runs at
 100 MHz. Port budgets count from the mean clock arrival at the block's
 registers, so the chip's tree is balanced to the block's insertion delay,
 measured on the routed top from its extracted wires by the own clock-tree
-check (run R16):
+check (run R20):
 
-============ ===================== ===================== ================
-Clock        Late at SS            Early at FF           Registers
-============ ===================== ===================== ================
-clk_dec      596 to 653 ps, mean   272 to 329 ps, mean   3,001 of the top
-             619 ps                290 ps
-clk_tx       282 to 293 ps, mean   136 to 142 ps, mean   514
-             288 ps                139 ps
-clk_reg      94 to 97 ps, mean     41 to 43 ps, mean     137
-             96 ps                 42 ps
-============ ===================== ===================== ================
+============ ========================= ========================= ================
+Clock        Late at SS                Early at FF               Registers
+============ ========================= ========================= ================
+clk_dec      495.4 to 551.1 ps, mean   225.3 to 255.5 ps, mean   3,001 of the top
+             524.9 ps                  243.6 ps
+clk_tx       278.5 to 288.1 ps, mean   136.1 to 141.9 ps, mean   514
+             283.9 ps                  139.7 ps
+clk_reg      91.3 to 94.8 ps, mean     39.4 to 42.2 ps, mean     137
+             93.2 ps                   41.0 ps
+============ ========================= ========================= ================
 
 The partitions' own registers are clocked through their ``clk_dec`` pins,
-which the top's tree reaches at 282 to 292 ps (SS) and 134 to 153 ps (FF),
-with 327 to 383 ps (mean 361 ps) and 146 to 176 ps inside each partition.
-The queue SRAMs' clock pins are reached at 563 to 619 ps and the output
-buffer's at 614 ps (SS).
+which the top's tree reaches at 216.5 to 243.8 ps (SS) and 103.7 to 127.4 ps
+(FF). From that pin the partition's own clock-tree check measures 300.6 to
+341.9 ps (mean 323.2 ps) at SS and 144.2 to 163.6 ps at FF. The queue SRAMs'
+clock pins are reached at 462.2 to 464.0 ps and the output buffer's at
+458.2 ps (SS).
 
 ============ ================= =========== ==========================
 Interface    Ports             Clock       Budget each way
@@ -66,7 +67,7 @@ it starts later, hold ``rst_dec_n`` low until three ``clk_reg`` cycles after
 reset ends. The decoder side takes no register request for 47 ``clk_dec``
 cycles after ``rst_dec_n`` rises, so a request raised then waits. The
 four-state runs of both final netlists show every control output known after
-8-cycle resets released in each order (run R16).
+8-cycle resets released in each order (run R20).
 
 Bring-up
 --------
@@ -86,30 +87,32 @@ Scan
 ----
 
 There are 20 chains, each of one clock domain. ASAP7 scan flops have only an
-inverted output.
+inverted output, so a chain's output is inverted when it holds an odd number
+of flops.
 
 ========= =================== ========== ======== =========== ======================
 Chains    Scan ports          Clock      Flops    Output      Where
 ========= =================== ========== ======== =========== ======================
-0 - 15    scan_in/out[15:0]   clk_dec    2,189    inverted    Core ``k``: 4k to 4k+3
+0 - 15    scan_in/out[15:0]   clk_dec    2,180    true        Core ``k``: 4k to 4k+3
 16        scan_in/out[16]     clk_dec    1,484    true        Top
 17        scan_in/out[17]     clk_dec    1,485    inverted    Top
 18        scan_in/out[18]     clk_tx     514      true        Top
 19        scan_in/out[19]     clk_reg    137      inverted    Top
 ========= =================== ========== ======== =========== ======================
 
-The lengths and polarities are those of the layouts of run R15, and the scan
+The lengths and polarities are those of the layouts of run R20, and the scan
 shift simulation of the final netlists (``make scan-shift-final``) checks them
 end to end from the top's ports; the flow writes them to ``chains.txt``
-beside each placed layout. Each of chains 0 to 15 is the core's chain of 2,187
-flops with one register at the top's input pin and one at its output pin.
+beside each placed layout. Each of chains 0 to 15 is one of the core's four
+chains of 2,178 flops with one register at the top's input pin and one at its
+output pin.
 
 Set ``scan_mode`` and ``scan_en`` to 1 to shift; ``scan_mode`` also holds the
 synchronized resets inactive. Chains 0 to 17 have their scan pins on the south
 edge, chain 18 has ``scan_in[18]`` on the west edge and ``scan_out[18]`` on the
 east edge beside the sample bus, and chain 19 has its pins among the register
 port's on the north edge. Every chain begins and ends within 40 um of its scan
-pins (run R15). Shift at 100 MHz meets timing with those lengths.
+pins (run R20). Shift at 100 MHz meets timing with those lengths.
 
 Power
 -----
@@ -132,15 +135,15 @@ each partition and 2.0% at the top, with the SRAMs taken at 3 mW (256 x 64)
 and 5 mW (256 x 128).
 
 ============================================ ================== ==================
-Drop (run R16)                               VDD                VSS
+Drop (run R20)                               VDD                VSS
 ============================================ ================== ==================
-Partition, its own sign-off run              0.34%              0.41%
-Top, sign-off run (worst at the output       1.51%              1.31%
-slice by the south pins)
-Top, at the partition pins, each             1.08%              1.54%
+Partition, its own sign-off run              0.50%              0.41%
+Top, sign-off run (worst at clock buffers    1.97%              1.68%
+in the vertical channel)
+Top, at the partition pins, each             1.086%             1.546%
 partition's current shared over its pins
-Partition pins with the partition's own      1.50%              1.95%
-drop
+Partition pins with the partition's own      1.585%             2.045%
+drop (0.499%)
 ============================================ ================== ==================
 
 Spare cells
@@ -152,20 +155,31 @@ and sets of ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``,
 ``AO22x1``, two ``INVx2`` and two ``BUFx2``. Every spare input is tied to its
 group's tie cell on M2 or above, and no tie wire uses M1, so a change can cut
 it from V1 up. The spare flops are clocked from the ungated ``clk_dec`` and
-stitched into the chains. On the final layouts of run R16 the spares take
-3.23% of the partition's cell area and 3.47% of the top's, and no row point
-is more than 22.3 um (partition) or 23.0 um (top) from a group.
+stitched into the chains. On the final layouts of run R20 the spares take
+3.27% of the partition's cell area and 3.64% of the top's, and no row point
+is more than 22.3 um (partition) or 23.0 um (top) from a group. The top's
+share is over the 3.5% that the own spares check allows, so that check fails
+on the top of run R20.
 
 Revision B0
 -----------
 
 B0 is a metal-only stepping of A0: both levels are built by ECO on the
 routed A0 layouts from spare cells alone, and ``make signoff`` builds and
-judges them after A0. Release 1.0 holds both revisions: the sign-off command
-gives SIGNOFF PASS on all four configurations, with and without its release
-bars (run R19). B0's timing at sign-off is setup +37.8 ps and hold +10.4 ps
-in the partition and +31.8 ps and +4.9 ps at the top, its power and drop
-those of A0 (run R19).
+judges them after A0. After the sequencer change, run R20 laid out A0
+again from synthesis and built B0 on it, and the sign-off command gives these
+verdicts on its layouts:
+
+.. code-block:: text
+
+   SIGNOFF PASS ldpc_core: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ldpc_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS ldpc_core_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ldpc_top_b0: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+B0's timing at sign-off is setup +24.9 ps and hold +11.6 ps in the partition
+and +44.4 ps and +19.2 ps at the top, and its power and drop are those of A0
+(run R20).
 
 B0 adds the specification's spill priority, a safeguard that this
 architecture never triggers: no input at the ports holds a spill entry over
@@ -195,9 +209,11 @@ driving cell), the final netlist, SPEF at each corner, the SDC of the
 ``func`` and ``shift`` modes, and the constraint files that they read. It
 checks the Liberty views against the netlist and fails on any view missing.
 The top's Liberty view times the block as a whole, with the partitions inside
-it. Its clock-to-output figures at SS (run R16) are 680 to 967 ps on
-``clk_dec``, 214 to 257 ps on ``clk_reg`` and 374 to 428 ps on ``clk_tx``, at
-the tables' first slew and load. B0's view has the same arcs, and none of
-its clock-to-output figures at SS is more than 1.3 ps later than A0's at that
-slew and load (``llr_ready``; runs R17 and R19, whose top views are the
-same files).
+it. Its clock-to-output figures at SS (run R20) are 607 to 842 ps on
+``clk_dec``, 212 to 252 ps on ``clk_reg`` and 362 to 416 ps on ``clk_tx``, at
+the tables' first slew and load. B0's view has the same arcs. In runs R17 and
+R19, whose top views are the same files, none of its clock-to-output figures
+at SS was more than 1.3 ps later than A0's at that slew and load
+(``llr_ready``). In run R20 the view check of ``make handoff`` gives B0 the
+same least and most figure on each clock to within 0.2 ps, and the outputs
+were not compared one by one.

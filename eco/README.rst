@@ -164,10 +164,10 @@ State
 -----
 
 B0 is built at both levels by ``make signoff``, from the routed A0 layouts
-of the same run, and is signed off at both levels: the sign-off command gives
-SIGNOFF PASS on ``ldpc_core_b0`` and ``ldpc_top_b0``, with and without its
-release bars (run R19). The layouts are those of run R17, and the figures
-were first seen in the development build of R16's A0 and are the same:
+of the same run. Run R20 laid out A0 again after the sequencer change and
+built B0 on it, and on those layouts the sign-off command gives
+``SIGNOFF PASS ldpc_core_b0: 28 passed`` and ``SIGNOFF PASS ldpc_top_b0: 29
+passed``. The layout and sign-off figures below are those of run R20:
 
 ================================ ===============================================
 Part                             State
@@ -186,30 +186,35 @@ B0 bench (``eco/bench.mk``)      Eleven runs at the top's ports pass on the
                                  ``registers_b0`` (the clear loses the last
                                  stall at 3,266). ``age_b0`` fails on B0 and
                                  stays outside the runs (see below). The runs
-                                 take about 50 to 63 s together, over the
-                                 40 s that the sign-off command advises
+                                 took 34.6 s (partition) and 36.4 s (top) in
+                                 the sign-off runs, within the 40 s that the
+                                 sign-off command advises, and 45 s and 43 s
+                                 in the release runs of ``make release``,
+                                 which shared the machine with other steps
 Core ECO (``make eco-core``)     23 spare gates and 3 spare flops on the A0
                                  core, only the touched nets rerouted, 0
                                  router violations. SIGNOFF PASS: setup
-                                 +37.8 ps, hold +10.4 ps, 60.4 mW (see "Core
+                                 +24.9 ps, hold +11.6 ps, 61.5 mW (see "Core
                                  ECO" below)
-Tie wiring of A0                 ``make eco-tie-check`` passes on the layouts of
-                                 run R16: no tie wire uses V0 or M1 at either
-                                 level (204 tie nets in the core, 84 in the
-                                 top). It fails on a copy of the core's DEF
-                                 with one tie wire moved from M2 to M1
+Tie wiring of A0                 ``eco/check_tie_wires.py``, the check of
+                                 ``make eco-tie-check``, passes on copies of
+                                 the A0 DEFs of run R20: no tie wire uses V0
+                                 or M1 at either level (204 tie nets in the
+                                 core, 84 in the top). It failed on a copy of
+                                 the core's DEF of run R16 with one tie wire
+                                 moved from M2 to M1
 Top ECO (``make eco-top``)       37 spares of the A0 top, 0 router violations.
-                                 SIGNOFF PASS: setup +31.8 ps, hold +4.9 ps
+                                 SIGNOFF PASS: setup +44.4 ps, hold +19.2 ps
                                  (see "Top ECO" below)
 Frozen exceptions                ``make frozen-except`` finds the committed
-                                 lists of 44 and 67 nets again, each net's
+                                 lists of 44 and 63 nets again, each net's
                                  only V0 and M1 changes ``VIA12`` added or
                                  removed inside an M1 pin of a cell on it
 Scan and four-state              ``make scan-shift-b0`` shifts all 20 chains on
                                  the B0 netlists; ``make four-state-b0`` passes
                                  on the B0 RTL and both B0 netlists
 Drop at the partition pins       ``make ir-partitions-b0`` passes on the B0 top
-                                 (1.08% VDD, 1.54% VSS, as on A0)
+                                 (1.09% VDD, 1.55% VSS, as on A0)
 Flat timing                      ``make flat-timing-b0``, from the two B0
                                  sign-off runs (see the run record)
 XOR (``make xor``)               Every layer through M1 has an empty XOR at
@@ -324,10 +329,11 @@ table and its log are written to ``build/b0/ldpc_core/`` (``patch.txt``,
 ``mapping.txt``, ``patch.log``).
 
 The age stall holds back the read issue at the input of the issue gate that
-carries the open state and the column waits (``_37150_/C``), so the gate keeps
-driving its 16 loads. Repair on the A0 core copied that gate
-(``remap3692``), and the patch rewires the same input of every copy. The two
-issue gates lie about 30 um from ``spare_27``, so the open state is gated in
+carries the open state and the column waits, so the gate keeps driving its
+loads. Repair on the A0 core copies that gate, and the patch rewires the same
+input of every copy (``_36439_/B`` and ``remap3896/B`` on the A0 core of run
+R20, where ``remap3896`` drives 16 loads). The two issue gates lie about
+30 um from ``spare_27``, so the open state is gated in
 ``spare_04`` beside them (an inverter and a NOR2), and the stall crosses from
 ``spare_27`` on an ``INVx2``. No x1 gate drives the long wire, and the open
 state does not travel to ``spare_27`` and back. The stall reads
@@ -405,22 +411,24 @@ other spares for those gates.
 
 The revised core is built by ``make eco-core`` from the routed A0 core and
 read by the sign-off command (``signoff/ldpc_core_b0.toml``). Run R14 built
-two earlier mappings on the A0 core of run R13, whose layout R16's equals;
-the present one is that of run R17:
+two earlier mappings on the A0 core of run R13, whose layout R16's equals.
+The present one was first built in run R17, and run R20 built it again on
+the A0 core of the changed sequencer:
 
-============================== ============== ============== ==============
-Figure                         R14, first     R14, second    R17
-============================== ============== ============== ==============
-Setup, sign-off (func, SS)     -4.9 ps,       37.8 ps, an A0 37.8 ps, the
-                               ``remap3692``  path in        same path
-                                              ``u_lane2``
-Hold, sign-off (func, FF)      10.4 ps        10.4 ps        10.4 ps
-``eco_out[0]`` slew, no load   309 ps         309 ps         25 ps (SS view)
-Spare gates and flops          18 and 3       22 and 3       23 and 3
-Router violations              0              0              0
-Nets rerouted                  38             43             46, all touched
-                                                             by the patch
-============================== ============== ============== ==============
+============================== ============== ============== ================ ================
+Figure                         R14, first     R14, second    R17              R20
+============================== ============== ============== ================ ================
+Setup, sign-off (func, SS)     -4.9 ps,       37.8 ps, an A0 37.8 ps, the     24.9 ps, the
+                               ``remap3692``  path in        same path        issue path to
+                                              ``u_lane2``                     ``remap3896``
+Hold, sign-off (func, FF)      10.4 ps        10.4 ps        10.4 ps          11.6 ps, an A0
+                                                                              scan path
+``eco_out[0]`` slew, no load   309 ps         309 ps         25 ps (SS view)  Not measured
+Spare gates and flops          18 and 3       22 and 3       23 and 3         23 and 3
+Router violations              0              0              0                0
+Nets rerouted                  38             43             46, all touched  46, all touched
+                                                             by the patch     by the patch
+============================== ============== ============== ================ ================
 
 The worst path of the first mapping ran from ``first_full`` through A0's
 copy of it (89 ps, 70 um of wire to 14 loads) and four spare gates to an
@@ -439,11 +447,15 @@ Stage                      Delay     Wire       Note
 ``spare_04_NOR2x1_26``     41.0 ps   11.0 um    both issue gates
 ========================== ========= ========== ==============================
 
-In R19 the sign-off command gives SIGNOFF PASS (28 checks): equivalence
+In run R20 this path is the partition's worst at sign-off. It runs from
+``write_valid`` through the same five spares to ``remap3896`` and on to a
+column counter of the sequencer, with 24.9 ps of slack.
+
+In R20 the sign-off command gives SIGNOFF PASS (28 checks): equivalence
 (with the B0 synthesized netlist), rtl (against the B0 RTL), the bench,
 coverage, mutants and gate-level runs, design, size, structure, placement,
 grid, crossings, macros, parasitics, electrical, slack, corners, clocks, sdc,
-constrained, exceptions, routing, LVS, DRC, power (60.4 mW) and IR drop. The
+constrained, exceptions, routing, LVS, DRC, power (61.5 mW) and IR drop. The
 frozen check passes with the nets of ``signoff/ldpc_core_b0_frozen.toml``
 (``PASS frozen 8 of 8 items passed``, ``frozen.except allows 44 changes``).
 
@@ -507,19 +519,19 @@ address decode in the north left 325 ps of slew at the far buffer and missed
 setup by 27 ps. Each partition's ``eco_out[0]`` drives a buffer beside its
 pin, and core 0's wire is buffered again on its way north.
 
-Mapping in run R17 (``build/b0/ldpc_top/mapping.txt``):
+Mapping in run R20 (``build/b0/ldpc_top/mapping.txt``):
 
 ========================= ======= ==================================== ===========================================
 Signal                    Cell    Spare                                Inputs
 ========================= ======= ==================================== ===========================================
-read data D, bit 3        AO22x1  spare_21_AO22x1_9                    old data (paired), bit 3 set term (paired)
+read data D, bit 3        AO22x1  spare_21_AO22x1_19                   old data (paired), bit 3 set term (paired)
 bit 3 set term            NOR2x1  spare_24_NOR2x1_15                   read of 0x0003 low, bit 3 low
-read data, old, bit 2     INVx2   spare_21_INVx2_11                    read_data[2] ahead of the hold buffers
+read data, old, bit 2     INVx2   spare_21_INVx2_10                    read_data[2] ahead of the hold buffers
 read data, old, bits 0, 1 NOR2x1  spare_21_NOR2x1_5, _15               read_data[0], [1], inputs paired
-read data D, bit 2        OAI22x1 spare_21_OAI22x1_7                   old data, read of 0x0003, bit
+read data D, bit 2        OAI22x1 spare_21_OAI22x1_17                  old data, read of 0x0003, bit
 read data D, bits 0, 1    AOI22x1 spare_21_AOI22x1_16, _6              old data, read of 0x0003, bit
-start, buffered           AO22x1  spare_21_AO22x1_19                   start, one pair tied
-read of 0x0003, low       NAND2x1 spare_21_NAND2x1_14                  start, read of 0x0003
+start, buffered           AO22x1  spare_21_AO22x1_9                    start, one pair tied
+read of 0x0003, low       NAND2x1 spare_21_NAND2x1_4                   start, read of 0x0003
 address 0x0003, low       NAND2x1 spare_23_NAND2x1_4                   upper bits zero, low bits three
 address 0x0003            INVx2   spare_23_INVx2_11
 write to 0x0003, low      NAND2x1 spare_23_NAND2x1_14                  address 0x0003, we
@@ -541,34 +553,33 @@ The mapping takes 37 spares and rewires the D input of ``read_data[0]`` to
 and the equivalence check pairs them with ``spill_seen`` by function. On the
 A0 top of run R13 the router could not reach the output pins of four spares
 in one group with every other wire held, and ``top_b0.eco`` listed them under
-``avoid``; on R16's A0 top no spare needs it. The names belong to one A0 top,
-so you must check the routing and the mapping's timing again after any
-rebuild of A0.
+``avoid``. On the A0 tops of R16 and R20 no spare needs it. The names belong
+to one A0 top, so you must check the routing and the mapping's timing again
+after any rebuild of A0.
 
 In R17 the sign-off command (``signoff/ldpc_top_b0.toml``, with the B0
-partition's views and its own run) passes equivalence, rtl, design, size,
-structure, placement, grid, crossings, macros, parasitics, electrical,
+partition's views and its own run) first passed equivalence, rtl, design,
+size, structure, placement, grid, crossings, macros, parasitics, electrical,
 slack, corners, clocks, sdc, constrained, exceptions, routing, LVS, DRC,
-power and IR drop:
+power and IR drop on the B0 top. The figures of run R20 are these:
 
 ============================== ==================== ==========================
-Figure                         A0 (R16)             B0 (R17)
+Figure                         A0 (R20)             B0 (R20)
 ============================== ==================== ==========================
-Setup, sign-off (func, SS)     58.8 ps              31.8 ps, ``u_core0``
-                                                    ``cfg_ack`` to
-                                                    ``read_data[3]``
-Setup, flow's extraction       \-                   58.8 ps (37.0 ps on the
-                                                    same path)
-Hold, sign-off (func, FF)      19.6 ps              4.9 ps, ``spill_seen[2]``
-                                                    to ``read_data[2]``
-Static drop, VDD and VSS       1.51%, 1.31%         1.51%, 1.31%
+Setup, sign-off (func, SS)     82.9 ps, ``u_core0`` 44.4 ps, ``u_core0``
+                               ``cfg_ack`` to       ``cfg_ack`` to
+                               ``read_data[31]``    ``read_data[1]``
+Setup, flow's extraction       \-                   51.8 ps
+Hold, sign-off (func, FF)      19.2 ps              19.2 ps, the same A0 path
+                                                    in ``u_sample_pipe``
+Static drop, VDD and VSS       1.97%, 1.68%         1.97%, 1.68%
 Router violations              0                    0
 ============================== ==================== ==========================
 
-In R19 the B0 top gives SIGNOFF PASS (29 checks). The frozen check passes
-with the 67 nets of ``signoff/ldpc_top_b0_frozen.toml``, as at the core, and
+In R20 the B0 top gives SIGNOFF PASS (29 checks). The frozen check passes
+with the 63 nets of ``signoff/ldpc_top_b0_frozen.toml``, as at the core, and
 levels passes on the partition's own run. The top takes each partition's
-power from that run (287.6 mW, as A0). In the development build, where the
+power from that run (291.5 mW, as A0). In the development build, where the
 partition's run had failed for want of the B0 bench, the top's power came out
 at 45.9 mW, its own cells alone. The four-state and scan checks pass on the
 B0 top (``make four-state-b0``, ``make scan-shift-b0``), and flat timing runs

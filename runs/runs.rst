@@ -43,6 +43,11 @@ R19    ldpc_core  release 1.0     +37.8    0       +10.5  0          0     23,33
 R19    ldpc_top   release 1.0     +58.8    0       +19.6  0          0     129,531      ``r19_b0_signoff.rst``
 R19    B0 core    release 1.0     +37.8    0       +10.4  0          0     23,337       ``r19_b0_signoff.rst``
 R19    B0 top     release 1.0     +31.8    0       +4.9   0          0     129,531      ``r19_b0_signoff.rst``
+R20    ldpc_core  first build     +44.9    0       +5.2   0          0     23,189       ``r20_early_stop.rst``
+R20    ldpc_core  signed off      +60.1    0       +11.6  0          0     23,337       ``r20_early_stop.rst``
+R20    ldpc_top   signed off      +82.9    0       +19.2  0          0     129,531      ``r20_early_stop.rst``
+R20    B0 core    signed off      +24.9    0       +11.6  0          0     23,337       ``r20_early_stop.rst``
+R20    B0 top     signed off      +44.4    0       +19.2  0          0     129,531      ``r20_early_stop.rst``
 ====== ========== =============== ======== ======= ====== ========== ===== ============ ================================
 
 Synthesis slacks are with ideal clocks and fan-out wires before repair; placed
