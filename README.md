@@ -8,26 +8,33 @@ demapper's bit LLRs, feeds the cores and returns the decoded bits in arrival
 order. It is built in ASAP7 for a 1.0 GHz decoder clock at SS, 0.63 V, 100 C,
 with 37 SRAMs.
 
-![Routed ldpc_top without its supply grid: the four partitions in a 2 x 2 array, the north band with the LLR queue and output SRAMs, the input slice and register port under the north pins, the channels, the output slice and scan registers at the south pins and the sample pipe's stages at the mouths of the horizontal channel (run R16)](doc/images/ldpc_top_routed.png)
+![Routed ldpc_top without its supply grid: the four partitions in a 2 x 2 array, the north band with the LLR queue and output SRAMs, the input slice and register port under the north pins, the channels, the output slice and scan registers at the south pins and the sample pipe's stages at the mouths of the horizontal channel (run R20)](doc/images/ldpc_top_routed.png)
 
 ## State
 
-Release 1.0 is commit `c67ce02`: revisions A0 and B0 of both levels, each
-given **SIGNOFF PASS** by the sign-off command, with `signoff/pending` empty
-and every one of the project's own checks passing (run R19).
+The hand-off is the current commit: revisions A0 and B0 of both levels, laid
+out again in run R20. The sign-off command gives
+**SIGNOFF PASS** on `ldpc_core`, `ldpc_top`, `ldpc_core_b0` and
+`ldpc_top_b0`, with `signoff/pending` empty. Every own check passes except the
+spare share of the top (see the list below), and `make release` passes on all
+four configurations.
 
-Revision A0 is **signed off at both levels**: one `make signoff` from a clean
-clone of commit `ced4bb0` (run R16) built both levels from synthesis to GDS
-and gave SIGNOFF PASS on `ldpc_core` and on `ldpc_top`, die-area goals
-included, with no router or DRC violation. R19 judged the same layouts again
-at `c67ce02` with the same verdicts.
+This hand-off replaces release 1.0 (commit `c67ce02`), whose core could take
+643 cycles in a codeword's last iteration with early stop on; run R20 gives
+the cause and the mend. The sequencer no longer waits at a layer boundary, and
+`make unit-early-stop` holds the reference model's codewords of that case to
+640 cycles. Both levels of A0 were laid out again with the core at release
+1.0's outline, so the top keeps its outline, pins and bumps, and B0 was built
+again by its ECOs on the new A0 layouts from the same spare cells. For the
+chip, the hand-off differs from release 1.0 in the block's clock insertion
+delays and in scan chains 0 to 15, which now hold 2,180 flops each with a true
+output (see [doc/integration.rst](doc/integration.rst)). The layouts and
+figures are those of run R20 at commit `4ba6cfb`; later commits change
+documents and records alone.
 
-Revision B0 is **signed off at both levels**. It is built by metal-only ECOs
-on the routed A0 layouts from spare cells alone, and adds the specification's
-spill priority and the SPILL_STALL register. In R19, `make signoff` of
-`c67ce02` gave SIGNOFF PASS on `ldpc_core_b0` and `ldpc_top_b0` and every own
-check passed, and `make release` gave SIGNOFF PASS on all four configurations.
-Two results decided it:
+Revision B0 is built by metal-only ECOs on the routed A0 layouts from spare
+cells alone, and adds the specification's spill priority and the SPILL_STALL
+register. Two results decided its sign-off:
 
 - The spill priority is a safeguard that this architecture never triggers.
   No input at the ports holds a spill entry over two layer ends (the spill
@@ -41,67 +48,79 @@ Two results decided it:
 - The frozen check of V0 and M1 passes with the nets that the project names
   in `frozen.except`: on each of them the only V0 and M1 changes are `VIA12`s
   added or removed inside an M1 pin of a cell on the net (44 nets in the
-  core, 67 in the top), which `eco/frozen_except.py` checks one by one, and
+  core, 63 in the top), which `eco/frozen_except.py` checks one by one, and
   `make xor` finds the merged layers through M1 unchanged at both levels.
 
-The RTL is frozen at commit `b4566cd`, with four changes after freeze that the
-plan's section on RTL freeze records and the design review examines: the
-output slice, the register-file acknowledge, and, for the ports check, an
-input slice at the LLR pins, pin registers in the register port and a
-register at each end of scan chains 0 to 15 (run R15). B0 is the patch
+The RTL is frozen at commit `b4566cd`, with five changes after freeze that the
+plan's section on RTL freeze records: the output slice, the register-file
+acknowledge, and, for the ports check, an input slice at the LLR pins, pin
+registers in the register port and a register at each end of scan chains 0 to
+15 (run R15), and the early-stop mend in the core (run R20). B0 is the patch
 `eco/b0_rtl.patch` on that tree.
 
-What stays open, none of it in the sign-off command's checks:
+What stays open:
 
+- The own check of the top's spare share fails: the 30 spare groups are 3.64%
+  of the top's other cell area, over the 3.0 to 3.5% that `make own-checks`
+  allows (3.47% in release 1.0). The number of groups is set by the 25 um
+  reach, and the new layout's repair left the top's own cells 5% smaller. The
+  requirement's 3% share and 25 um reach can't both be met closely at the top
+  with four scan flops a group, so the check stays failing until the groups
+  or the rule change.
 - The bench run `age_b0` fails on B0, as it must: no input at the ports
   reaches the age stall (`make b0-bench-sim B0_BENCH_RUNS=+test=age_b0`).
 - When two spill entries reach their second layer end in the same cycle, which
   needs the sequencer to break its rule twice, the age stall drains only the
   older one. The specification does not say what the younger one gets.
-- The ECO route rewires every touched tie net whole, so 127 landings in the
-  core and 182 in the top move or go, each inside its pin. An ECO route that
-  kept the tie nets' other landings would leave fewer exceptions.
+- The ECO route rewires every touched tie net whole, so 109 landings in the
+  core and 212 in the top are added and 88 and 178 removed, each inside its
+  pin. An ECO route that kept the tie nets' other landings would leave fewer
+  exceptions.
 - OpenROAD's `check_placement` stops on the placement regions of the top's
   north strip, so the flow drops the regions after placement.
+- The top's static drop at sign-off is 1.97% against 2.0% (1.51% in release
+  1.0), on VDD at a clock buffer at the south end of the vertical channel. It
+  passes with little margin.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Decoder clock, setup at SS | 1.0 GHz, slack >= 0 | core +37.8 ps; top +58.8 ps (sign-off, extracted) | R16 |
-| Hold at FF | slack >= 0 | core +10.5 ps; top +19.6 ps | R16 |
-| Clock at the port registers | within 50 ps of their mean | core 21.8 ps; top 17.7 ps | R16 |
-| Throughput, 8 iterations | >= 800 Mb/s | 927 Mb/s | R16, bench `workload` |
-| Longest iteration | <= 640 cycles | 623 cycles | R16, bench `workload` |
-| Core size | about 33,000 cells planned (corrected from 27,000, see the plan) | 32,931 synthesized, 43,369 routed with tree, repair and spares | R16 |
-| Top size | 8,000 cells planned (corrected from 12,000) | 9,490 synthesized (the slices and pin registers after freeze), 21,336 routed | R16 |
-| Die area at RTL freeze | core <= 23,400 um2, top <= 129,600 um2 | 23,337 and 129,531 um2 | R16, sign-off goals |
-| Core utilization | 54%, near-square | 53.9%, 151.6 x 151.7 um | R16, own check |
-| Channels between cores | <= 12 um | 10.0 um vertical, 12.0 um horizontal | R16, own check |
-| SLVT share | <= 32% per level | core 2.3%, top 2.8% | R16, own check |
-| Spare cells | 3%, every point within 25 um | core 3.23%, 22.3 um; top 3.47%, 23.0 um | R16, own check |
-| Static IR drop | 1.0% core, 2.0% top | core 0.41%; top 1.51% (sign-off), 1.54% at the partition pins with their current shared (own check) | R16 |
-| Coverage | 90% of lines and branches | core 99.7% and 99.6% (the second spill register's bypass is reached by the unit bench only); top 100% and 100% | R16 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 at both levels | R16 |
-| Sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS** at both levels | R16 |
-| Flat timing across levels | slack >= 0 | func at SS setup +36.0 ps, hold +22.1 ps; func at FF hold +10.5 ps; shift passes | R16, own check |
-| Registers at the ports | every port beside its pin | every port meets its first register within 26.3 um of its pin | R16, own check |
-| Revision B0, setup at SS | A0's targets | core +37.8 ps; top +31.8 ps (bit 3 of the register read path) | R19 (as R17) |
-| Revision B0, hold at FF | A0's targets | core +10.4 ps; top +4.9 ps | R19 (as R17) |
-| Revision B0, coverage and mutants | A0's bars | 100% of lines and branches, 30 of 30 and 20 of 20 mutants, at both levels | R19 |
-| Revision B0, sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS** at both levels (core 28 checks, top 29) | R19 |
-| Revision B0, through M1 | unchanged | every layer through M1 with an empty XOR at both levels; every new M1 shape (the `VIA12` enclosures) inside A0's M1 | R19, `make xor` |
-| Revision B0, longest spill wait | at most 5 cycles (spill model) | 4 cycles on every core | R19, `make b0-spill-wait` |
-| Release bars | SIGNOFF PASS with `--release` on each configuration | **SIGNOFF PASS** on `ldpc_core`, `ldpc_top`, `ldpc_core_b0` and `ldpc_top_b0` | R19, `make release` |
+| Decoder clock, setup at SS | 1.0 GHz, slack >= 0 | core +60.1 ps; top +82.9 ps (sign-off, extracted) | R20 |
+| Hold at FF | slack >= 0 | core +11.6 ps; top +19.2 ps | R20 |
+| Clock at the port registers | within 50 ps of their mean | core 18.5 ps; top 20.3 ps | R20 |
+| Throughput, 8 iterations | >= 800 Mb/s | 846 Mb/s sustained, three whole rounds of the four cores | R20, bench `workload` |
+| Longest iteration | <= 640 cycles | 623 cycles over every bench run, early stop included; 623 in the early-stop unit test | R20, `make iteration-longest`, `make unit-early-stop` |
+| Core size | about 33,000 cells planned (corrected from 27,000, see the plan) | 32,241 synthesized, 42,144 routed with tree, repair and spares | R20 |
+| Top size | 8,000 cells planned (corrected from 12,000) | 9,490 synthesized (the slices and pin registers after freeze), 19,816 routed | R20 |
+| Die area at RTL freeze | core <= 23,400 um2, top <= 129,600 um2 | 23,337 and 129,531 um2, the outlines of release 1.0 | R20, sign-off goals |
+| Core utilization | 54%, near-square | 53.5%, 151.6 x 151.7 um | R20, own check |
+| Channels between cores | <= 12 um | 10.0 um vertical, 12.0 um horizontal | R20, own check |
+| SLVT share | <= 32% per level | core 7.4%, top 1.4% | R20, own check |
+| Spare cells | 3%, every point within 25 um | core 3.27%, 22.3 um; top 3.64% (**fails** the own check's 3.5%), 23.0 um | R20, own check |
+| Static IR drop | 1.0% core, 2.0% top | core 0.50%; top 1.97% (sign-off), 1.55% at the partition pins with their current shared (own check) | R20 |
+| Coverage | 90% of lines and branches | core 99.7% and 99.6% (the second spill register's bypass is reached by the unit bench only); top 100% and 100% | R20 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 at both levels | R20 |
+| Sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS** at both levels | R20 |
+| Flat timing across levels | slack >= 0 | func at SS setup +54.2 ps, hold +16.9 ps; func at FF hold +4.7 ps; shift passes | R20, own check |
+| Registers at the ports | every port beside its pin | every port meets its first register within 26.4 um of its pin | R20, own check |
+| Revision B0, setup at SS | A0's targets | core +24.9 ps; top +44.4 ps | R20 |
+| Revision B0, hold at FF | A0's targets | core +11.6 ps; top +19.2 ps | R20 |
+| Revision B0, coverage and mutants | A0's bars | 100% of lines and branches, 30 of 30 and 20 of 20 mutants, at both levels | R20 |
+| Revision B0, sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS** at both levels (core 28 checks, top 29) | R20 |
+| Revision B0, through M1 | unchanged | every layer through M1 with an empty XOR at both levels; every new M1 shape (the `VIA12` enclosures) inside A0's M1 | R20, `make xor` |
+| Revision B0, longest spill wait | at most 5 cycles (spill model) | 4 cycles on every core | R20, `make b0-spill-wait` |
+| Release bars | SIGNOFF PASS with `--release` on each configuration | **SIGNOFF PASS** on `ldpc_core`, `ldpc_top`, `ldpc_core_b0` and `ldpc_top_b0` (28, 29, 29 and 30 checks) | R20, `make release` |
 
-The A0 figures come from run R16, `make signoff` in a clean clone of commit
-`ced4bb0`, and were given again by R19. The B0 figures and the release bars
-come from run R19, `make signoff` and `make release` of commit `c67ce02` in
-the clone of R17 (a clean clone of `22a947b`), whose A0 and B0 layouts have
-the inputs of `c67ce02`. A clean clone of `c67ce02` built beside it gave the
-same DEFs and netlists at both levels and revisions. Two builds of one commit
-at the pinned thread counts, in different folders, give identical layouts at
-both levels (R13, R16 against R15's trial build, R17, R19). The run records
-in `runs/` give the build of each figure; `runs/signoff.csv` holds the
-sign-off command's own figures of the four configurations.
+The figures come from run R20: the layouts were built from an empty build
+folder in a clean clone of commit `2496196`, then again from its synthesis at
+commit `5fb84e7` with the core's outline held and the top's routed repair
+mended. The sign-off command, the own checks and `make release` ran on that
+build at commit `4ba6cfb`, whose layout inputs are those of `5fb84e7`, with
+the sign-off runs of the two revisions side by side and the own checks beside
+them. Two builds of one commit at the pinned thread counts, in different
+folders, give identical layouts at both levels (R13, R16 against R15's trial
+build, R17, R19). The run records in `runs/` give the build of each figure;
+`runs/signoff.csv` holds the sign-off command's own figures of the four
+configurations.
 
 ## Checks that are the project's own
 
@@ -109,20 +128,21 @@ The sign-off command does not trace scan chains, time across the two levels,
 simulate four-state values or share a partition's current over its pins, so
 `make signoff` also runs these:
 
-| Check | Command | Result (R19) |
+| Check | Command | Result (R20) |
 |---|---|---|
 | Flat timing, both levels, both modes, SS and FF | `make flat-timing` | pass |
-| Top drop at every partition supply pin, each partition's current shared over its pins | `make ir-partitions` | pass: 1.08% VDD, 1.54% VSS; 1.50% and 1.95% with the partition's own drop |
+| Top drop at every partition supply pin, each partition's current shared over its pins | `make ir-partitions` | pass: 1.09% VDD, 1.55% VSS; 1.59% and 2.05% with the partition's own drop |
 | Scan shift through all 20 chains from the top's ports | `make scan-shift-final` | pass, on the final netlists |
 | Four-state simulation, control outputs after 8-cycle resets in each order | `make four-state-check`, `make four-state-final` | pass on the RTL and on both final netlists |
-| Second spill register's bypass; B0 spill age logic (testbench and three proofs); B0 SPILL_STALL register | `make unit-tests` | pass |
-| Edited copies of the B0 spill buffer and register file, each caught | `make unit-spill-age-mutants`, `make unit-register-file-b0-mutants` | pass |
+| Second spill register's bypass; B0 spill age logic (testbench and three proofs); B0 SPILL_STALL register; longest iteration with early stop (A0 and B0) | `make unit-tests` | pass |
+| Edited copies of the B0 spill buffer and register file, and the earlier sequencer, each caught | `make unit-spill-age-mutants`, `make unit-register-file-b0-mutants`, `make unit-early-stop-fails` | pass |
 | Longest spill wait of each core in the B0 bench runs, at most 5 cycles | `make b0-spill-wait`, `make b0-spill-wait-fails` | pass: 4 cycles; a copy that holds entries fails |
-| B0 frozen exceptions match the layouts | `make frozen-except`, `make frozen-except-fails` | pass: 44 and 67 nets; a moved landing is caught |
-| Utilization, SLVT share, spares, channels, clock tree, ports | `make own-checks` | pass |
+| Longest iteration of each core in the bench runs, at most 640 cycles for the default table at a gap of at most 5 and the stress table at gap 3 | `make iteration-longest`, `make iteration-longest-b0`, `make iteration-longest-fails` | pass: 623 cycles on A0 and B0; a copy that waits a cycle more after each group fails with 684 |
+| B0 frozen exceptions match the layouts | `make frozen-except`, `make frozen-except-fails` | pass: 44 and 63 nets; a moved landing is caught |
+| Utilization, SLVT share, spares, channels, clock tree, ports | `make own-checks` | **fails** on the top's spare share (3.64%, allowed 3.0 to 3.5%); every other item passes |
 | Hand-off views of both levels | `make handoff` | pass |
 | Layout XOR of B0 against A0 through M1 | `make xor`, `make xor-fails` | pass: every layer through M1 has an empty XOR at both levels and every new M1 shape lies inside A0's M1; a copy with one M1 shape moved and one with a shape added each fail |
-| The same checks on B0 | `make flat-timing-b0`, `make ir-partitions-b0`, `make scan-shift-b0`, `make four-state-b0` | pass, see the record |
+| The same checks on B0 | `make flat-timing-b0`, `make ir-partitions-b0`, `make scan-shift-b0`, `make four-state-b0` | pass: flat timing func at SS setup +24.8 ps, hold +25.7 ps, at FF hold +3.8 ps; the partition pins' drop as A0's |
 
 The sign-off command now applies each partition's power from its own run and
 passes the top's drop; the own drop check stands in for the drop at the
@@ -143,18 +163,18 @@ It runs the model's self-test, the unit testbenches and proofs, the sign-off com
 design, bench, mutant and coverage checks on both levels, beside synthesis and
 placement of both levels, equivalence of the placed core with its RTL, the
 early sign-off of the constraints on both levels, and the floorplan and scan
-checks. A clean clone of commit `c67ce02` with an empty home folder passed it
-in 1,643 s on 8 threads at low priority beside the sign-off runs of R19
-(1,276 s on an idle machine at `d9db481`), with the sources' checks and the
-layout steps run side by side.
+checks. A clean clone of commit `4ba6cfb` with an empty home folder passed it
+in 596 s on 8 threads beside the release runs of R20, with the sources' checks
+and the layout steps run side by side.
 
 `make signoff` builds both levels of A0 from a clean checkout to GDS, then B0
 by ECO on them, runs the sign-off command on each of the four configurations
 (each partition before its top) and every own check, the XOR and the
 hand-off of both revisions. From an empty build it took 201 minutes on 8
-threads in R17. In R19, with the layouts already built and the release runs
-beside it, it took 220 minutes and ended with `make signoff: every step
-passed`.
+threads in R17. In R20 its build took 8 minutes on 8 threads from an empty
+folder, and its steps ran as separate targets side by side on the build, the
+sign-off runs of each level taking about 70 minutes on 4 threads; every step
+passed except `own-checks` (the top's spare share).
 Each step runs even after another failed, and the last line lists the steps
 that failed. With `SIGNOFF_FLAGS=--record` it renews `runs/signoff.csv`.
 `make release` then runs the sign-off command's release bars on each
