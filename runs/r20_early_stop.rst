@@ -186,5 +186,25 @@ Not done
 
 ``make signoff`` did not run as one command: its steps ran as separate
 targets on the one build, in three streams side by side, and ``make release``
-in two more. No second build from an empty folder at ``5fb84e7`` was made to
-compare layouts.
+in two more.
+
+Rebuild
+-------
+
+A clean clone of ``4ba6cfb`` with an empty build folder built both levels and
+both revisions (``final-core``, ``views-core``, ``final-top`` and
+``views-top-b0`` on 8 threads) in 7 minutes. Its final DEFs and netlists are
+those of the run's build:
+
+.. code-block:: text
+
+   ldpc_core/final/ldpc_core.def      313db2dfe785 313db2dfe785 same
+   ldpc_top/final/ldpc_top.def        e8d6dbd8cc4b e8d6dbd8cc4b same
+   b0/ldpc_core/final/ldpc_core.def   a62ed6cb4bf2 a62ed6cb4bf2 same
+   b0/ldpc_top/final/ldpc_top.def     724eca088962 724eca088962 same
+   ldpc_core/final/ldpc_core.v        357191c7cbcc 357191c7cbcc same
+   ldpc_top/final/ldpc_top.v          b494a684d84a b494a684d84a same
+   b0/ldpc_core/final/ldpc_core.v     e9c0224053d6 e9c0224053d6 same
+   b0/ldpc_top/final/ldpc_top.v       a5bb8278ebd3 a5bb8278ebd3 same
+
+The sign-off command and the own checks were not run on that second build.

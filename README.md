@@ -116,9 +116,10 @@ commit `5fb84e7` with the core's outline held and the top's routed repair
 mended. The sign-off command, the own checks and `make release` ran on that
 build at commit `4ba6cfb`, whose layout inputs are those of `5fb84e7`, with
 the sign-off runs of the two revisions side by side and the own checks beside
-them. Two builds of one commit at the pinned thread counts, in different
-folders, give identical layouts at both levels (R13, R16 against R15's trial
-build, R17, R19). The run records in `runs/` give the build of each figure;
+them. A clean clone of `4ba6cfb` built from an empty folder gave the same
+final DEFs and netlists at both levels and revisions. Two builds of one commit
+at the pinned thread counts, in different folders, give identical layouts at
+both levels (R13, R16 against R15's trial build, R17, R19, R20). The run records in `runs/` give the build of each figure;
 `runs/signoff.csv` holds the sign-off command's own figures of the four
 configurations.
 
