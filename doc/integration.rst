@@ -211,9 +211,7 @@ checks the Liberty views against the netlist and fails on any view missing.
 The top's Liberty view times the block as a whole, with the partitions inside
 it. Its clock-to-output figures at SS (run R20) are 607 to 842 ps on
 ``clk_dec``, 212 to 252 ps on ``clk_reg`` and 362 to 416 ps on ``clk_tx``, at
-the tables' first slew and load. B0's view has the same arcs. In runs R17 and
-R19, whose top views are the same files, none of its clock-to-output figures
-at SS was more than 1.3 ps later than A0's at that slew and load
-(``llr_ready``). In run R20 the view check of ``make handoff`` gives B0 the
-same least and most figure on each clock to within 0.2 ps, and the outputs
-were not compared one by one.
+the tables' first slew and load. B0's view has the same 377 arcs, and none of
+its clock-to-output figures at SS is more than 0.74 ps later than A0's at that
+slew and load (``reg_rdata[6]``, run R20, from ``scripts/compare_views.py`` on
+the two views that ``make handoff`` collects).
