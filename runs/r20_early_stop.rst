@@ -168,7 +168,16 @@ Hand-off views                           A0 and B0 of both levels               
 The top's spare groups are the 30 that the 25 um reach needs, 99.3 um2, as in
 release 1.0, but the top's other cells came out at 2,725 um2, against 2,894
 um2 in the first build of this run (3.43%) and about 2,860 um2 in release 1.0
-(3.47%). The check stays failing.
+(3.47%). The groups are sized at placement for a growth of 1.75 of the
+top's cells (``spare_growth``), where this build grew 1.49 times from the
+1,826 um2 at placement.
+
+A trial build of the top with ``spare_growth`` at 1.6 made each group 18 cells,
+2.96 um2 with its tie, in place of 20 cells and 3.31 um2. On that A0 top every
+own check passed (spares 3.31%, farthest row point 22.5 um), but the B0 top's
+ECO route left 21 violations, end-of-line keep-outs and spacing on M2 near
+x = 168 to 177 um, y = 322 um. The change was not kept, and the check stays
+failing.
 
 CI
 --

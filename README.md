@@ -64,9 +64,11 @@ What stays open:
   of the top's other cell area, over the 3.0 to 3.5% that `make own-checks`
   allows (3.47% in release 1.0). The number of groups is set by the 25 um
   reach, and the new layout's repair left the top's own cells 5% smaller. The
-  requirement's 3% share and 25 um reach can't both be met closely at the top
-  with four scan flops a group, so the check stays failing until the groups
-  or the rule change.
+  groups are sized for a growth of the top's cells after placement of 1.75,
+  where R20 measured 1.49. A trial with a growth of 1.6 (groups of 18 cells)
+  gave 3.31% with the reach met and every own check passing on A0, but the B0
+  top's ECO route then left 21 violations, so the change was not kept; it
+  needs the B0 top's mapping redone on that layout.
 - The bench run `age_b0` fails on B0, as it must: no input at the ports
   reaches the age stall (`make b0-bench-sim B0_BENCH_RUNS=+test=age_b0`).
 - When two spill entries reach their second layer end in the same cycle, which
