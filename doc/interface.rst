@@ -399,7 +399,8 @@ cfg_we         in    1       Write when 1
 cfg_addr       in    10      Core register address
 cfg_wdata      in    32      Write data
 cfg_ack        out   1       Acknowledge
-cfg_rdata      out   32      Read data, valid while cfg_ack is 1
+cfg_rdata      out   32      Read data, valid while cfg_ack is 1 on a
+                             read and meaningless on a write
 scan_en        in    1       Scan shift enable
 scan_in        in    4       Chain inputs
 scan_out       out   4       Chain outputs
@@ -425,3 +426,4 @@ start.
 The configuration port is a four-phase handshake on ``clk_dec``: the top raises
 ``cfg_req`` with the other fields stable, the core answers with ``cfg_ack`` and
 ``cfg_rdata``, the top lowers ``cfg_req``, the core lowers ``cfg_ack``.
+On a write the top discards ``cfg_rdata``.

@@ -156,7 +156,7 @@ new posteriors and check messages on four consecutive cycles, a fixed time
 after the group's fourth read, so with the default gap of 5 (a 9-cycle group)
 the writes fall into the gap and one cycle of each group stays free for the
 loader. That is 576 cycles for an iteration without stalls, and 64 free bank
-cycles. At a gap ``g`` an iteration takes at least 64 (4 + ``g``) cycles.
+cycles. At a gap ``g`` a whole iteration takes at least 64 (4 + ``g``) cycles.
 
 An iteration takes at most 640 cycles with the default profile's table at a
 gap of at most 5 and with the stress profile's table at gap 3. Other tables
