@@ -33,26 +33,29 @@ signal stall_2      u_core2.eco_out[0]
 signal stall_3      u_core3.eco_out[0]
 
 # Spares that the router can't reach with every other wire held are listed on an avoid line. The A0 top of
-# run R13 had four; that of run R16 routes with none, and a rebuilt A0 gives the names to other cells.
+# run R13 had four, and that of run R16 none. On that of run R21 the router can't land the B pair of
+# spare_18's AO22, beside read_data[2] and [3], with two nets or apart from the A pair. A rebuilt A0 gives the
+# names to other cells.
+avoid spare_18_AO22x1_9
 
 # Each gate takes the free spare of its type in the group nearest the low read-data registers, in the order
-# below, unless it is marked near a gate, a signal's driver or the middle of two.
+# below, unless it names its spare or is marked near a gate, a signal's driver or the middle of two.
 
 # Read data
 # A0 loads 0 into read_data for a read of 0x0003, so each bit of SPILL_STALL is ORed in at the register's
 # input, from the net ahead of the hold buffers that repair put there. Those buffers are left without a load,
 # because their delay would leave no setup slack, and the two new gates give the hold margin back. Every read
-# path of A0 is critical, so the gates take the group beside the registers: bit 2 on INV and OAI22, bits 0
+# path of A0 is critical, so the gates take the group nearest the registers: bit 2 on INV and OAI22, bits 0
 # and 1 on a paired NOR2 and an AOI22. Bit 3's path from core 0's cfg_ack has the least slack in A0, so its
-# old data takes one AO22 (paired B inputs, the faster pair) and its set term arrives ready on the A pair from
-# a NOR2 nearby. XOR2x1 would do it in one gate, but the FF library has no arc from its A pin, which would
-# leave a hold path untimed.
+# old data takes the group's AO22 (paired B inputs, the faster pair), and its set term arrives ready on the A
+# pair from an OAI22 nearby with its pairs joined as a NOR2. XOR2x1 would do it in one gate, but the FF
+# library has no arc from its A pin, which would leave a hold path untimed.
 gate read_d_3       AO22x1  A1=set_3 A2=set_3 B1=root:u_register_file.read_data[3]/D B2=root:u_register_file.read_data[3]/D
 gate loaded_2_n     INVx2   A=root:u_register_file.read_data[2]/D
 gate loaded_0_n     NOR2x1  A=root:u_register_file.read_data[0]/D B=root:u_register_file.read_data[0]/D
 gate loaded_1_n     NOR2x1  A=root:u_register_file.read_data[1]/D B=root:u_register_file.read_data[1]/D
 gate read_d_2       OAI22x1 A1=loaded_2_n A2=loaded_2_n B1=spill_read_n B2=seen_2_n near=loaded_2_n
-gate set_3          NOR2x1  A=spill_read_n B=seen_3_n near=read_d_3
+gate set_3          OAI22x1 A1=spill_read_n A2=seen_3_n B1=spill_read_n B2=seen_3_n near=read_d_3
 gate read_d_0       AOI22x1 A1=loaded_0_n A2=spill_read_n B1=loaded_0_n B2=seen_0_n near=loaded_0_n
 gate read_d_1       AOI22x1 A1=loaded_1_n A2=spill_read_n B1=loaded_1_n B2=seen_1_far near=loaded_1_n
 
@@ -60,9 +63,8 @@ gate read_d_1       AOI22x1 A1=loaded_1_n A2=spill_read_n B1=loaded_1_n B2=seen_
 # The address and write enable are decoded apart from start, which arrives late and joins last. A0's start net
 # takes one new load, a buffer, and its complement one, the clear. The group beside the registers has no room
 # left, so the decode lies mostly in the next groups, with NOR and NAND functions on paired AOI22 and OAI22.
-# The start buffer is that group's AO22 with one pair tied, which keeps the sticky bits out of the group,
-# where no AOI22 is left for them.
-gate start_buffer   AO22x1  A1=start A2=start B1=tie B2=tie near=start
+# The start buffer is a BUFx2 of the group beside the registers.
+gate start_buffer   BUFx2   A=start
 gate spill_read_n   NAND2x1 A=start_buffer B=read_three near=start_buffer
 gate three_n        NAND2x1 A=high_zero B=low_three near=high_zero
 gate three          INVx2   A=three_n near=three_n
@@ -73,9 +75,9 @@ gate spill_clear    NOR2x1  A=start_n B=write_three_n near=start_n
 
 # Sticky bits, set by a stall and cleared by a write of 1
 # The flops have QN alone, so the gates read each bit's complement. A set wins over a clear in the same cycle.
-# The groups have two AO22 each, and the group beside the registers gives its two to bit 3's read data and the
-# start buffer, so the bits lie in the nearest groups east and west, each bit's gates and flop together. The
-# bit of the partition nearest the register file starts from the group nearest its pin.
+# Each group has one AO22, and the group beside the registers gives its AO22 to bit 3's read data, so the bits
+# lie in the nearest groups east and west, each bit's gates and flop together. The bit of the partition
+# nearest the register file starts from the group nearest its pin.
 gate seen_d_3       AO22x1  A1=reset_n A2=kept_3 B1=reset_n B2=stall_3_buffer near=stall_3
 gate seen_d_1       AO22x1  A1=reset_n A2=kept_1 B1=reset_n B2=stall_1_buffer near=seen_d_3
 gate seen_d_0       AO22x1  A1=reset_n A2=kept_0 B1=reset_n B2=stall_0_relay

@@ -86,9 +86,9 @@ set scan_end_reach 30.0
 
 # Spare cells
 set spare_share 0.03
-# The clock tree and repair grow the other cells' area after the spares are placed (1.73 times in R13, most of it
+# The clock tree and repair grow the other cells' area after the spares are placed (1.49 times in R20, most of it
 # hold buffers), so the groups are sized for the final layout, which must hold at least the 3% share.
-set spare_growth 1.75
+set spare_growth 1.6
 set spare_reach 25.0
 set spare_flops 4
 set spare_set {NAND2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1 AO22x1 INVx2 INVx2 BUFx2 BUFx2}
