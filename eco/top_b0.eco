@@ -54,9 +54,9 @@ gate read_d_3       AO22x1  A1=set_3 A2=set_3 B1=root:u_register_file.read_data[
 gate loaded_2_n     INVx2   A=root:u_register_file.read_data[2]/D
 gate loaded_0_n     NOR2x1  A=root:u_register_file.read_data[0]/D B=root:u_register_file.read_data[0]/D
 gate loaded_1_n     NOR2x1  A=root:u_register_file.read_data[1]/D B=root:u_register_file.read_data[1]/D
-gate read_d_2       OAI22x1 A1=loaded_2_n A2=loaded_2_n B1=spill_read_n B2=seen_2_n near=loaded_2_n
+gate read_d_2       OAI22x1 A1=loaded_2_n A2=loaded_2_n B1=spill_read_n B2=seen_2_far near=loaded_2_n
 gate set_3          OAI22x1 A1=spill_read_n A2=seen_3_n B1=spill_read_n B2=seen_3_n near=read_d_3
-gate read_d_0       AOI22x1 A1=loaded_0_n A2=spill_read_n B1=loaded_0_n B2=seen_0_n near=loaded_0_n
+gate read_d_0       AOI22x1 A1=loaded_0_n A2=spill_read_n B1=loaded_0_n B2=seen_0_far near=loaded_0_n
 gate read_d_1       AOI22x1 A1=loaded_1_n A2=spill_read_n B1=loaded_1_n B2=seen_1_far near=loaded_1_n
 
 # Access to SPILL_STALL
@@ -75,36 +75,47 @@ gate spill_clear    NOR2x1  A=start_n B=write_three_n near=start_n
 
 # Sticky bits, set by a stall and cleared by a write of 1
 # The flops have QN alone, so the gates read each bit's complement. A set wins over a clear in the same cycle.
-# Each group has one AO22, and the group beside the registers gives its AO22 to bit 3's read data, so the bits
-# lie in the nearest groups east and west, each bit's gates and flop together. The bit of the partition
-# nearest the register file starts from the group nearest its pin.
+# Each group has one AO22, and the group beside the registers gives its AO22 to bit 3's read data. Each bit's
+# gates and flop lie together. The north partitions' bits lie beside their pins. The south partitions' stall
+# wires reach the band through the vertical channel, so their bits take the two groups nearest its north mouth.
 gate seen_d_3       AO22x1  A1=reset_n A2=kept_3 B1=reset_n B2=stall_3_buffer near=stall_3
-gate seen_d_1       AO22x1  A1=reset_n A2=kept_1 B1=reset_n B2=stall_1_buffer near=seen_d_3
-gate seen_d_0       AO22x1  A1=reset_n A2=kept_0 B1=reset_n B2=stall_0_relay
-gate seen_d_2       AO22x1  A1=reset_n A2=kept_2 B1=reset_n B2=stall_2_buffer
+gate seen_d_2       AO22x1  A1=reset_west A2=kept_2 B1=reset_west B2=stall_2_buffer near=stall_2
+gate seen_d_0       AO22x1  A1=reset_west A2=kept_0 B1=reset_west B2=stall_0_relay spare=spare_10_AO22x1_9
+gate seen_d_1       AO22x1  A1=reset_west A2=kept_1 B1=reset_west B2=stall_1_relay spare=spare_12_AO22x1_9
 gate kept_3         AOI22x1 A1=seen_3_n A2=seen_3_n B1=clear_east B2=data_3 near=seen_d_3
-gate kept_1         AOI22x1 A1=seen_1_n A2=seen_1_n B1=clear_east B2=data_1_far near=seen_d_1
+gate kept_2         AOI22x1 A1=seen_2_n A2=seen_2_n B1=clear_west B2=data_2_far near=seen_d_2
 gate kept_0         AOI22x1 A1=seen_0_n A2=seen_0_n B1=clear_west B2=data_0 near=seen_d_0
-gate kept_2         AOI22x1 A1=seen_2_n A2=seen_2_n B1=clear_west B2=data_2 near=seen_d_2
+gate kept_1         AOI22x1 A1=seen_1_n A2=seen_1_n B1=clear_west B2=data_1_far near=seen_d_1
 
-# The clear reaches the groups through two buffers beside its gate, one for each side, so that the gate
-# drives no long wire.
+# The reset reaches the three western bits through a buffer among them, so that A0's net takes one new load
+# for their six pins. The free buffers by A0's driver lie in spare_18, where the router can't land its input
+# beside the clear's gate.
+gate reset_west     BUFx2   A=reset_n spare=spare_10_BUFx2_12
+
+# The clear reaches the groups through two buffers beside its gate, one for bit 3 and one for the western
+# bits, so that the gate drives no long wire.
 gate clear_east     BUFx2   A=spill_clear near=spill_clear
 gate clear_west     BUFx2   A=spill_clear near=spill_clear
 
-# The far eastern bit reads its write data and sends its state through buffers of its own, so that neither
-# A0's data inverter nor the flop drives the 80 um between the groups.
-gate data_1_far     BUFx2   A=data_1 near=data_1
-gate seen_1_far     BUFx2   A=seen_1_n near=seen_d_1
-
 # Stall wires from the partitions
 # The partition's view drives eco_out[0] with its slew limit already spent, so each pin feeds a buffer beside
-# it. The far core's wire is buffered again at the free buffer nearest the middle of its run.
+# it. Each south core's wire is buffered again in the horizontal channel, at the group nearest the vertical
+# channel on its side.
 gate stall_0_buffer BUFx2   A=stall_0 near=stall_0
 gate stall_1_buffer BUFx2   A=stall_1 near=stall_1
 gate stall_2_buffer BUFx2   A=stall_2 near=stall_2
 gate stall_3_buffer BUFx2   A=stall_3 near=stall_3
-gate stall_0_relay  BUFx2   A=stall_0_buffer near=stall_0_buffer,seen_d_0
+gate stall_0_relay  BUFx2   A=stall_0_buffer spare=spare_11_BUFx2_12
+gate stall_1_relay  BUFx2   A=stall_1_buffer spare=spare_19_BUFx2_13
+
+# Bits 1 and 2 read their write data through buffers beside A0's data inverters, and bits 0 to 2 send their
+# state to the read-data gates through buffers beside their flops, so that neither the inverter nor the flop,
+# whose QN also feeds its scan chain, drives the long wire between the groups.
+gate data_1_far     BUFx2   A=data_1 near=data_1
+gate data_2_far     BUFx2   A=data_2 near=data_2
+gate seen_0_far     BUFx2   A=seen_0_n near=seen_d_0
+gate seen_1_far     BUFx2   A=seen_1_n near=seen_d_1
+gate seen_2_far     BUFx2   A=seen_2_n near=seen_d_2
 
 # Registers
 flop seen_0_n       u_register_file.spill_seen[0] D=seen_d_0 near=seen_d_0
