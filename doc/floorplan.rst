@@ -293,22 +293,24 @@ grows 2 um at a time from the edge until its rows hold its cells at a density
 of 0.5; the flow stops if that needs more than 100 um.
 
 =================== ===================================== ======================= ==============
-Region              Cells                                 Pins                    Farthest (R20)
+Region              Cells                                 Pins                    Farthest (R21)
 =================== ===================================== ======================= ==============
-``output_slice``    ``u_output_slice``                    ``out_*`` (south)       22.8 um
-``scan_ports``      ``scan_in_stage``, ``scan_out_stage`` ``scan_*[15:0]``        26.2 um
+``output_slice``    ``u_output_slice``                    ``out_*`` (south)       23.8 um
+``scan_ports``      ``scan_in_stage``, ``scan_out_stage`` ``scan_*[15:0]``        23.9 um
                                                           (south)
-``sample_input``    ``u_sample_pipe.stage_one``,          ``tx_in``, ``rst_tx_n`` 26.4 um
+``sample_input``    ``u_sample_pipe.stage_one``,          ``tx_in``, ``rst_tx_n`` 26.8 um
                     ``u_rst_tx``                          (west)
-``sample_output``   ``u_sample_pipe.stage_two``           ``tx_out`` (east)       25.3 um
-``llr_input``       ``u_input_slice``, ``u_rst_dec``      ``llr_*``,              23.3 um
+``sample_output``   ``u_sample_pipe.stage_two``           ``tx_out`` (east)       25.5 um
+``llr_input``       ``u_input_slice``, ``u_rst_dec``      ``llr_*``,              30.3 um
                                                           ``rst_dec_n`` (north)
-``register_port``   ``u_register_port``, ``u_rst_reg``    ``reg_*``,              18.4 um
+``register_port``   ``u_register_port``, ``u_rst_reg``    ``reg_*``,              19.0 um
                                                           ``rst_reg_n`` (north)
 =================== ===================================== ======================= ==============
 
 The figures are the ports check's farthest cell of each group on the routed
-top of run R20 (the scan figure covers every scan pin). Each region also holds
+top of run R21 (the scan figure covers every scan pin). The LLR figure is the
+gate that drives ``llr_ready``; the farthest LLR register lies 22.6 um from
+its pin. Each region also holds
 the cells between its pins and their registers, since synthesis names a
 flattened module's gates by number and the patterns find only its registers,
 and the fill stage drops the regions once placement is final (run R15). The scan pins of the ``clk_tx`` chain lie beside the sample
@@ -465,26 +467,27 @@ location, chain 18 the ``clk_tx`` flops and chain 19 the ``clk_reg`` flops.
 Each flop's domain is found by following its clock back to a port. The first
 stage of every synchronizer (``sync_cell`` and ``reset_sync``) is stitched
 directly ahead of its second stage, so no chain ends on one. The chains hold
-1,484, 1,485, 514 and 137 flops (run R20).
+1,484, 1,485, 514 and 137 flops (runs R20 and R21).
 
 Each chain's loop is opened as in the partition. Chains 16 and 17 then begin
 and end within 6 um of their pins (up to 550 um in run R11), for 134 and 173 um
 more of chain wiring. No ``clk_tx`` or ``clk_reg`` flop lies near the south scan
 pins, so the farther ends of chains 18 and 19 stayed 320 and 472 um from them
 (run R12). Since run R15 their pins lie beside the sample bus and among the
-register pins, and the ports check finds every chain's ends within 26.2 um
-of its scan pins (run R20).
+register pins, and the ports check finds every chain's ends within 23.9 um
+of its scan pins (run R21).
 
 The spare groups follow the core's rules, but at the top the reach sets the
 count. Over the whole band and both channels, 66 groups were needed to keep
 every row within 25 um, 11.1% of the top's own cell area. With the rows cut
 to the logic, 30 groups are placed by a sweep from west to east, and the
-furthest row point is 21.0 um from a group (run R20). The groups are sized
+furthest row point is 21.0 um from a group (run R21). The groups are sized
 for 3% of the cell area times the growth that the tree, repair and hold
-buffers bring (1.75 at the top since run R15, 1.20 in the core). The routed
-top of run R20 holds 3.64% with every row point within 23.0 um. That share
-is over the 3.5% that the own spares check allows, so the check fails on
-the top of run R20.
+buffers bring (1.6 at the top since run R21, 1.20 in the core), which gives
+groups of 18 cells at the top. The routed top of run R21 holds 3.31% with
+every row point within 22.5 um, inside the 3.0 to 3.5% that the own spares
+check allows. With a growth of 1.75 the top of run R20 held 3.64%, since
+its cells grew 1.49 times after placement.
 
 Placement results
 ~~~~~~~~~~~~~~~~~

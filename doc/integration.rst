@@ -20,25 +20,25 @@ The clocks are asynchronous to each other. In ``shift`` mode each runs at
 100 MHz. Port budgets count from the mean clock arrival at the block's
 registers, so the chip's tree is balanced to the block's insertion delay,
 measured on the routed top from its extracted wires by the own clock-tree
-check (run R20):
+check (run R21):
 
 ============ ========================= ========================= ================
 Clock        Late at SS                Early at FF               Registers
 ============ ========================= ========================= ================
-clk_dec      495.4 to 551.1 ps, mean   225.3 to 255.5 ps, mean   3,001 of the top
-             524.9 ps                  243.6 ps
-clk_tx       278.5 to 288.1 ps, mean   136.1 to 141.9 ps, mean   514
-             283.9 ps                  139.7 ps
-clk_reg      91.3 to 94.8 ps, mean     39.4 to 42.2 ps, mean     137
-             93.2 ps                   41.0 ps
+clk_dec      469.0 to 523.9 ps, mean   254.5 to 298.9 ps, mean   3,001 of the top
+             493.2 ps                  276.4 ps
+clk_tx       189.4 to 200.7 ps, mean   106.4 to 114.0 ps, mean   514
+             194.2 ps                  109.5 ps
+clk_reg      69.4 to 72.0 ps, mean     34.3 to 36.4 ps, mean     137
+             70.9 ps                   35.7 ps
 ============ ========================= ========================= ================
 
 The partitions' own registers are clocked through their ``clk_dec`` pins,
-which the top's tree reaches at 216.5 to 243.8 ps (SS) and 103.7 to 127.4 ps
+which the top's tree reaches at 195.5 to 215.3 ps (SS) and 116.8 to 133.9 ps
 (FF). From that pin the partition's own clock-tree check measures 300.6 to
 341.9 ps (mean 323.2 ps) at SS and 144.2 to 163.6 ps at FF. The queue SRAMs'
-clock pins are reached at 462.2 to 464.0 ps and the output buffer's at
-458.2 ps (SS).
+clock pins are reached at 415.3 to 418.6 ps and the output buffer's at
+413.8 ps (SS).
 
 ============ ================= =========== ==========================
 Interface    Ports             Clock       Budget each way
@@ -67,7 +67,7 @@ it starts later, hold ``rst_dec_n`` low until three ``clk_reg`` cycles after
 reset ends. The decoder side takes no register request for 47 ``clk_dec``
 cycles after ``rst_dec_n`` rises, so a request raised then waits. The
 four-state runs of both final netlists show every control output known after
-8-cycle resets released in each order (run R20).
+8-cycle resets released in each order (run R21).
 
 Bring-up
 --------
@@ -100,8 +100,8 @@ Chains    Scan ports          Clock      Flops    Output      Where
 19        scan_in/out[19]     clk_reg    137      inverted    Top
 ========= =================== ========== ======== =========== ======================
 
-The lengths and polarities are those of the layouts of run R20, and the scan
-shift simulation of the final netlists (``make scan-shift-final``) checks them
+The lengths and polarities are those of the layouts of run R21, as in R20,
+and the scan shift simulation of the final netlists (``make scan-shift-final``) checks them
 end to end from the top's ports; the flow writes them to ``chains.txt``
 beside each placed layout. Each of chains 0 to 15 is one of the core's four
 chains of 2,178 flops with one register at the top's input pin and one at its
@@ -112,7 +112,7 @@ synchronized resets inactive. Chains 0 to 17 have their scan pins on the south
 edge, chain 18 has ``scan_in[18]`` on the west edge and ``scan_out[18]`` on the
 east edge beside the sample bus, and chain 19 has its pins among the register
 port's on the north edge. Every chain begins and ends within 40 um of its scan
-pins (run R20). Shift at 100 MHz meets timing with those lengths.
+pins (run R21). Shift at 100 MHz meets timing with those lengths.
 
 Power
 -----
@@ -135,14 +135,14 @@ each partition and 2.0% at the top, with the SRAMs taken at 3 mW (256 x 64)
 and 5 mW (256 x 128).
 
 ============================================ ================== ==================
-Drop (run R20)                               VDD                VSS
+Drop (run R21)                               VDD                VSS
 ============================================ ================== ==================
 Partition, its own sign-off run              0.50%              0.41%
-Top, sign-off run (worst at clock buffers    1.97%              1.68%
-in the vertical channel)
-Top, at the partition pins, each             1.086%             1.546%
+Top, sign-off run (worst at a clock buffer   1.59%              1.38%
+at the south end of the vertical channel)
+Top, at the partition pins, each             1.079%             1.548%
 partition's current shared over its pins
-Partition pins with the partition's own      1.585%             2.045%
+Partition pins with the partition's own      1.579%             2.048%
 drop (0.499%)
 ============================================ ================== ==================
 
@@ -155,11 +155,10 @@ and sets of ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``,
 ``AO22x1``, two ``INVx2`` and two ``BUFx2``. Every spare input is tied to its
 group's tie cell on M2 or above, and no tie wire uses M1, so a change can cut
 it from V1 up. The spare flops are clocked from the ungated ``clk_dec`` and
-stitched into the chains. On the final layouts of run R20 the spares take
-3.27% of the partition's cell area and 3.64% of the top's, and no row point
-is more than 22.3 um (partition) or 23.0 um (top) from a group. The top's
-share is over the 3.5% that the own spares check allows, so that check fails
-on the top of run R20.
+stitched into the chains. On the final layouts of run R21 the spares take
+3.27% of the partition's cell area and 3.31% of the top's, and no row point
+is more than 22.3 um (partition) or 22.5 um (top) from a group. The top's
+groups have one ``AO22x1`` each, 18 cells and a tie cell, since run R21.
 
 Revision B0
 -----------
@@ -167,19 +166,20 @@ Revision B0
 B0 is a metal-only stepping of A0: both levels are built by ECO on the
 routed A0 layouts from spare cells alone, and ``make signoff`` builds and
 judges them after A0. After the sequencer change, run R20 laid out A0
-again from synthesis and built B0 on it, and the sign-off command gives these
-verdicts on its layouts:
+again from synthesis and built B0 on it, and run R21 laid out the top again
+with smaller spare groups and mapped B0's top logic onto them. The sign-off
+command gives these verdicts on the layouts of R21:
 
 .. code-block:: text
 
-   SIGNOFF PASS ldpc_core: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-   SIGNOFF PASS ldpc_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
-   SIGNOFF PASS ldpc_core_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
-   SIGNOFF PASS ldpc_top_b0: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF PASS ldpc_core: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ldpc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS ldpc_core_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ldpc_top_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 B0's timing at sign-off is setup +24.9 ps and hold +11.6 ps in the partition
-and +44.4 ps and +19.2 ps at the top, and its power and drop are those of A0
-(run R20).
+and +12.7 ps and +18.5 ps at the top, and its power and drop are those of A0
+(run R21).
 
 B0 adds the specification's spill priority, a safeguard that this
 architecture never triggers: no input at the ports holds a spill entry over
@@ -209,9 +209,9 @@ driving cell), the final netlist, SPEF at each corner, the SDC of the
 ``func`` and ``shift`` modes, and the constraint files that they read. It
 checks the Liberty views against the netlist and fails on any view missing.
 The top's Liberty view times the block as a whole, with the partitions inside
-it. Its clock-to-output figures at SS (run R20) are 607 to 842 ps on
-``clk_dec``, 212 to 252 ps on ``clk_reg`` and 362 to 416 ps on ``clk_tx``, at
+it. Its clock-to-output figures at SS (run R21) are 608 to 696 ps on
+``clk_dec``, 194 to 236 ps on ``clk_reg`` and 284 to 369 ps on ``clk_tx``, at
 the tables' first slew and load. B0's view has the same 377 arcs, and none of
-its clock-to-output figures at SS is more than 0.74 ps later than A0's at that
-slew and load (``reg_rdata[6]``, run R20, from ``scripts/compare_views.py`` on
+its clock-to-output figures at SS is more than 2.53 ps later than A0's at that
+slew and load (``tx_out[80]``, run R21, from ``scripts/compare_views.py`` on
 the two views that ``make handoff`` collects).

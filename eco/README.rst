@@ -165,9 +165,11 @@ State
 
 B0 is built at both levels by ``make signoff``, from the routed A0 layouts
 of the same run. Run R20 laid out A0 again after the sequencer change and
-built B0 on it, and on those layouts the sign-off command gives
-``SIGNOFF PASS ldpc_core_b0: 28 passed`` and ``SIGNOFF PASS ldpc_top_b0: 29
-passed``. The layout and sign-off figures below are those of run R20:
+built B0 on it, and run R21 laid out the top again with smaller spare groups
+and mapped the B0 top onto them anew. On the layouts of R21 the sign-off
+command gives ``SIGNOFF PASS ldpc_core_b0: 29 passed`` and ``SIGNOFF PASS
+ldpc_top_b0: 30 passed``. The layout and sign-off figures below are those of
+run R21, whose core layouts of both revisions are those of R20:
 
 ================================ ===============================================
 Part                             State
@@ -187,34 +189,35 @@ B0 bench (``eco/bench.mk``)      Eleven runs at the top's ports pass on the
                                  stall at 3,266). ``age_b0`` fails on B0 and
                                  stays outside the runs (see below). The runs
                                  took 34.6 s (partition) and 36.4 s (top) in
-                                 the sign-off runs, within the 40 s that the
-                                 sign-off command advises, and 45 s and 43 s
-                                 in the release runs of ``make release``,
-                                 which shared the machine with other steps
+                                 the sign-off runs of R20, within the 40 s
+                                 that the sign-off command advises, and 45 s
+                                 and 43 s in its release runs of ``make
+                                 release``, which shared the machine with
+                                 other steps
 Core ECO (``make eco-core``)     23 spare gates and 3 spare flops on the A0
                                  core, only the touched nets rerouted, 0
                                  router violations. SIGNOFF PASS: setup
                                  +24.9 ps, hold +11.6 ps, 61.5 mW (see "Core
                                  ECO" below)
 Tie wiring of A0                 ``eco/check_tie_wires.py``, the check of
-                                 ``make eco-tie-check``, passes on copies of
-                                 the A0 DEFs of run R20: no tie wire uses V0
+                                 ``make eco-tie-check``, passes on the A0
+                                 DEFs of run R21: no tie wire uses V0
                                  or M1 at either level (204 tie nets in the
                                  core, 84 in the top). It failed on a copy of
                                  the core's DEF of run R16 with one tie wire
                                  moved from M2 to M1
-Top ECO (``make eco-top``)       37 spares of the A0 top, 0 router violations.
-                                 SIGNOFF PASS: setup +44.4 ps, hold +19.2 ps
+Top ECO (``make eco-top``)       42 spares of the A0 top, 0 router violations.
+                                 SIGNOFF PASS: setup +12.7 ps, hold +18.5 ps
                                  (see "Top ECO" below)
 Frozen exceptions                ``make frozen-except`` finds the committed
-                                 lists of 44 and 63 nets again, each net's
+                                 lists of 44 and 71 nets again, each net's
                                  only V0 and M1 changes ``VIA12`` added or
                                  removed inside an M1 pin of a cell on it
 Scan and four-state              ``make scan-shift-b0`` shifts all 20 chains on
                                  the B0 netlists; ``make four-state-b0`` passes
                                  on the B0 RTL and both B0 netlists
 Drop at the partition pins       ``make ir-partitions-b0`` passes on the B0 top
-                                 (1.09% VDD, 1.55% VSS, as on A0)
+                                 (1.08% VDD, 1.55% VSS, as on A0)
 Flat timing                      ``make flat-timing-b0``, from the two B0
                                  sign-off runs (see the run record)
 XOR (``make xor``)               Every layer through M1 has an empty XOR at
@@ -481,7 +484,8 @@ Top ECO
 
 The top's B0 logic is mapped onto spares of the A0 top by ``top_b0.eco``,
 through the same ``map_patch.py`` as the core's. Nothing in the mapping
-names an instance or net that synthesis or placement made. The A0 nets that
+names an instance or net of A0's logic that synthesis or placement made,
+and only the ``avoid`` line names a spare. The A0 nets that
 the patch reads are found by their function of the registers (``start``,
 the upper address bits at zero, ``~u_register_port.we``) or by a partition
 pin (``u_core0.eco_out[0]``), the four changed register inputs by the
@@ -509,77 +513,108 @@ that repair put before the register, and those buffers are left with no
 load. Bits 0 to 2 take an inverter or paired NOR2 and an OAI22 or AOI22. Bit
 3's path from core 0's ``cfg_ack`` has the least slack of them: with an
 inverter and an OAI22 it missed setup by 4.8 ps at sign-off (the flow's own
-extraction gave +37.0 ps), so its old data takes one AO22 on its faster
-input pair, and its set term arrives ready from a NOR2. The start signal
+extraction gave +37.0 ps), so its old data takes the group's AO22 on its
+faster input pair, and its set term arrives ready from an OAI22 with its
+pairs joined as a NOR2. The groups have one AO22 each since run R21, so the
+start buffer is a ``BUFx2``. The start signal
 arrives late, so the address and write enable are decoded apart and start
 joins last, through one buffer on A0's own start net. The clear is a NOR2
 placed by the start net's driver, with its two buffers beside it, so that
 the gate drives no long wire: an AOI22 that drove both buffers from the
 address decode in the north left 325 ps of slew at the far buffer and missed
 setup by 27 ps. Each partition's ``eco_out[0]`` drives a buffer beside its
-pin, and core 0's wire is buffered again on its way north.
+pin, and the wires of cores 0 and 1 are buffered again in the horizontal
+channel on their way north.
 
-Mapping in run R20 (``build/b0/ldpc_top/mapping.txt``):
+Mapping in run R21 (``build/b0/ldpc_top/mapping.txt``):
 
 ========================= ======= ==================================== ===========================================
 Signal                    Cell    Spare                                Inputs
 ========================= ======= ==================================== ===========================================
-read data D, bit 3        AO22x1  spare_21_AO22x1_19                   old data (paired), bit 3 set term (paired)
-bit 3 set term            NOR2x1  spare_24_NOR2x1_15                   read of 0x0003 low, bit 3 low
+read data D, bit 3        AO22x1  spare_21_AO22x1_9                    old data (paired), bit 3 set term (paired)
+bit 3 set term            OAI22x1 spare_21_OAI22x1_7                   read of 0x0003 low, bit 3 low, pairs joined
 read data, old, bit 2     INVx2   spare_21_INVx2_10                    read_data[2] ahead of the hold buffers
-read data, old, bits 0, 1 NOR2x1  spare_21_NOR2x1_5, _15               read_data[0], [1], inputs paired
+read data, old, bits 0, 1 NOR2x1  spare_21_NOR2x1_15, _5               read_data[0], [1], inputs paired
 read data D, bit 2        OAI22x1 spare_21_OAI22x1_17                  old data, read of 0x0003, bit
-read data D, bits 0, 1    AOI22x1 spare_21_AOI22x1_16, _6              old data, read of 0x0003, bit
-start, buffered           AO22x1  spare_21_AO22x1_9                    start, one pair tied
+read data D, bits 0, 1    AOI22x1 spare_21_AOI22x1_6, _16              old data, read of 0x0003, bit
+start, buffered           BUFx2   spare_21_BUFx2_12                    start
 read of 0x0003, low       NAND2x1 spare_21_NAND2x1_4                   start, read of 0x0003
-address 0x0003, low       NAND2x1 spare_23_NAND2x1_4                   upper bits zero, low bits three
-address 0x0003            INVx2   spare_23_INVx2_11
-write to 0x0003, low      NAND2x1 spare_23_NAND2x1_14                  address 0x0003, we
-low bits three            OAI22x1 spare_23_OAI22x1_17                  address[1:0], paired
-read of 0x0003            OAI22x1 spare_23_OAI22x1_7                   address 0x0003, we, paired
-clear                     NOR2x1  spare_24_NOR2x1_5                    ~start, write to 0x0003
-clear, east and west      BUFx2   spare_24_BUFx2_12, _13
-bit D, cores 3, 1         AO22x1  spare_24_AO22x1_9, _19               ~reset, kept bit, stall
-bit D, cores 0, 2         AO22x1  spare_18_AO22x1_9, _19               ~reset, kept bit, stall
+address 0x0003, low       NAND2x1 spare_23_NAND2x1_14                  upper bits zero, low bits three
+address 0x0003            INVx2   spare_23_INVx2_10
+write to 0x0003, low      NAND2x1 spare_23_NAND2x1_4                   address 0x0003, we
+low bits three            OAI22x1 spare_23_OAI22x1_7                   address[1:0], paired
+read of 0x0003            OAI22x1 spare_23_OAI22x1_17                  address 0x0003, we, paired
+clear                     NOR2x1  spare_18_NOR2x1_15                   ~start, write to 0x0003
+clear, east and west      BUFx2   spare_18_BUFx2_13, _12
+bit D, core 3             AO22x1  spare_24_AO22x1_9                    ~reset, kept bit, stall
+bit D, cores 2, 0, 1      AO22x1  spare_07_AO22x1_9, spare_10_AO22x1_9 reset buffer, kept bit, stall
+                                  and spare_12_AO22x1_9
 kept bit                  AOI22x1 same groups                          bit, clear, write data
 spill_seen                SDFHx1  same groups                          bit D
-write data bit 1, bit 1   BUFx2   spare_23_BUFx2_12, spare_21_BUFx2_12 for the far eastern bit
-stall at the pins         BUFx2   spare_08, 25, 07, 27                 eco_out[0] of cores 0 to 3
-stall of core 0           BUFx2   spare_10_BUFx2_13                    its pin buffer
+reset, western bits       BUFx2   spare_10_BUFx2_12                    ~reset
+write data bits 1, 2      BUFx2   spare_23_BUFx2_12, _13
+state of bits 0, 1, 2     BUFx2   spare_10_BUFx2_13, spare_12_BUFx2_13 bit, to its read-data gate
+                                  and spare_07_BUFx2_13
+stall at the pins         BUFx2   spare_08, 25, 07, 24                 eco_out[0] of cores 0 to 3
+stall of cores 0, 1       BUFx2   spare_11_BUFx2_12, spare_19_BUFx2_13 its pin buffer
 ========================= ======= ==================================== ===========================================
 
-The mapping takes 37 spares and rewires the D input of ``read_data[0]`` to
+The mapping takes 42 spares and rewires the D input of ``read_data[0]`` to
 ``read_data[3]``. The flops keep their A0 names, scan input and scan enable,
 and the equivalence check pairs them with ``spill_seen`` by function. On the
 A0 top of run R13 the router could not reach the output pins of four spares
 in one group with every other wire held, and ``top_b0.eco`` listed them under
-``avoid``. On the A0 tops of R16 and R20 no spare needs it. The names belong
-to one A0 top, so you must check the routing and the mapping's timing again
-after any rebuild of A0.
+``avoid``. On the A0 tops of R16 and R20 no spare needed it. On that of R21
+the router left 21 violations on M2 with R20's mapping, all at
+``spare_18``, the group nearest the registers after ``spare_21``, between
+read_data[2] and [3]. With bit 0's sticky bit there, it left 7 (with the
+bit's hold term on either AOI22 of the group), and 3 with that AO22's inputs
+in either other order, each time between two nets on
+adjacent input pins of ``spare_18_AO22x1_9``; bit 3's read data on that AO22
+left 9 in the group. That AO22 is now listed under ``avoid``. The sticky
+bits then spread over four groups, and the first sign-off run found 34 pins
+over the 320 ps slew limit at SS: core 1's stall wire, which climbs the
+vertical channel from ``spare_25`` and crosses the band to ``spare_27``
+(462 ps at the AO22), A0's reset net with its six new loads, and bit 0's
+flop output, which also feeds its scan chain (340 to 346 ps). The south
+cores' bits now take the two groups by the vertical channel's north mouth
+(``spare_10``, ``spare_12``) and the north cores' bits the groups by their
+pins, each south stall wire is relayed in the horizontal channel, the
+western bits take the reset through one buffer, and each bit away from the
+read-data gates sends its state through a buffer beside its flop. The
+mapping routes with no violation and passes the electrical check (worst
+316 ps, an A0 pin). The names belong to one A0 top, so you must check the routing and
+the mapping's timing again after any rebuild of A0.
 
 In R17 the sign-off command (``signoff/ldpc_top_b0.toml``, with the B0
 partition's views and its own run) first passed equivalence, rtl, design,
 size, structure, placement, grid, crossings, macros, parasitics, electrical,
 slack, corners, clocks, sdc, constrained, exceptions, routing, LVS, DRC,
-power and IR drop on the B0 top. The figures of run R20 are these:
+power and IR drop on the B0 top. The figures of run R21 are these:
 
 ============================== ==================== ==========================
-Figure                         A0 (R20)             B0 (R20)
+Figure                         A0 (R21)             B0 (R21)
 ============================== ==================== ==========================
-Setup, sign-off (func, SS)     82.9 ps, ``u_core0`` 44.4 ps, ``u_core0``
-                               ``cfg_ack`` to       ``cfg_ack`` to
-                               ``read_data[31]``    ``read_data[1]``
-Setup, flow's extraction       \-                   51.8 ps
-Hold, sign-off (func, FF)      19.2 ps              19.2 ps, the same A0 path
-                                                    in ``u_sample_pipe``
-Static drop, VDD and VSS       1.97%, 1.68%         1.97%, 1.68%
+Setup, sign-off (func, SS)     52.2 ps,             12.7 ps, ``u_core0``
+                               ``out_ready`` to     ``cfg_ack`` to
+                               ``out_data[60]``     ``read_data[3]``
+Setup, flow's extraction       \-                   18.6 ps
+Hold, sign-off (func, FF)      18.6 ps, a scan      18.5 ps, a scan path
+                               path in              into ``read_data[21]``
+                               ``u_sample_pipe``
+Static drop, VDD and VSS       1.59%, 1.38%         1.59%, 1.38%
 Router violations              0                    0
 ============================== ==================== ==========================
 
-In R20 the B0 top gives SIGNOFF PASS (29 checks). The frozen check passes
-with the 63 nets of ``signoff/ldpc_top_b0_frozen.toml``, as at the core, and
+Bit 3's read data is the B0 top's worst path: its AO22 lies in
+``spare_21``, 38 um from ``read_data[3]``, and drives 11.7 fF at 185 ps of
+slew (the flow's extraction), since the AO22 of ``spare_18`` beside the
+register is under ``avoid``.
+
+In R21 the B0 top gives SIGNOFF PASS (30 checks). The frozen check passes
+with the 71 nets of ``signoff/ldpc_top_b0_frozen.toml``, as at the core, and
 levels passes on the partition's own run. The top takes each partition's
-power from that run (291.5 mW, as A0). In the development build, where the
+power from that run (291.7 mW, as A0). In the development build, where the
 partition's run had failed for want of the B0 bench, the top's power came out
 at 45.9 mW, its own cells alone. The four-state and scan checks pass on the
 B0 top (``make four-state-b0``, ``make scan-shift-b0``), and flat timing runs

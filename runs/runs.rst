@@ -48,6 +48,11 @@ R20    ldpc_core  signed off      +60.1    0       +11.6  0          0     23,33
 R20    ldpc_top   signed off      +82.9    0       +19.2  0          0     129,531      ``r20_early_stop.rst``
 R20    B0 core    signed off      +24.9    0       +11.6  0          0     23,337       ``r20_early_stop.rst``
 R20    B0 top     signed off      +44.4    0       +19.2  0          0     129,531      ``r20_early_stop.rst``
+R21    ldpc_core  signed off      +60.1    0       +11.6  0          0     23,337       ``r21_top_spares.rst``
+R21    ldpc_top   signed off      +52.2    0       +18.6  0          0     129,531      ``r21_top_spares.rst``
+R21    B0 core    signed off      +24.9    0       +11.6  0          0     23,337       ``r21_top_spares.rst``
+R21    B0 top     first mapping   +14.3    0       +17.9  0          0     129,531      ``r21_top_spares.rst``
+R21    B0 top     signed off      +12.7    0       +18.5  0          0     129,531      ``r21_top_spares.rst``
 ====== ========== =============== ======== ======= ====== ========== ===== ============ ================================
 
 Synthesis slacks are with ideal clocks and fan-out wires before repair; placed

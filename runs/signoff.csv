@@ -29,31 +29,31 @@ ldpc_core_b0,timed_endpoints,35718
 ldpc_core_b0,wire_length_um,387180
 ldpc_top,bench_info_mbps,846.3
 ldpc_top,bench_iteration_cycles,623
-ldpc_top,cell_area_um2,2823.88
+ldpc_top,cell_area_um2,2814.57
 ldpc_top,core_area_um2,128748
 ldpc_top,die_area_um2,129531
 ldpc_top,excepted_endpoints,608
 ldpc_top,exceptions,10
-ldpc_top,hold_slack_ns,0.01919
+ldpc_top,hold_slack_ns,0.018592
 ldpc_top,max_delays_ns,1
 ldpc_top,period_ns,1
-ldpc_top,power_mw,291.537
-ldpc_top,setup_slack_ns,0.082913
+ldpc_top,power_mw,291.669
+ldpc_top,setup_slack_ns,0.052203
 ldpc_top,synth_cells,9490
 ldpc_top,timed_endpoints,17085
-ldpc_top,wire_length_um,465121
+ldpc_top,wire_length_um,479645
 ldpc_top_b0,bench_info_mbps,846.3
 ldpc_top_b0,bench_iteration_cycles,623
-ldpc_top_b0,cell_area_um2,2823.88
+ldpc_top_b0,cell_area_um2,2814.57
 ldpc_top_b0,core_area_um2,128748
 ldpc_top_b0,die_area_um2,129531
 ldpc_top_b0,excepted_endpoints,624
 ldpc_top_b0,exceptions,10
-ldpc_top_b0,hold_slack_ns,0.01919
+ldpc_top_b0,hold_slack_ns,0.018514
 ldpc_top_b0,max_delays_ns,1
 ldpc_top_b0,period_ns,1
-ldpc_top_b0,power_mw,291.55
-ldpc_top_b0,setup_slack_ns,0.044431
+ldpc_top_b0,power_mw,291.689
+ldpc_top_b0,setup_slack_ns,0.012656
 ldpc_top_b0,synth_cells,9526
 ldpc_top_b0,timed_endpoints,17093
-ldpc_top_b0,wire_length_um,466969
+ldpc_top_b0,wire_length_um,482323

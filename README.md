@@ -8,16 +8,17 @@ demapper's bit LLRs, feeds the cores and returns the decoded bits in arrival
 order. It is built in ASAP7 for a 1.0 GHz decoder clock at SS, 0.63 V, 100 C,
 with 37 SRAMs.
 
-![Routed ldpc_top without its supply grid: the four partitions in a 2 x 2 array, the north band with the LLR queue and output SRAMs, the input slice and register port under the north pins, the channels, the output slice and scan registers at the south pins and the sample pipe's stages at the mouths of the horizontal channel (run R20)](doc/images/ldpc_top_routed.png)
+![Routed ldpc_top without its supply grid: the four partitions in a 2 x 2 array, the north band with the LLR queue and output SRAMs, the input slice and register port under the north pins, the channels, the output slice and scan registers at the south pins and the sample pipe's stages at the mouths of the horizontal channel (run R21)](doc/images/ldpc_top_routed.png)
 
 ## State
 
 The hand-off is the current commit: revisions A0 and B0 of both levels, laid
-out again in run R20. The sign-off command gives
+out again in run R21 with the top's spare groups sized for the growth that
+the top shows. The sign-off command gives
 **SIGNOFF PASS** on `ldpc_core`, `ldpc_top`, `ldpc_core_b0` and
-`ldpc_top_b0`, with `signoff/pending` empty. Every own check passes except the
-spare share of the top (see the list below), and `make release` passes on all
-four configurations.
+`ldpc_top_b0`, with `signoff/pending` empty. Every own check passes, the
+top's spare share among them, and `make release` passes on all four
+configurations.
 
 This hand-off replaces release 1.0 (commit `c67ce02`), whose core could take
 643 cycles in a codeword's last iteration with early stop on; run R20 gives
@@ -25,12 +26,14 @@ the cause and the mend. The sequencer no longer waits at a layer boundary, and
 `make unit-early-stop` holds the reference model's codewords of that case to
 640 cycles. Both levels of A0 were laid out again with the core at release
 1.0's outline, so the top keeps its outline, pins and bumps, and B0 was built
-again by its ECOs on the new A0 layouts from the same spare cells. For the
-chip, the hand-off differs from release 1.0 in the block's clock insertion
-delays and in scan chains 0 to 15, which now hold 2,180 flops each with a true
-output (see [doc/integration.rst](doc/integration.rst)). The layouts and
-figures are those of run R20 at commit `4ba6cfb`; later commits change
-documents and records alone.
+again by its ECOs on the new A0 layouts. Run R21 then made the top's spare
+groups smaller (3.31% of its other cells, 3.64% in R20) and mapped the B0
+top onto them again; the core's layouts are those of R20, file for file. For
+the chip, the hand-off differs from release 1.0 in the block's clock
+insertion delays and in scan chains 0 to 15, which now hold 2,180 flops each
+with a true output (see [doc/integration.rst](doc/integration.rst)). The
+layouts and figures are those of run R21 at commit `ad8646f`; later commits
+change documents and records alone.
 
 Revision B0 is built by metal-only ECOs on the routed A0 layouts from spare
 cells alone, and adds the specification's spill priority and the SPILL_STALL
@@ -48,7 +51,7 @@ register. Two results decided its sign-off:
 - The frozen check of V0 and M1 passes with the nets that the project names
   in `frozen.except`: on each of them the only V0 and M1 changes are `VIA12`s
   added or removed inside an M1 pin of a cell on the net (44 nets in the
-  core, 63 in the top), which `eco/frozen_except.py` checks one by one, and
+  core, 71 in the top), which `eco/frozen_except.py` checks one by one, and
   `make xor` finds the merged layers through M1 unchanged at both levels.
 
 The RTL is frozen at commit `b4566cd`, with five changes after freeze that the
@@ -60,70 +63,65 @@ registers in the register port and a register at each end of scan chains 0 to
 
 What stays open:
 
-- The own check of the top's spare share fails: the 30 spare groups are 3.64%
-  of the top's other cell area, over the 3.0 to 3.5% that `make own-checks`
-  allows (3.47% in release 1.0). The number of groups is set by the 25 um
-  reach, and the new layout's repair left the top's own cells 5% smaller. The
-  groups are sized for a growth of the top's cells after placement of 1.75,
-  where R20 measured 1.49. A trial with a growth of 1.6 (groups of 18 cells)
-  gave 3.31% with the reach met and every own check passing on A0, but the B0
-  top's ECO route then left 21 violations, so the change was not kept; it
-  needs the B0 top's mapping redone on that layout.
+- The B0 top's setup slack at sign-off is +12.7 ps, on bit 3's read data
+  from core 0's `cfg_ack`. Its AO22 lies 38 um from the register, in the
+  group beside bits 0 and 1, since the router can't land two nets on the
+  inputs of the AO22 in the group beside it (`spare_18`, listed under
+  `avoid`). It passes with little margin.
 - The bench run `age_b0` fails on B0, as it must: no input at the ports
   reaches the age stall (`make b0-bench-sim B0_BENCH_RUNS=+test=age_b0`).
 - When two spill entries reach their second layer end in the same cycle, which
   needs the sequencer to break its rule twice, the age stall drains only the
   older one. The specification does not say what the younger one gets.
 - The ECO route rewires every touched tie net whole, so 109 landings in the
-  core and 212 in the top are added and 88 and 178 removed, each inside its
+  core and 152 in the top are added and 88 and 115 removed, each inside its
   pin. An ECO route that kept the tie nets' other landings would leave fewer
   exceptions.
 - OpenROAD's `check_placement` stops on the placement regions of the top's
   north strip, so the flow drops the regions after placement.
-- The top's static drop at sign-off is 1.97% against 2.0% (1.51% in release
-  1.0), on VDD at a clock buffer at the south end of the vertical channel. It
-  passes with little margin.
+- The top's SLVT share rose from 1.4% in R20 to 7.5% in R21 (1,465 of 19,619
+  cells), within the 32% allowed. Repair chose them (21 in the netlist, 926
+  after placement repair, 1,462 after the repair that follows the clock
+  tree); why this layout needs five times R20's count was not traced.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Decoder clock, setup at SS | 1.0 GHz, slack >= 0 | core +60.1 ps; top +82.9 ps (sign-off, extracted) | R20 |
-| Hold at FF | slack >= 0 | core +11.6 ps; top +19.2 ps | R20 |
-| Clock at the port registers | within 50 ps of their mean | core 18.5 ps; top 20.3 ps | R20 |
-| Throughput, 8 iterations | >= 800 Mb/s | 846 Mb/s sustained, three whole rounds of the four cores | R20, bench `workload` |
-| Longest iteration | <= 640 cycles | 623 cycles over every bench run, early stop included; 623 in the early-stop unit test | R20, `make iteration-longest`, `make unit-early-stop` |
-| Core size | about 33,000 cells planned (corrected from 27,000, see the plan) | 32,241 synthesized, 42,144 routed with tree, repair and spares | R20 |
-| Top size | 8,000 cells planned (corrected from 12,000) | 9,490 synthesized (the slices and pin registers after freeze), 19,816 routed | R20 |
-| Die area at RTL freeze | core <= 23,400 um2, top <= 129,600 um2 | 23,337 and 129,531 um2, the outlines of release 1.0 | R20, sign-off goals |
-| Core utilization | 54%, near-square | 53.5%, 151.6 x 151.7 um | R20, own check |
-| Channels between cores | <= 12 um | 10.0 um vertical, 12.0 um horizontal | R20, own check |
-| SLVT share | <= 32% per level | core 7.4%, top 1.4% | R20, own check |
-| Spare cells | 3%, every point within 25 um | core 3.27%, 22.3 um; top 3.64% (**fails** the own check's 3.5%), 23.0 um | R20, own check |
-| Static IR drop | 1.0% core, 2.0% top | core 0.50%; top 1.97% (sign-off), 1.55% at the partition pins with their current shared (own check) | R20 |
-| Coverage | 90% of lines and branches | core 99.7% and 99.6% (the second spill register's bypass is reached by the unit bench only); top 100% and 100% | R20 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 at both levels | R20 |
-| Sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS** at both levels | R20 |
-| Flat timing across levels | slack >= 0 | func at SS setup +54.2 ps, hold +16.9 ps; func at FF hold +4.7 ps; shift passes | R20, own check |
-| Registers at the ports | every port beside its pin | every port meets its first register within 26.4 um of its pin | R20, own check |
-| Revision B0, setup at SS | A0's targets | core +24.9 ps; top +44.4 ps | R20 |
-| Revision B0, hold at FF | A0's targets | core +11.6 ps; top +19.2 ps | R20 |
-| Revision B0, coverage and mutants | A0's bars | 100% of lines and branches, 30 of 30 and 20 of 20 mutants, at both levels | R20 |
-| Revision B0, sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS** at both levels (core 28 checks, top 29) | R20 |
-| Revision B0, through M1 | unchanged | every layer through M1 with an empty XOR at both levels; every new M1 shape (the `VIA12` enclosures) inside A0's M1 | R20, `make xor` |
-| Revision B0, longest spill wait | at most 5 cycles (spill model) | 4 cycles on every core | R20, `make b0-spill-wait` |
-| Release bars | SIGNOFF PASS with `--release` on each configuration | **SIGNOFF PASS** on `ldpc_core`, `ldpc_top`, `ldpc_core_b0` and `ldpc_top_b0` (28, 29, 29 and 30 checks) | R20, `make release` |
+| Decoder clock, setup at SS | 1.0 GHz, slack >= 0 | core +60.1 ps; top +52.2 ps (sign-off, extracted) | R21 |
+| Hold at FF | slack >= 0 | core +11.6 ps; top +18.6 ps | R21 |
+| Clock at the port registers | within 50 ps of their mean | core 18.5 ps; top 15.1 ps | R21 |
+| Throughput, 8 iterations | >= 800 Mb/s | 846 Mb/s sustained, three whole rounds of the four cores | R21, bench `workload` |
+| Longest iteration | <= 640 cycles | 623 cycles over every bench run, early stop included; 623 in the early-stop unit test | R21, `make iteration-longest`, `make unit-early-stop` |
+| Core size | about 33,000 cells planned (corrected from 27,000, see the plan) | 32,241 synthesized, 42,144 routed with tree, repair and spares | R21 |
+| Top size | 8,000 cells planned (corrected from 12,000) | 9,490 synthesized (the slices and pin registers after freeze), 19,619 routed | R21 |
+| Die area at RTL freeze | core <= 23,400 um2, top <= 129,600 um2 | 23,337 and 129,531 um2, the outlines of release 1.0 | R21, sign-off goals |
+| Core utilization | 54%, near-square | 53.5%, 151.6 x 151.7 um | R21, own check |
+| Channels between cores | <= 12 um | 10.0 um vertical, 12.0 um horizontal | R21, own check |
+| SLVT share | <= 32% per level | core 7.4%, top 7.5% | R21, own check |
+| Spare cells | 3%, every point within 25 um | core 3.27%, 22.3 um; top 3.31%, 22.5 um | R21, own check |
+| Static IR drop | 1.0% core, 2.0% top | core 0.50%; top 1.59% (sign-off), 1.55% at the partition pins with their current shared (own check) | R21 |
+| Coverage | 90% of lines and branches | core 99.7% and 99.6% (the second spill register's bypass is reached by the unit bench only); top 100% and 100% | R21 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 at both levels | R21 |
+| Sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS** at both levels (core 28 checks, top 29) | R21 |
+| Flat timing across levels | slack >= 0 | func at SS setup +27.8 ps, hold +16.9 ps; func at FF hold +11.7 ps; shift passes | R21, own check |
+| Registers at the ports | every port beside its pin | every port meets its first register within 26.8 um of its pin; `llr_ready` leaves a gate 30.3 um from its pin | R21, own check |
+| Revision B0, setup at SS | A0's targets | core +24.9 ps; top +12.7 ps | R21 |
+| Revision B0, hold at FF | A0's targets | core +11.6 ps; top +18.5 ps | R21 |
+| Revision B0, coverage and mutants | A0's bars | 100% of lines and branches, 30 of 30 and 20 of 20 mutants, at both levels | R21 |
+| Revision B0, sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS** at both levels (core 29 checks, top 30) | R21 |
+| Revision B0, through M1 | unchanged | every layer through M1 with an empty XOR at both levels; every new M1 shape (the `VIA12` enclosures) inside A0's M1 | R21, `make xor` |
+| Revision B0, longest spill wait | at most 5 cycles (spill model) | 4 cycles on every core | R21, `make b0-spill-wait` |
+| Release bars | SIGNOFF PASS with `--release` on each configuration | **SIGNOFF PASS** on `ldpc_core`, `ldpc_top`, `ldpc_core_b0` and `ldpc_top_b0` (29, 30, 30 and 31 checks) | R21, `make release` |
 
-The figures come from run R20: the layouts were built from an empty build
-folder in a clean clone of commit `2496196`, then again from its synthesis at
-commit `5fb84e7` with the core's outline held and the top's routed repair
-mended. The sign-off command, the own checks and `make release` ran on that
-build at commit `4ba6cfb`, whose layout inputs are those of `5fb84e7`, with
-the sign-off runs of the two revisions side by side and the own checks beside
-them. A clean clone of `4ba6cfb` built from an empty folder gave the same
-final DEFs and netlists at both levels and revisions. Two builds of one commit
-at the pinned thread counts, in different folders, give identical layouts at
-both levels (R13, R16 against R15's trial build, R17, R19, R20). The run records in `runs/` give the build of each figure;
-`runs/signoff.csv` holds the sign-off command's own figures of the four
-configurations.
+The figures come from run R21: the layouts were built from an empty build
+folder at commit `14a0e2e`, and the B0 top again at `ad8646f` with its second
+mapping. The core's final DEFs and netlists of both revisions are those of
+R20. The sign-off command with `--record`, the own checks and `make release`
+ran on that build, A0 at `14a0e2e` and B0 at `ad8646f` (the A0 layout inputs
+of the two are equal), in streams side by side. Two builds of one commit at
+the pinned thread counts, in different folders, give identical layouts at
+both levels (R13, R16 against R15's trial build, R17, R19, R20). The run
+records in `runs/` give the build of each figure; `runs/signoff.csv` holds
+the sign-off command's own figures of the four configurations.
 
 ## Checks that are the project's own
 
@@ -131,21 +129,21 @@ The sign-off command does not trace scan chains, time across the two levels,
 simulate four-state values or share a partition's current over its pins, so
 `make signoff` also runs these:
 
-| Check | Command | Result (R20) |
+| Check | Command | Result (R21) |
 |---|---|---|
 | Flat timing, both levels, both modes, SS and FF | `make flat-timing` | pass |
-| Top drop at every partition supply pin, each partition's current shared over its pins | `make ir-partitions` | pass: 1.09% VDD, 1.55% VSS; 1.59% and 2.05% with the partition's own drop |
+| Top drop at every partition supply pin, each partition's current shared over its pins | `make ir-partitions` | pass: 1.08% VDD, 1.55% VSS; 1.58% and 2.05% with the partition's own drop |
 | Scan shift through all 20 chains from the top's ports | `make scan-shift-final` | pass, on the final netlists |
 | Four-state simulation, control outputs after 8-cycle resets in each order | `make four-state-check`, `make four-state-final` | pass on the RTL and on both final netlists |
 | Second spill register's bypass; B0 spill age logic (testbench and three proofs); B0 SPILL_STALL register; longest iteration with early stop (A0 and B0) | `make unit-tests` | pass |
 | Edited copies of the B0 spill buffer and register file, and the earlier sequencer, each caught | `make unit-spill-age-mutants`, `make unit-register-file-b0-mutants`, `make unit-early-stop-fails` | pass |
 | Longest spill wait of each core in the B0 bench runs, at most 5 cycles | `make b0-spill-wait`, `make b0-spill-wait-fails` | pass: 4 cycles; a copy that holds entries fails |
 | Longest iteration of each core in the bench runs, at most 640 cycles for the default table at a gap of at most 5 and the stress table at gap 3 | `make iteration-longest`, `make iteration-longest-b0`, `make iteration-longest-fails` | pass: 623 cycles on A0 and B0; a copy that waits a cycle more after each group fails with 684 |
-| B0 frozen exceptions match the layouts | `make frozen-except`, `make frozen-except-fails` | pass: 44 and 63 nets; a moved landing is caught |
-| Utilization, SLVT share, spares, channels, clock tree, ports | `make own-checks` | **fails** on the top's spare share (3.64%, allowed 3.0 to 3.5%); every other item passes |
+| B0 frozen exceptions match the layouts | `make frozen-except`, `make frozen-except-fails` | pass: 44 and 71 nets; a moved landing is caught |
+| Utilization, SLVT share, spares, channels, clock tree, ports | `make own-checks` | pass: the top's spares 3.31% of its other cells (3.0 to 3.5% allowed) |
 | Hand-off views of both levels | `make handoff` | pass |
 | Layout XOR of B0 against A0 through M1 | `make xor`, `make xor-fails` | pass: every layer through M1 has an empty XOR at both levels and every new M1 shape lies inside A0's M1; a copy with one M1 shape moved and one with a shape added each fail |
-| The same checks on B0 | `make flat-timing-b0`, `make ir-partitions-b0`, `make scan-shift-b0`, `make four-state-b0` | pass: flat timing func at SS setup +24.8 ps, hold +25.7 ps, at FF hold +3.8 ps; the partition pins' drop as A0's |
+| The same checks on B0 | `make flat-timing-b0`, `make ir-partitions-b0`, `make scan-shift-b0`, `make four-state-b0` | pass: flat timing func at SS setup +17.0 ps, hold +25.7 ps, at FF hold +11.7 ps; the partition pins' drop as A0's |
 
 The sign-off command now applies each partition's power from its own run and
 passes the top's drop; the own drop check stands in for the drop at the
@@ -166,18 +164,18 @@ It runs the model's self-test, the unit testbenches and proofs, the sign-off com
 design, bench, mutant and coverage checks on both levels, beside synthesis and
 placement of both levels, equivalence of the placed core with its RTL, the
 early sign-off of the constraints on both levels, and the floorplan and scan
-checks. A clean clone of commit `4ba6cfb` with an empty home folder passed it
-in 596 s on 8 threads beside the release runs of R20, with the sources' checks
+checks. A clean clone of commit `ad8646f` with an empty home folder passed it
+in 531 s on 8 threads beside a release run of R21, with the sources' checks
 and the layout steps run side by side.
 
 `make signoff` builds both levels of A0 from a clean checkout to GDS, then B0
 by ECO on them, runs the sign-off command on each of the four configurations
 (each partition before its top) and every own check, the XOR and the
 hand-off of both revisions. From an empty build it took 201 minutes on 8
-threads in R17. In R20 its build took 8 minutes on 8 threads from an empty
-folder, and its steps ran as separate targets side by side on the build, the
-sign-off runs of each level taking about 70 minutes on 4 threads; every step
-passed except `own-checks` (the top's spare share).
+threads in R17. In R21 the build of both levels took about 6 minutes on 8
+threads from an empty folder, and the steps ran as separate targets side by
+side on it, the sign-off run of each top taking about 40 minutes on 4
+threads; every step passed.
 Each step runs even after another failed, and the last line lists the steps
 that failed. With `SIGNOFF_FLAGS=--record` it renews `runs/signoff.csv`.
 `make release` then runs the sign-off command's release bars on each
