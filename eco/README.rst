@@ -575,7 +575,7 @@ left 9 in the group. That AO22 is now listed under ``avoid``. The sticky
 bits then spread over four groups, and the first sign-off run found 34 pins
 over the 320 ps slew limit at SS: core 1's stall wire, which climbs the
 vertical channel from ``spare_25`` and crosses the band to ``spare_27``
-(462 ps at the AO22), A0's reset net with its six new loads, and bit 0's
+(462 ps at the AO22), A0's reset net with its eight new input pins, and bit 0's
 flop output, which also feeds its scan chain (340 to 346 ps). The south
 cores' bits now take the two groups by the vertical channel's north mouth
 (``spare_10``, ``spare_12``) and the north cores' bits the groups by their

@@ -51,10 +51,10 @@ A retry of the detailed route on the same layout (three calls) left the 21
 as they were, so it is not in the flow. Each violation lay between two nets
 on adjacent input pins of that AO22 or of its neighbours: the held A0 wires
 leave the group's middle M2 tracks no room for them. With the AO22 avoided,
-bit 0's sticky bit lies in ``spare_10`` and bit 2's in ``spare_12``, and the
-read-data gates of all four bits in ``spare_21``. Core 0's stall relay lies
-beside its pin buffer in ``spare_08``, since the partitions leave no group
-nearer the middle of that run.
+this first mapping put bit 0's sticky bit in ``spare_10`` and bit 2's in
+``spare_12``, and the read-data gates of all four bits in ``spare_21``. Core
+0's stall relay lay beside its pin buffer in ``spare_08``, since the
+partitions leave no group nearer the middle of that run.
 
 Sign-off of the first mapping, and the second
 ---------------------------------------------
@@ -70,7 +70,7 @@ With one AO22 a group, the four sticky bits had spread over ``spare_10``,
 ``spare_12``, ``spare_24`` and ``spare_27``. Core 1's stall wire ran from
 its pin buffer in ``spare_25``, in the horizontal channel, up the vertical
 channel and along the band to ``spare_27``, about 420 um on one ``BUFx2``.
-A0's reset net took six new loads over 150 um and went 20 ps over the limit
+A0's reset net took eight new input pins over 150 um and went 20 ps over the limit
 at A0's own pins, and bit 0's flop, whose QN also feeds its scan chain,
 drove 76 um to its read-data gate (346 ps). The second mapping puts the
 south cores' bits in the two groups by the vertical channel's north mouth
@@ -198,7 +198,29 @@ Not done
 
 ``make signoff`` did not run as one command: its steps ran as separate
 targets on the one build, in streams side by side, and ``make release`` in
-four more. No clean clone rebuilt the layouts of ``ad8646f`` in this run.
+four more.
+
 The margin of the B0 top's setup (+12.7 ps) was not raised: bit 3's read
 data on the cells of ``spare_18`` beside its register would need that
 group's inputs on M2, where every try of this run left violations.
+
+Rebuild
+-------
+
+A clean clone of ``ad8646f`` with an empty build folder built both levels
+and both revisions (``final-core``, ``views-core``, ``final-top`` and
+``views-top-b0`` on 8 threads) in 318 s. Its final DEFs and netlists are
+those of the run's build (MD5, first 12 digits):
+
+.. code-block:: text
+
+   ldpc_core/final/ldpc_core.def      313db2dfe785 313db2dfe785 same
+   ldpc_top/final/ldpc_top.def        8ef1981d8a98 8ef1981d8a98 same
+   b0/ldpc_core/final/ldpc_core.def   a62ed6cb4bf2 a62ed6cb4bf2 same
+   b0/ldpc_top/final/ldpc_top.def     49b75977e5ce 49b75977e5ce same
+   ldpc_core/final/ldpc_core.v        357191c7cbcc 357191c7cbcc same
+   ldpc_top/final/ldpc_top.v          63152c30a6f1 63152c30a6f1 same
+   b0/ldpc_core/final/ldpc_core.v     e9c0224053d6 e9c0224053d6 same
+   b0/ldpc_top/final/ldpc_top.v       4f12ea607cb3 4f12ea607cb3 same
+
+The sign-off command and the own checks were not run on that second build.

@@ -117,9 +117,11 @@ folder at commit `14a0e2e`, and the B0 top again at `ad8646f` with its second
 mapping. The core's final DEFs and netlists of both revisions are those of
 R20. The sign-off command with `--record`, the own checks and `make release`
 ran on that build, A0 at `14a0e2e` and B0 at `ad8646f` (the A0 layout inputs
-of the two are equal), in streams side by side. Two builds of one commit at
-the pinned thread counts, in different folders, give identical layouts at
-both levels (R13, R16 against R15's trial build, R17, R19, R20). The run
+of the two are equal), in streams side by side. A clean clone of `ad8646f`
+built from an empty folder gave the same final DEFs and netlists at both
+levels and revisions. Two builds of one commit at the pinned thread counts,
+in different folders, give identical layouts at both levels (R13, R16
+against R15's trial build, R17, R19, R20, R21). The run
 records in `runs/` give the build of each figure; `runs/signoff.csv` holds
 the sign-off command's own figures of the four configurations.
 
