@@ -47,14 +47,15 @@ avoid spare_18_AO22x1_9
 # because their delay would leave no setup slack, and the two new gates give the hold margin back. Every read
 # path of A0 is critical, so the gates take the group nearest the registers: bit 2 on INV and OAI22, bits 0
 # and 1 on a paired NOR2 and an AOI22. Bit 3's path from core 0's cfg_ack has the least slack in A0, so its
-# INV and OAI22 are named in spare_18, beside the register and the A0 gate that feeds it. XOR2x1 would do it
-# in one gate, but the FF library has no arc from its A pin, which would leave a hold path untimed.
-gate loaded_3_n     INVx2   A=root:u_register_file.read_data[3]/D spare=spare_18_INVx2_11
-gate read_d_3       OAI22x1 A1=loaded_3_n A2=loaded_3_n B1=spill_read_n B2=seen_3_far spare=spare_18_OAI22x1_17
+# old data takes the group's AO22 (paired B inputs, the faster pair), and its set term arrives ready on the A
+# pair from an OAI22 nearby with its pairs joined as a NOR2. XOR2x1 would do it in one gate, but the FF
+# library has no arc from its A pin, which would leave a hold path untimed.
+gate read_d_3       AO22x1  A1=set_3 A2=set_3 B1=root:u_register_file.read_data[3]/D B2=root:u_register_file.read_data[3]/D
 gate loaded_2_n     INVx2   A=root:u_register_file.read_data[2]/D
 gate loaded_0_n     NOR2x1  A=root:u_register_file.read_data[0]/D B=root:u_register_file.read_data[0]/D
 gate loaded_1_n     NOR2x1  A=root:u_register_file.read_data[1]/D B=root:u_register_file.read_data[1]/D
 gate read_d_2       OAI22x1 A1=loaded_2_n A2=loaded_2_n B1=spill_read_n B2=seen_2_far near=loaded_2_n
+gate set_3          OAI22x1 A1=spill_read_n A2=seen_3_n B1=spill_read_n B2=seen_3_n near=read_d_3
 gate read_d_0       AOI22x1 A1=loaded_0_n A2=spill_read_n B1=loaded_0_n B2=seen_0_far near=loaded_0_n
 gate read_d_1       AOI22x1 A1=loaded_1_n A2=spill_read_n B1=loaded_1_n B2=seen_1_far near=loaded_1_n
 
@@ -74,9 +75,9 @@ gate spill_clear    NOR2x1  A=start_n B=write_three_n near=start_n
 
 # Sticky bits, set by a stall and cleared by a write of 1
 # The flops have QN alone, so the gates read each bit's complement. A set wins over a clear in the same cycle.
-# Each group has one AO22, and each bit's gates and flop lie together. The north partitions' bits lie beside
-# their pins. The south partitions' stall wires reach the band through the vertical channel, so their bits
-# take the two groups nearest its north mouth.
+# Each group has one AO22, and the group beside the registers gives its AO22 to bit 3's read data. Each bit's
+# gates and flop lie together. The north partitions' bits lie beside their pins. The south partitions' stall
+# wires reach the band through the vertical channel, so their bits take the two groups nearest its north mouth.
 gate seen_d_3       AO22x1  A1=reset_n A2=kept_3 B1=reset_n B2=stall_3_buffer near=stall_3
 gate seen_d_2       AO22x1  A1=reset_west A2=kept_2 B1=reset_west B2=stall_2_buffer near=stall_2
 gate seen_d_0       AO22x1  A1=reset_west A2=kept_0 B1=reset_west B2=stall_0_relay spare=spare_10_AO22x1_9
@@ -107,15 +108,14 @@ gate stall_3_buffer BUFx2   A=stall_3 near=stall_3
 gate stall_0_relay  BUFx2   A=stall_0_buffer spare=spare_11_BUFx2_12
 gate stall_1_relay  BUFx2   A=stall_1_buffer spare=spare_19_BUFx2_13
 
-# Bits 1 and 2 read their write data through buffers beside A0's data inverters, and each bit sends its
-# state to its read-data gate through a buffer beside its flop, so that neither the inverter nor the flop,
+# Bits 1 and 2 read their write data through buffers beside A0's data inverters, and bits 0 to 2 send their
+# state to the read-data gates through buffers beside their flops, so that neither the inverter nor the flop,
 # whose QN also feeds its scan chain, drives the long wire between the groups.
 gate data_1_far     BUFx2   A=data_1 near=data_1
 gate data_2_far     BUFx2   A=data_2 near=data_2
 gate seen_0_far     BUFx2   A=seen_0_n near=seen_d_0
 gate seen_1_far     BUFx2   A=seen_1_n near=seen_d_1
 gate seen_2_far     BUFx2   A=seen_2_n near=seen_d_2
-gate seen_3_far     BUFx2   A=seen_3_n near=seen_d_3
 
 # Registers
 flop seen_0_n       u_register_file.spill_seen[0] D=seen_d_0 near=seen_d_0
