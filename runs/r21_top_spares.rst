@@ -200,9 +200,21 @@ Not done
 targets on the one build, in streams side by side, and ``make release`` in
 four more.
 
-The margin of the B0 top's setup (+12.7 ps) was not raised: bit 3's read
-data on the cells of ``spare_18`` beside its register would need that
-group's inputs on M2, where every try of this run left violations.
+The margin of the B0 top's setup (+12.7 ps) was not raised. Bit 3's read
+data on an ``INVx2`` and ``spare_18_OAI22x1_17`` beside its register
+(``d07425c``) routed with no violation and gave +51.5 ps (A0's
+``out_ready`` path) and hold +18.5 ps in a sign-off run of the electrical
+and slack checks, but the router landed a ``VIA12`` of the OAI22's output net
+on M1 outside every pin of the net's cells, in either input order:
+
+.. code-block:: text
+
+   frozen except ldpc_top: 1 other changes on V0 and M1
+     eco_spare_18_OAI22x1_17_Y: VIA12 at 176.949 322.461 new, outside every M1 pin of the net's cells
+
+A new M1 shape breaks the metal-only rule, so the mapping was reverted
+(``bc4ffd9``) before its full sign-off run, which was stopped. On the
+group's other OAI22 the router left 3 violations.
 
 Rebuild
 -------

@@ -67,7 +67,9 @@ What stays open:
   from core 0's `cfg_ack`. Its AO22 lies 38 um from the register, in the
   group beside bits 0 and 1, since the router can't land two nets on the
   inputs of the AO22 in the group beside it (`spare_18`, listed under
-  `avoid`). It passes with little margin.
+  `avoid`). It passes with little margin. An INV and OAI22 of `spare_18`
+  gave +51.5 ps, but the router put a `VIA12` of the OAI22's output on M1
+  off every pin, which a metal-only revision can't take (run R21).
 - The bench run `age_b0` fails on B0, as it must: no input at the ports
   reaches the age stall (`make b0-bench-sim B0_BENCH_RUNS=+test=age_b0`).
 - When two spill entries reach their second layer end in the same cycle, which
