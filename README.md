@@ -33,7 +33,8 @@ the chip, the hand-off differs from release 1.0 in the block's clock
 insertion delays and in scan chains 0 to 15, which now hold 2,180 flops each
 with a true output (see [doc/integration.rst](doc/integration.rst)). The
 layouts and figures are those of run R21 at commit `ad8646f`; later commits
-change documents and records alone.
+change documents and records, and leave the layout inputs as they were (a
+mapping tried in `d07425c` was reverted in `bc4ffd9`).
 
 Revision B0 is built by metal-only ECOs on the routed A0 layouts from spare
 cells alone, and adds the specification's spill priority and the SPILL_STALL
