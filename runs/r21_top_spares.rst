@@ -185,8 +185,9 @@ count was not traced.
 CI
 --
 
-CI's test command passed on a clean clone of ``ad8646f`` with an empty home
-folder in 531 s on 8 threads, beside the last release run:
+CI's test command passed on clean clones of ``ad8646f`` and ``c45bc7b``
+with an empty home folder, in 531 s and 774 s on 8 threads, beside the
+release runs:
 
 .. code-block:: text
 
@@ -214,7 +215,14 @@ on M1 outside every pin of the net's cells, in either input order:
 
 A new M1 shape breaks the metal-only rule, so the mapping was reverted
 (``bc4ffd9``) before its full sign-off run, which was stopped. On the
-group's other OAI22 the router left 3 violations.
+group's other OAI22 the router left 3 violations. The B0 top built again at
+``c45bc7b`` has the DEF of ``ad8646f`` (``49b75977e5ce``), and the sign-off
+command and its release bars gave it the same verdicts and figures again:
+
+.. code-block:: text
+
+   SIGNOFF PASS ldpc_top_b0: 31 passed; not applicable: antenna, rebuilt, faults
+   release: ldpc_top_b0: exit 0: SIGNOFF PASS ldpc_top_b0: 31 passed; not applicable: antenna, rebuilt, faults
 
 Rebuild
 -------

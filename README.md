@@ -169,9 +169,9 @@ It runs the model's self-test, the unit testbenches and proofs, the sign-off com
 design, bench, mutant and coverage checks on both levels, beside synthesis and
 placement of both levels, equivalence of the placed core with its RTL, the
 early sign-off of the constraints on both levels, and the floorplan and scan
-checks. A clean clone of commit `ad8646f` with an empty home folder passed it
-in 531 s on 8 threads beside a release run of R21, with the sources' checks
-and the layout steps run side by side.
+checks. Clean clones of commits `ad8646f` and `c45bc7b` with an empty home
+folder passed it in 531 s and 774 s on 8 threads beside release runs of R21,
+with the sources' checks and the layout steps run side by side.
 
 `make signoff` builds both levels of A0 from a clean checkout to GDS, then B0
 by ECO on them, runs the sign-off command on each of the four configurations
